@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reading it against the
+requirements and working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the tile boundary and the
+corners, the clock and power plans, and the design's own hazards. Each row
+below is a fault that was shown with a failing case. The plan carries every
+fix. A second reading of the revised plan found five more cases (S1 to S5),
+which were fixed in the specification before the RTL was written.
+
+Bench runs are named by their ``+test=`` argument. "Sign-off" means
+``signoff run`` on the level named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A configuration write broadcast along the ring reaches tile 3
+       about 21 core cycles after tile 0, so a ``row_sync`` in that window
+       runs a quarter of the columns on the old gain. Separate frames for
+       black level and gain split across a row about half the time.
+     - high
+     - One staged set in the ring controller, committed by one write and
+       crossed once. The top loads it at ``row_sync`` onto the row bus, and
+       each lane switches black level at S3 and gain at S4 with the row's
+       first sample.
+     - ``config``: commits at every core-cycle offset around a row
+       boundary
+   * - R2
+     - A ring write to words 0 to 2 of a bank is lost. The last pops of a
+       row prefetch the next row's first words before the ring slot, and
+       the stale copy is written back over the host's value.
+     - high
+     - The feeder's row sequence is flush, drain, access, prefetch, and no
+       word of the next row is read before it.
+     - ``access``: writes to words 0, 1, 2 and 255 at minimum blanking and
+       lead, then the next rows' pixels and a read back
+   * - R3
+     - With the lane's clock gated in blanking, the next row's first words
+       arrive while the gate is closed and are lost.
+     - high
+     - S0, the queue, its credits and the row bus run on the free-running
+       clock. Only S1 to S6 are gated.
+     - ``long_blank`` and ``workload`` (minimum blanking)
+   * - R4
+     - A core reset alone returns the core's set to defaults and nothing
+       resends it. A ring reset during a transfer resets the held data
+       under the core's capture.
+     - high
+     - Held data registers have no reset. The core asks for the set after
+       its reset and takes no row until it arrives. The ring sends its
+       defaults after its own reset.
+     - ``core_reset``, ``ring_reset``, ``both_resets``
+   * - R5
+     - A short row leaves write-backs in flight under the next prefetch,
+       and a core reset released in mid-row ends initialization in the
+       next row, so lanes take a mid-row sample as column 0.
+     - medium
+     - ``row_sync`` flushes the queues, the prefetch waits for the drain,
+       and samples are taken only from a ``row_sync`` with the full lead
+       after initialization. Early samples are dropped and flagged.
+     - ``rows`` and ``core_reset``
+   * - R6
+     - A 40-bit frame cannot carry a 32-bit word at a 12-bit address, and a
+       word is served only in blanking, long after the frame has passed.
+     - medium
+     - Indirect access registers in the ring controller, one crossing per
+       access, status with busy, done and refused.
+     - ``access``
+   * - R7
+     - Metal1 rails and Metal5 stripes both run east and west in the tile,
+       so most rails float.
+     - high
+     - Vertical Metal4 straps join rails and stripes.
+     - Sign-off of ``cadc_tile`` (grid, ir) and the CI flow's supply check
+   * - R8
+     - In shift the ring port registers see ``ring_clk`` about 2.3 ns
+       before the mean arrival of the core registers, beyond the allowed
+       spread, and ``ring_out`` hold fails.
+     - medium
+     - The top's ``ring_clk`` tree is built to the core registers' arrival
+       in both modes.
+     - Sign-off of ``cadc_top`` (clocks, output hold) in func and shift
+   * - R9
+     - At 3,790 um the east tile touched the die edge, and 152 um above the
+       SRAMs could not hold two feeder strips with keep-outs.
+     - medium
+     - Margins, an east strip, a south strip and strips A and B sized in
+       the plan (Floorplan).
+     - Floorplan check in CI and the top's first global route
+   * - R10
+     - Choosing the lane count by cell count can pick 2 and miss the row
+       time, and reading the locked cell figure as a plan made the tile
+       impossibly dense.
+     - high
+     - The rule stays, against the estimates, and the two-lane form is
+       specified. The locked cell figure is a ceiling.
+     - First synthesis at 4 and 2 lanes (runs page)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The feeder restarted its prefetch when it saw ``row_sync``, two to
+       five cycles before the far tiles flushed their queues, so tile 3's
+       flush removed a freshly read word 0 and every column took its
+       neighbour's gain.
+     - high
+     - Every feeder stops reading from edge R+2 and drops reads in flight.
+       The feeders of tile ``t`` restart only at R+t+4, after that tile's
+       flush. The least lead (14) is derived from the hops and the read
+       latency.
+     - ``long_blank`` with different gains in words 0 to 4
+   * - S2
+     - A three-word queue left no slack in the credit loop in one slot
+       phase, so a one-cycle gap or a 17-cycle blanking made a word arrive
+       a cycle late.
+     - high
+     - Four words. The loop from a pop to the refill is at most seven
+       cycles in either phase, against eight.
+     - ``rows`` (one-cycle gap, 17-cycle blanking) and ``workload``
+   * - S3
+     - The calibration had no reference for the output error, so on a lit
+       scene the term was just the dither sign and gains wandered.
+     - high
+     - The error is the change of ``p`` from the lane's previous pixel, and
+       a term counts only when the two dither signs differ (plan,
+       Background calibration).
+     - Model test: convergence from 1% off on lit and dark scenes
+   * - S4
+     - A core reset during a pending bank access left the ring's access
+       busy for ever.
+     - medium
+     - The ring ends a busy access as refused when the core's initialized
+       level falls. The core takes requests only while initialized.
+     - ``core_reset``
+   * - S5
+     - A bank access made while no rows run was never served, because the
+       only window was between a drain and the next prefetch.
+     - medium
+     - Prefetch starts only after ``row_sync``, and a bank that holds no
+       word of the current row serves an access at any time.
+     - ``access`` (write and read while rows are stopped)

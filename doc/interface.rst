@@ -1,0 +1,337 @@
+Interface of the column ADC back end
+====================================
+
+This page gives what is seen at the ports of ``cadc_top`` and in its ring
+registers, and the ports of the hardened tile ``cadc_tile``. The arithmetic
+of a pixel and the calibration rule are in the plan (sections "Lane
+arithmetic" and "Background calibration"). Cycle numbers count edges of
+``clk`` at the pins unless a ``ring_clk`` cycle is named.
+
+Ports of cadc_top
+-----------------
+
+=================  =====  ========  =====  =========  ============================================
+Port               Dir    Width     Edge   Clock      Function
+=================  =====  ========  =====  =========  ============================================
+``clk``            in     1         west              core clock, 140 MHz
+``rst_n``          in     1         west   async      core reset, active low
+``col_valid``      in     1         south  clk        column bus qualifier
+``col_data``       in     272       south  clk        16 samples of 17 bits
+``row_sync``       in     1         west   clk        start of a row (one-cycle pulse)
+``row_first``      in     1         west   clk        qualifies ``row_sync``: first row of a frame
+``row_blank``      in     1         west   clk        blanking hint for clock gating
+``pix_valid``      out    1         north  clk        pixel transfer qualifier
+``pix_data``       out    224       north  clk        16 pixels of 14 bits
+``ring_clk``       in     1         west              ring clock, 20 MHz, also the shift clock
+``ring_rst_n``     in     1         west   async      ring reset, active low
+``ring_in_sync``   in     1         west   ring_clk   frame marker, high on the first bit
+``ring_in_data``   in     1         west   ring_clk   serial frame data, MSB first
+``ring_out_sync``  out    1         east   ring_clk   forwarded frame marker
+``ring_out_data``  out    1         east   ring_clk   forwarded frame data
+``scan_mode``      in     1         west   static     test mode: shift clock, gates open
+``scan_en``        in     1         west   ring_clk   scan shift enable
+``scan_in``        in     8         west   ring_clk   scan chain inputs
+``scan_out``       out    8         east   ring_clk   scan chain outputs
+=================  =====  ========  =====  =========  ============================================
+
+A sample is ``{dither, residue[8:0], coarse[6:0]}`` and sample ``i`` of the
+bus is ``col_data[17*i +: 17]``. Pixel ``i`` of a transfer is
+``pix_data[14*i +: 14]``. ``dither`` is 1 when the positive dither step was
+injected. In functional mode ``scan_mode`` and ``scan_en`` are held at 0.
+
+Column bus and rows
+-------------------
+
+A row is started by ``row_sync`` (high for one cycle, called cycle R). Its
+column groups follow in column order. Each column group takes two valid
+cycles, first the 16 reset samples and then the 16 signal samples of columns
+``16g`` to ``16g+15``. A full row has 512 valid cycles. The first valid cycle
+after ``row_sync`` is a reset sample, and the phase alternates from there.
+``col_valid`` may be low between any two valid cycles of a row, and the bus
+has no backpressure.
+
+The timing generator must keep these rules:
+
+=========================================  =========
+Rule                                       Cycles
+=========================================  =========
+first sample of a row after ``row_sync``   at least 14 (cycle R+14)
+last sample of a row before next row_sync  at least 1
+blanking, last sample to next first one    at least 16
+row period at full rate                    528
+=========================================  =========
+
+A sample at the pins in cycle ``c`` is taken into the lanes when all of the
+following hold. Otherwise it is dropped, and the drop raises a flag.
+
+* The row was accepted. A row is accepted when, at its ``row_sync``, the
+  core has finished bank initialization and holds a configuration set
+  (``STATUS.core_ready``).
+* ``c`` is at least R+14. An earlier sample raises ``early_sample``.
+* Fewer than 512 samples have been taken in this row. A later one raises
+  ``long_row``.
+
+A sample in a row that was not accepted raises ``early_sample``. When a new
+``row_sync`` ends an accepted row that took fewer than 512 samples,
+``short_row`` is raised. A short row gives pixels for every column whose
+reset and signal samples were both taken. A column whose reset sample was
+taken without its signal sample gives no pixel, and its bank word is left
+unchanged.
+
+``row_blank`` is a power hint only. It may be high or low in any cycle
+without changing ``pix_*``, the banks or the flags. While it is high and a
+lane holds no sample, the lane's arithmetic clock is stopped.
+
+``row_first`` is read only in the cycle of ``row_sync``. It restarts the
+calibration row count (plan, "Background calibration").
+
+Pixel stream
+------------
+
+The 16 pixels of column group ``g`` leave together in one cycle with
+``pix_valid`` high. ``pix_valid`` is high for one cycle per column group,
+so a full row gives 256 transfers, at most one every second cycle. The
+signal samples of group ``g`` enter at cycle ``X``, and its pixels are on
+``pix_data`` in cycle X+9 with ``pix_valid`` high. The latency is fixed at 9
+cycles. While ``pix_valid`` is low, ``pix_data`` holds the last transfer
+(zero after a core reset).
+
+Configuration ring
+------------------
+
+The ring is a serial link on ``ring_clk``. A frame is 40 bits sent MSB first
+on ``ring_in_data``, with ``ring_in_sync`` high during the first bit only.
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+39:32    ``op``      0x01 write, 0x02 read, any other value passes as is
+31:24    ``reg``     register address
+23:8     ``data``    write data, or read data on the way out
+7:0      ``crc``     CRC over bits 39:8
+=======  ==========  ===================================================
+
+The CRC is the 8-bit model of "CRC Calculator", section "Model catalogue",
+with polynomial 0x9B, initial value 0xFF, no reflection and no final XOR. It
+runs over the 32 bits of ``op``, ``reg`` and ``data`` in the order sent. Its
+check value for the ASCII string "123456789" is 0xDA.
+
+Frames may follow back to back or with idle cycles between them, in which
+``ring_in_sync`` is low and ``ring_in_data`` is ignored. A marker that comes
+before the 40 bits of a frame are in ends that frame early. The cut frame
+is not applied and counts as a failing frame. The bits that went out before
+the cut were formed as for a whole frame, so a cut read carries the replaced
+data, and any of its CRC bits that went out are inverted.
+
+The ring leaves on ``ring_out_*`` exactly 15 ``ring_clk`` cycles after it
+enters. Every bit is forwarded unchanged except in a read frame addressed to
+this block (``op`` = 0x02). There the ``data`` field is replaced by the value
+of register ``reg`` and the ``crc`` field is computed afresh over the new
+frame. If the incoming CRC of that frame failed, the new CRC is inverted
+(XOR 0xFF), so the frame still fails downstream.
+
+A frame passes when its received CRC equals the CRC computed over its first
+32 bits. A write (``op`` = 0x01) that passes is applied after its last bit.
+A frame that fails is never applied, sets ``STATUS.frame_error`` and adds one
+to ``ERROR_COUNT``. Frames with other ``op`` values are checked and counted
+the same way and otherwise only forwarded.
+
+Ring registers
+--------------
+
+Registers are 16 bits. A read of an address not listed, or of a write-only
+register, returns 0. A write to an address not listed, or to a read-only
+register, has no effect. Bits that a register does not use read as 0.
+
+=======  ================  ====  ============================================
+Address  Name              Type  Content
+=======  ================  ====  ============================================
+0x00     ``ID``            ro    0xCADC
+0x01     ``STATUS``        ro    flags, below
+0x02     ``CLEAR``         wo    1 in a bit clears that sticky flag
+0x03     ``ERROR_COUNT``   ro    failing frames, saturates at 0xFFFF
+0x08     ``BLACK``         rw    staged black level, Q12.4, reset 0x0000
+0x09     ``DGAIN``         rw    [11:0] staged digital gain, Q2.10, reset 0x400
+0x0A     ``CAL``           rw    [0] staged calibration enable, reset 1
+0x0B     ``COMMIT``        wo    any write sends the staged set to the core
+0x10     ``ACC_ADDR``      rw    [11:8] bank, [7:0] word, reset 0
+0x11     ``ACC_DATA_LO``   rw    bank word bits 15:0, reset 0
+0x12     ``ACC_DATA_HI``   rw    bank word bits 31:16, reset 0
+0x13     ``ACC_CMD``       wo    [0] 1 write, 0 read; any write starts an access
+0x14     ``ACC_STATUS``    ro    [0] busy, [1] done, [2] refused
+=======  ================  ====  ============================================
+
+``STATUS`` bits:
+
+===  ==================  ===================================================
+Bit  Name                Meaning
+===  ==================  ===================================================
+0    ``frame_error``     sticky, a frame failed its CRC or was cut
+1    ``core_ready``      level, banks initialized and a set received
+2    ``early_sample``    sticky, a sample was dropped before its row began
+3    ``short_row``       sticky, an accepted row ended with under 512 samples
+4    ``long_row``        sticky, a sample was dropped after 512 in a row
+5    ``commit_busy``     level, a set is waiting or in transfer to the core
+===  ==================  ===================================================
+
+Writing ``CLEAR`` with bit 0 set clears ``frame_error`` and ``ERROR_COUNT``.
+Bits 2, 3 and 4 clear the core's flags of the same bit number. Those flags
+live in the core domain, so a clear and the flag's new value reach
+``STATUS`` within 6 ``ring_clk`` cycles after the frame ends. A flag event
+in the same core cycle as the clear's arrival wins, so the flag stays set.
+Levels from the core (bits 1 to 4) reach ``STATUS`` within 3 ``ring_clk``
+cycles of changing in the core.
+
+A read frame returns the register's value at the moment its ``reg`` field
+has been received. When a write and a flag event meet on one register, the
+order is free: a read that follows after the write's frame has ended sees
+the write or a later value.
+
+Configuration set and commit
+----------------------------
+
+``BLACK``, ``DGAIN`` and ``CAL`` hold the staged set. The core uses a set
+only after ``COMMIT``. A commit copies the staged set into a transfer
+register and passes it to the core once. A commit that arrives while an
+earlier transfer is still in progress is held and sent when that one ends,
+with the staged values at that moment. ``STATUS.commit_busy`` is high from a
+commit until its set has reached the core. It is high too while the defaults
+are sent after a ring reset, and while the set is sent again because the core
+asked for it after a core reset.
+
+In the core, a set that has arrived is loaded onto the row bus at the next
+``row_sync``. Every lane of every tile then uses it from the first pixel of
+that row on. The last pixels of the previous row keep the previous set,
+whichever cycle the commit arrives in. A set that arrives within one cycle
+of ``row_sync`` may start with that row or with the next one. The order is
+free there, but every lane uses the same set for the whole row.
+
+Bank access
+-----------
+
+Each of the 16 banks holds 256 words, one per column. Bank ``b`` holds the
+columns ``c`` with ``c mod 16 = b``, and word ``w`` is column ``16w + b``.
+A word is ``{gain[17:0], accumulator[13:0]}``, with the gain in bits 31:14.
+
+An access is set up in ``ACC_ADDR``, ``ACC_DATA_HI`` and ``ACC_DATA_LO`` and
+started by a write to ``ACC_CMD``. The access is accepted when
+``ACC_STATUS.busy`` is low and ``STATUS.core_ready`` reads high at that
+moment. So commands are refused during a core reset and after it, until the
+set has arrived again.
+An accepted command clears ``done`` and ``refused`` and sets ``busy``. A
+command that is not accepted sets ``refused`` and changes nothing else.
+
+The bank serves the access when it holds no word of the current row. That
+is after the last write-back of a row, or between a ``row_sync`` and the
+first read of the next row, or at any time while no rows are running. A
+write stores both halves together. A read loads ``ACC_DATA_HI`` and
+``ACC_DATA_LO`` with the word. Then ``busy`` falls and ``done`` rises. While
+rows run at full rate an access is served in the first blanking after the
+core has taken it.
+
+The next row sees a write that was served before its ``row_sync`` reached
+the bank's feeder. A write served in the blanking after that ``row_sync``
+(ahead of the prefetch) is also seen by that row. A write is never
+overwritten by the calibration write-back of a word that was read before it.
+
+When the core leaves ``core_ready`` (a core reset) while an access is busy,
+the access ends with ``refused`` set and ``busy`` low, and it is not
+performed. A ring reset forgets a busy access. If the core had already taken
+it, the core completes it (a write lands, read data is dropped). Otherwise it
+is not performed. The order is free in that case.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released on their own clock
+through a synchronizer in each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Least length
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the core domain of every level: lanes, queues, feeders, row
+       logic, pixel registers, the core's flags and its set. After release
+       the banks are written with gain 256.0 and a clear accumulator (512
+       write slots), then the core asks the ring for the set again.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Clears the ring domain: the staged set to its reset values, the
+       access registers, the ring flags and count, and the ring stages of
+       the tiles. After release the staged defaults are sent to the core
+       once, as after a commit.
+
+A core reset alone leaves the ring registers as they are and ends a busy
+bank access as refused. The core takes no row until the set has arrived
+again. A ring reset alone leaves the banks, rows and pixels running. The set
+in use stays until the defaults arrive and a ``row_sync`` loads them.
+``ring_out_*`` is low during a ring reset. ``pix_valid`` is low during a
+core reset and after it until the first accepted row gives pixels.
+
+A ring frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
+rises. A ``row_sync`` in the first ``clk`` cycle after ``rst_n`` rises, and
+any sample of its row, is dropped and raises ``early_sample``.
+
+Test mode
+---------
+
+With ``scan_mode`` high, ``ring_clk`` clocks the whole core, the reset
+synchronizers are bypassed (the resets come straight from the ports) and
+every clock gate is open. ``scan_en`` then selects shift. There are eight
+chains:
+
+=====  =======================================================
+Chain  Registers
+=====  =======================================================
+0-3    core registers of the tiles, tile 0 to tile 3 in order
+4-6    core registers of the top
+7      ring registers of the top and of the tiles
+=====  =======================================================
+
+Ports of cadc_tile
+------------------
+
+The tile is hardened once and placed four times. Its parameter ``LANES``
+is 4. The table is for bank slot ``k`` (0 to 3), which is bank 4t+k of tile
+``t``.
+
+=====================  =====  =====  ===========================================
+Port                   Dir    Width  Edge and function
+=====================  =====  =====  ===========================================
+``clk``, ``rst_n``     in     1      west, core clock and raw core reset
+``ring_clk``           in     1      west, ring clock
+``ring_rst_n``         in     1      west, raw ring reset
+``scan_mode``          in     1      west
+``scan_en``            in     1      west
+``scan_in``            in     5      west, [3:0] core chains, [4] ring chain
+``scan_out``           out    5      east, same order
+``col_valid``          in     1      south, gated in the top by the take rule
+``col_data``           in     68     south, samples 4t to 4t+3
+``row_in_sync``        in     1      west, row bus in (all ``row_in_*``)
+``row_in_blank``       in     1      west
+``row_in_cal_step``    in     1      west
+``row_in_cal_en``      in     1      west
+``row_in_black``       in     16     west
+``row_in_dgain``       in     12     west
+``row_out_*``          out    32     east, the same fields, one cycle later
+``ring_in_sync``       in     1      west
+``ring_in_data``       in     1      west
+``ring_out_sync``      out    1      east, one ``ring_clk`` later
+``ring_out_data``      out    1      east, one ``ring_clk`` later
+``coef_valid``         in     4      north, a word for slot k's queue
+``coef_word``          in     128    north, word of slot k at [32k +: 32]
+``coef_credit``        out    4      north, one pulse for each word taken
+``coef_busy``          out    4      north, slot k holds a word of its bank
+``wb_valid``           out    4      north, write-back of slot k
+``wb_word``            out    128    north, updated word at [32k +: 32]
+``pix_valid``          out    1      north
+``pix_data``           out    56     north, pixel of slot k at [14k +: 14]
+=====================  =====  =====  ===========================================
+
+The tile's timing between these ports, and the budgets that the top gives
+them, are in the plan (section "Timing budgets").

@@ -1,0 +1,400 @@
+Column ADC back end: plan and specification
+===========================================
+
+The block turns the raw codes of 4,096 column converters into 14-bit pixels
+for a 12.6-megapixel sensor, at 140 MHz on IHP SG13G2. Each column has an
+incremental coarse converter and a SAR residue stage south of the block.
+For every row and column we get a reset sample and a signal sample, each a
+7-bit coarse count, a 9-bit residue code with one redundant bit, and the sign
+of the dither that was injected in the coarse phase. The block scales the
+coarse count by the column's inter-step gain, removes the dither, adds the
+residue, subtracts reset from signal, applies black level and digital gain,
+and saturates. A background loop tracks each column's gain.
+
+The design has two levels. ``cadc_tile`` holds four lanes and is hardened
+once and placed four times (``u_tile0`` to ``u_tile3``, west to east).
+``cadc_top`` holds the tiles, sixteen 256x32 SRAM banks with their feeders,
+the port registers and the ring controller. The ports and registers are
+specified in the interface page, which this plan does not repeat.
+
+Lane arithmetic
+---------------
+
+All values are two's complement or unsigned integers. A value in Qm.4 has
+four fraction bits (16 counts per residue LSB).
+
+=========  ===========  ======  ========================================
+Name       Format       Bits    Source
+=========  ===========  ======  ========================================
+``c``      unsigned     7       coarse count of the sample
+``r``      unsigned     9       residue code of the sample
+``d``      1 bit        1       dither, 1 for the positive step
+``G``      unsigned     18      column gain, Q14.4, nominal 4096 (256.0)
+``B``      signed       16      black level, Q12.4
+``K``      unsigned     12      digital gain, Q2.10, 1024 is 1.0
+``v``      signed       26      sample value, Q.4
+``p``      signed       27      pixel before digital gain, Q.4
+``q``      signed       38      product ``p * K``
+``y``      unsigned     14      pixel
+=========  ===========  ======  ========================================
+
+For each sample the lane computes
+
+.. code-block:: text
+
+   v = c * G + 16 * r - (d ? +1 : -1) * (G >> 2)
+
+and for each column, from its reset sample ``v_r`` and signal sample ``v_s``,
+
+.. code-block:: text
+
+   p = v_s - v_r - B
+   q = p * K
+   y = min(max((q + 2**14) >> 15, 0), 16383)
+
+The shift is arithmetic, so ``(q + 2**14) >> 15`` rounds half up once. None
+of the intermediate values can overflow its width. The extremes are
+``v`` from -65,535 to 33,365,872, ``p`` within plus or minus 33,464,175 and
+``|q|`` below 2**37. With ``K`` at 1.0 one pixel LSB is two residue LSBs,
+so the full coarse range of 127 steps of 256 LSBs maps to about 16,256.
+
+Example: ``c`` = 10, ``r`` = 200, ``d`` = 1 and ``G`` = 4096 give
+``v`` = 40,960 + 3,200 - 1,024 = 43,136. With a reset sample of
+``c`` = 0, ``r`` = 130, ``d`` = 0 (``v_r`` = 2,080 + 1,024 = 3,104),
+``B`` = 0 and ``K`` = 1024, ``p`` = 40,032 and ``y`` = 1,251
+(40,032 / 32 = 1,251.0).
+
+Background calibration
+----------------------
+
+The converters inject the dither in the last coarse cycle, after the last
+comparison, so it moves the residue and not the coarse count. The analog
+dither is a quarter of the true inter-step gain ``S``. If the lane uses
+``G``, each sample keeps an error of ``(S - G) / 4`` in ``v`` with the sign of
+``d``. To see that error we need a value whose scene content is known, and
+the reset sample is one: it carries no light, sits at the column's reset
+level in every row and has no coarse error that changes from row to row. So
+we correlate the dither of each reset sample with the deviation of ``v_r``
+from a running reference of the lane's reset values. The scene never enters,
+and the loop works the same on lit and dark rows.
+
+Each lane keeps a reference ``m`` (26-bit signed). For every reset sample
+that it takes, the lane computes
+
+.. code-block:: text
+
+   e = clamp(v_r - m, -127, 127)
+   t = d_r ? +e : -e
+   m' = m + ((v_r - m) >> 4)
+
+where ``d_r`` is the reset sample's dither and the shift is arithmetic. The
+first reset sample that the lane takes after a core reset loads ``m = v_r``
+and gives ``t = 0``. From then on ``m`` follows every reset sample that the
+lane takes, across rows, so the first column of a row gets its term like
+any other. The term counts for the column's word only when its signal
+sample is taken too. A column
+offset or a coarse count of the reset level that differs from the
+neighbours only adds noise, because it is not correlated with ``d_r``.
+
+The column's word is then updated, when the row's calibration enable is set:
+
+.. code-block:: text
+
+   a1 = clamp(a + t, -8192, 8191)
+   if cal_step:  G' = clamp(G + sign(a1), 0, 262143);  a' = 0
+   else:         G' = G;  a' = a1
+
+With the enable clear the word is written back unchanged and ``m`` still
+follows the reset values. ``sign(0)`` is 0. Over 64 rows the accumulator
+gathers at most 64 terms of 127, so it stays below 8,191 in normal operation.
+It saturates only when a host writes a word near the limit through the bank
+access, and the bench does that.
+
+The top counts rows: at each ``row_sync`` the row index ``n`` becomes 0 when
+``row_first`` is high and ``(n + 1) mod 64`` otherwise, starting from 0 at
+core reset. ``cal_step`` is set for a row whose index is 63. A gain that is
+too low leaves positive errors on positive dither, so the accumulator grows
+and the gain steps up. The gain moves at most one LSB every 64 rows, so a
+column that starts 1% off (41 LSB) needs at least 2,624 rows. A fixed
+offset of a column's reset level enters every term with the dither's random
+sign, so it slows the loop near its target but does not bias it. The model
+holds the rule to a test that starts 1% high and 1% low, with 3 LSB rms
+column offsets and 1 LSB of noise on the reset level (model page, results).
+
+Pipeline
+--------
+
+=====  ================================================  ======
+Stage  Work                                              Edge
+=====  ================================================  ======
+S0     tile input register, free-running clock           1
+S1     ``c * G`` partial products and tree               2
+S2     final add, residue, dither term                   3
+S3     ``v_s - v_r - B``, and the reset sample's term    4
+       ``t`` with the reference ``m``
+S4     ``p * K``, first half                             5
+S5     ``p * K``, second half, accumulator               6
+S6     round, saturate, pixel register, gain step,       7
+       write-back register
+T1     pixel relay register in the top, strip B          8
+T2     pixel port register                               9
+=====  ================================================  ======
+
+A signal sample that is on the pins in cycle ``X`` gives its pixel on
+``pix_data`` in cycle X+9, against the limit of 13. The write-back of the
+column leaves the tile with the pixel at edge X+7.
+
+A lane takes its word from the queue with the reset sample, holds it for the
+signal sample, and carries it down the pipeline to the update. The reset and
+signal phase is kept by the lane from the order of taken samples, restarting
+at each ``row_sync``. S0 and everything that must see a ``row_sync`` (the
+queue, credits, phase, the row bus and the pending set) run on the
+free-running clock. S1 to S6 run on the lane's gated clock.
+
+A ``row_sync`` loads the set of its row into a pending register in each
+tile. Every stage that uses a field of the set loads it from the pending
+register when the row's first sample enters that stage. So black level
+switches at S3, digital gain at S4, and the calibration enable and
+``cal_step`` at S5.
+
+The lane's clock gate is open while ``row_blank`` is low or any of S0 to S6
+holds a sample. It is closed in blanking once the pipeline is empty. The
+gate cell has a test enable that ``scan_mode`` drives.
+
+Two-lane form
+-------------
+
+``LANES`` can be 2 or 4. For 3 the elaboration stops with a message, since
+twelve lanes cannot share the sixteen samples of a bus cycle evenly. At 2,
+lane ``j`` of tile ``t`` takes samples 4t+2j and 4t+2j+1 and the words of
+banks 4t+2j and 4t+2j+1. It processes the first sample in the cycle after
+S0 and the second one cycle later, so the bus may be valid at most every
+second cycle, a row takes 1,040 cycles and the throughput goal is missed.
+The tile's ports are the same in both forms.
+
+The count at the first synthesis decides ``LANES`` (runs page, first
+synthesis). We build 4.
+
+Banks and feeders
+-----------------
+
+Bank ``b`` is one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the wrapper
+``cadc_bank``, with the BIST pins inactive, ``A_DLY`` tied to 1 and all bit
+masks set. Its read data is captured by a register beside the pins with no
+logic between. The bank serves tile ``t = b / 4`` and slot ``k = b mod 4``.
+
+A global slot bit in the top alternates every cycle. A bank starts a read
+only in a read slot and a write only in a write slot, so each bank moves one
+word each way every second cycle, which is a lane's rate. The feeder drives
+the macro from registers.
+
+The feeder keeps a queue of four words in the lane full. It starts with four
+credits, spends one per read and gets one back with each ``coef_credit``. A
+word popped in the cycle after its reset sample enters S0 (edge ``e``) is
+replaced at the latest at edge e+7, in either slot phase:
+
+=================================  ==========
+Step                               Edge
+=================================  ==========
+pop, credit register in the tile   e+1
+credit counted in the feeder       e+2
+read address register (slot wait)  e+3 or e+4
+macro reads                        e+4 or e+5
+capture register                   e+5 or e+6
+queue                              e+6 or e+7
+=================================  ==========
+
+The word four columns later is needed at e+8, so one cycle is left. Gaps in
+``col_valid`` only add slack. A three-word queue would miss this in one slot
+phase.
+
+Rows and the feeder sequence
+----------------------------
+
+Only the feeder's row sequence may touch a word of the next row, and it does
+so in this order: flush, drain, bank access, prefetch. The ``row_sync`` of
+cycle R is in the top's port register at edge R+1 and in tile ``t``'s row
+bus register at edge R+t+2, and that tile's queues are empty from edge
+R+t+3. Pushes at that edge are lost.
+
+1. Flush. From edge R+2 every feeder stops reading and drops any read still
+   in flight, so no word read for the old row reaches a queue after its
+   flush.
+2. Drain. The feeder of tile ``t`` waits until edge R+t+4 and then until
+   ``coef_busy`` is low and its own write path is empty. ``coef_busy`` is
+   high while the slot's queue holds a word or the lane holds a word whose
+   write-back has not left.
+3. Access. A pending bank access for this bank is performed in the next
+   slot of its kind.
+4. Prefetch. Credits are set to four and word 0 is read in the next read
+   slot.
+
+After the last word of a row is read the feeder reads nothing more until the
+next ``row_sync``. Once the last write-back has been written (``coef_busy``
+low), an access may be served at any time. So a host can write the banks
+while rows are stopped.
+
+The least lead of ``row_sync`` follows from the worst case, tile 3 with a
+pending access: restart at R+7, access at R+8 or R+9, first read address at
+R+10 or R+11, queue at R+13. The first sample must be in S0 no earlier than
+R+14, so the first sample may be on the pins at R+13. We require R+14 to keep
+one cycle of margin. At minimum blanking the last write-back of the previous
+row is written at X+11 at the latest (last signal sample at X), the access
+goes at X+12 or X+13, and word 0 is in the queue by X+17, before the first
+sample enters S0 at X+18.
+
+Bank initialization
+-------------------
+
+After a core reset the feeders write ``{4096, 0}`` (gain 256.0, clear
+accumulator) to all 256 words of every bank, one write slot per word. Only
+then does the core raise its initialized level. Rows are accepted once this
+level and a received configuration set are both high at a ``row_sync``.
+
+Configuration ring controller
+-----------------------------
+
+The controller sits in the top's west strip on ``ring_clk`` behind the port
+registers. It is the ring's only node that reads frames. It delays the ring
+by 9 cycles and forms the read frames on the way, so it can check the CRC of
+a frame before the first CRC bit leaves and force that CRC to fail. Each
+tile adds one register stage, and the port registers add one each, 15 cycles
+in all.
+
+The staged set, the access registers and the flags are in the ring domain.
+Three level handshakes cross to the core: the set, the bank access and the
+clear of the core's flags. Each carries held data that is loaded in the ring
+domain before its request rises and has no asynchronous reset, so a ring
+reset cannot change it under a capture. The request has the ring reset, and
+the core captures on the synchronized request. The core returns an
+acknowledge level, which the ring synchronizes. The core's initialized
+level, its ``core_ready``, its three flags and its request for a set
+(``cfg_need``, high from the end of bank initialization until a set arrives)
+cross as synchronized levels. A bank access crosses once. Its read data comes
+back in held registers that the ring loads on the synchronized acknowledge.
+
+When the ring sees the initialized level fall while an access is busy, it
+drops the request and ends the access as refused. The core takes a request
+only while initialized, so an access is never served across a core reset.
+
+Resets and their least length
+-----------------------------
+
+Each level synchronizes each reset on its own clock with two flip-flops
+(asynchronous assertion, release on the clock). ``scan_mode`` bypasses the
+synchronizers. A tile never takes a synchronized reset from across the die.
+The least length of 4 cycles of the reset's own clock covers the
+synchronizers. Nothing else depends on the length. The other domain sees a
+reset only through the handshake levels. A ring reset of 4 ``ring_clk``
+cycles (200 ns, 28 core cycles) lasts long enough for the core to see the
+request fall and drop its acknowledge before the ring restarts.
+
+Clocks, modes and scan
+----------------------
+
+=============  ==========  ============================================
+Clock          Period      Registers
+=============  ==========  ============================================
+``clk``        7.142 ns    everything but the ring domain
+``ring_clk``   50 ns       ring controller, ring stages, scan shift
+=============  ==========  ============================================
+
+The clocks are asynchronous. In mode ``shift`` the clock mux in the top
+(wrapper ``cadc_clock_mux``, selected by ``scan_mode``) drives the core
+tree from ``ring_clk``, so shift has one clock. The tiles see that on their
+``clk`` pins. Clock gates (wrapper ``cadc_clock_gate``) are the kit's
+scan gate cell, with the test enable on ``scan_mode``.
+
+Scan flops are swapped in after floorplan and stitched by location after
+global placement, in chains by clock domain: four core chains in each tile
+that run west to east through the four tiles, three for the top's core
+registers and one for all ring registers, the tiles' ring stages included.
+No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The tile sizes come from the cell area at 62% utilization. With the
+estimate of 17,000 cells a tile and an average cell of 16 um2 that is
+about 440,000 um2, or 900 by 490 um. The width is set by what sits above
+the tile. Each tile carries two banks in each SRAM row, and two banks of
+416.64 um with a channel of 65 um take 898 um.
+
+The die stacks, south to north:
+
+==================================  =========
+Strip                               Height um
+==================================  =========
+margin for the core ring            17.5
+south strip, column bus buffers     15
+tiles                               490
+strip A, feeders of the lower row   75
+lower SRAM row                      118.78
+strip B, upper feeders and relay    85
+upper SRAM row                      118.78
+north strip, pixel port registers   25
+margin                              17.5
+==================================  =========
+
+That is about 963 um. Across, a 100 um west strip holds the row and ring
+port registers, the ring controller, the clock mux and the reset
+synchronizers. Four tiles take 3,600 um with three 30 um channels, and a
+30 um east strip holds the ``ring_out`` and ``scan_out`` registers. With
+the margins the die is about 3,855 um wide, 4.0 times its height.
+
+Both SRAM rows are R0, so their pins face south into strips A and B. A
+40 um placement keep-out stands at every SRAM pin face. SRAMs block Metal1
+to Metal4 and Metal5 runs east and west, so only the vertical channels
+carry signals north. Per tile that is 128 coefficient bits of the upper
+banks and 57 pixel bits.
+
+The tile's lanes are vertical slices, west to east, fed from the south and
+exchanging words at the north edge. Row, ring and scan pins are on the west
+and east edges at the same offsets, layer and order, so the four instances
+chain straight across the channels.
+
+The top's grid is a TopMetal1 and TopMetal2 mesh with Metal5 stripes over
+the SRAMs to their Metal4 pins. TopMetal2 lines wider than 5 um keep 5 um
+apart where they run side by side for over 50 um (the kit's TM2.bR). The
+tile's grid is Metal1 rails, vertical Metal4 straps that join them and
+horizontal Metal5 stripes, with its supply pins on Metal5. The drop budget
+is 1% in the tile and 2% in the top, 3% in all.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's: column bus 3.2 ns in, row
+control 3.9 ns in, pixels 3.6 ns out, ring and scan 20 ns in and out. All
+count from the mean clock arrival at the registers. The tile's budgets are
+derived from them:
+
+==================  =======  =========  ==========================================
+Tile port           Delay    Value ns   Derivation
+==================  =======  =========  ==========================================
+``col_*``           input    4.4        3.2 at the die pin, 1.2 for the buffer and
+                                        up to 2 mm of wire to the tile
+``row_in_*``        input    3.5        with ``row_out_*`` at 3.6 their sum covers
+``row_out_*``       output   3.6        a period, uncertainty and a 30 um channel
+``coef_*``          input    3.0        the feeders' registers sit above the tile
+``coef_credit``,    output   3.0        and leave 3.9 ns inside the top
+``coef_busy``,
+``wb_*``
+``pix_*``           output   3.0        the relay register sits in strip B
+``ring_*``          in, out  10         20 at the die pins, four hops of 50 ns
+``scan_*``          in, out  10         as the ring
+==================  =======  =========  ==========================================
+
+The top's tree brings the tiles' clock pins in earlier than its own
+registers by the tile's insertion (about 1.1 ns at the slow corner), so that
+top and tile registers line up. The SRAM clock pins are balanced with the
+tiles' clock pins. Insertion is at most 1.6 ns from the tile's clock pin and
+5.1 ns from the block's clock port, and skew is at most 0.5 ns in a tile and
+0.7 ns over all core registers.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact to this plan and generates the
+bench's cases. The testbench is self-checking at the top and tests the tile
+where it stands. Its runs are listed in the bench's header table and in the
+design review page.

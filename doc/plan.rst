@@ -117,7 +117,10 @@ too low leaves positive errors on positive dither, so the accumulator grows
 and the gain steps up. The gain moves at most one LSB every 64 rows, so a
 column that starts 1% off (41 LSB) needs at least 2,624 rows. A fixed
 offset of a column's reset level enters every term with the dither's random
-sign, so it slows the loop near its target but does not bias it. The model
+sign, so it slows the loop near its target but does not bias it. That holds
+while the offset from the lane's reference stays well inside the clamp of
+127 counts (about 8 LSB). A column whose reset level lies further out gets
+clipped terms of random sign and hardly calibrates. The model
 holds the rule to a test that starts 1% high and 1% low, with 3 LSB rms
 column offsets and 1 LSB of noise on the reset level (model page, results).
 
@@ -128,34 +131,40 @@ Pipeline
 Stage  Work                                              Edge
 =====  ================================================  ======
 S0     tile input register, free-running clock           1
-S1     ``c * G`` partial products and tree               2
-S2     final add, residue, dither term                   3
-S3     ``v_s - v_r - B``, and the reset sample's term    4
-       ``t`` with the reference ``m``
-S4     ``p * K``, first half                             5
-S5     ``p * K``, second half, accumulator               6
-S6     round, saturate, pixel register, gain step,       7
-       write-back register
+S1     ``c * G``, residue and dither term as partial     2
+       products, reduced to two rows
+S2     final add, ``v``                                  3
+S3     ``v_s - v_r - B``, and for a reset sample its     4
+       term ``t`` with the reference ``m``
+S4     ``p * K``, first half, and the column's word      5
+       update into the write-back register
+S5     ``p * K``, second half                            6
+S6     round, saturate, pixel register                   7
 T1     pixel relay register in the top, strip B          8
 T2     pixel port register                               9
 =====  ================================================  ======
 
 A signal sample that is on the pins in cycle ``X`` gives its pixel on
-``pix_data`` in cycle X+9, against the limit of 13. The write-back of the
-column leaves the tile with the pixel at edge X+7.
+``pix_data`` in cycle X+9, against the limit of 13. Its column's reset
+sample came in cycle X-1 or earlier and had its term in S3 by edge X+3, so
+the updated word leaves the tile at edge X+4, once the signal sample has
+been taken.
 
 A lane takes its word from the queue with the reset sample, holds it for the
-signal sample, and carries it down the pipeline to the update. The reset and
+signal sample and updates it as soon as the term is known. The reset and
 signal phase is kept by the lane from the order of taken samples, restarting
 at each ``row_sync``. S0 and everything that must see a ``row_sync`` (the
 queue, credits, phase, the row bus and the pending set) run on the
 free-running clock. S1 to S6 run on the lane's gated clock.
 
 A ``row_sync`` loads the set of its row into a pending register in each
-tile. Every stage that uses a field of the set loads it from the pending
-register when the row's first sample enters that stage. So black level
-switches at S3, digital gain at S4, and the calibration enable and
-``cal_step`` at S5.
+tile. When the row's first sample is taken, the pending set moves into an
+active set, and every stage that uses a field loads it from the active set
+when that first sample enters the stage. So black level switches at S3,
+digital gain at S4, and the calibration enable and ``cal_step`` at S4 for
+the word update. The active set is needed because a very short row can be
+followed so soon by the next ``row_sync`` that the pending register changes
+before the row's first sample has passed S4.
 
 The lane's clock gate is open while ``row_blank`` is low or any of S0 to S6
 holds a sample. It is closed in blanking once the pipeline is empty. The
@@ -239,9 +248,9 @@ pending access: restart at R+7, access at R+8 or R+9, first read address at
 R+10 or R+11, queue at R+13. The first sample must be in S0 no earlier than
 R+14, so the first sample may be on the pins at R+13. We require R+14 to keep
 one cycle of margin. At minimum blanking the last write-back of the previous
-row is written at X+11 at the latest (last signal sample at X), the access
-goes at X+12 or X+13, and word 0 is in the queue by X+17, before the first
-sample enters S0 at X+18.
+row leaves the tile at X+4 and is written at X+8 at the latest (last signal
+sample at X), the access goes at X+9 or X+10, and word 0 is in the queue by
+X+14, well before the first sample enters S0 at X+18.
 
 Bank initialization
 -------------------

@@ -142,10 +142,14 @@ Second review
      - The calibration had no reference for the output error, so on a lit
        scene the term was just the dither sign and gains wandered.
      - high
-     - The error is the change of ``p`` from the lane's previous pixel, and
-       a term counts only when the two dither signs differ (plan,
-       Background calibration).
-     - Model test: convergence from 1% off on lit and dark scenes
+     - The term correlates the reset sample's dither with the deviation of
+       the reset value from a running lane reference, which carries no
+       scene (plan, Background calibration). A first fix that compared each
+       pixel with the lane's previous one failed the model's convergence
+       test on a lit scene, because a column's coarse error against its
+       neighbour outweighs the dither error.
+     - Model test: convergence from 1% off on lit and dark scenes, and the
+       inverted rule drifting away
    * - S4
      - A core reset during a pending bank access left the ring's access
        busy for ever.

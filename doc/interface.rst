@@ -222,8 +222,12 @@ An accepted command clears ``done`` and ``refused`` and sets ``busy``. A
 command that is not accepted sets ``refused`` and changes nothing else.
 
 The bank serves the access when it holds no word of the current row. That
-is after the last write-back of a row, or between a ``row_sync`` and the
-first read of the next row, or at any time while no rows are running. A
+is after the last write-back of a full row, or between a ``row_sync`` and the
+first read of the next row, or at any time after a full row while no new row
+has started. A row that stops before its 512th sample still holds words of
+its bank in the queues until the next ``row_sync`` ends it, so an access
+made then waits for that ``row_sync`` and is served before the new row's
+prefetch. A
 write stores both halves together. A read loads ``ACC_DATA_HI`` and
 ``ACC_DATA_LO`` with the word. Then ``busy`` falls and ``done`` rises. While
 rows run at full rate an access is served in the first blanking after the

@@ -348,7 +348,8 @@ margin                              17.5
 That is about 963 um. Across, a 100 um west strip holds the row and ring
 port registers, the ring controller, the clock mux and the reset
 synchronizers. Four tiles take 3,600 um with three 30 um channels, and a
-30 um east strip holds the ``ring_out`` and ``scan_out`` registers. With
+30 um east strip holds the ``ring_out`` port registers. The scan outputs
+come straight from the last flip-flop of each chain. With
 the margins the die is about 3,855 um wide, 4.0 times its height.
 
 Both SRAM rows are R0, so their pins face south into strips A and B. A
@@ -389,8 +390,11 @@ Tile port           Delay    Value ns   Derivation
 ``coef_busy``,
 ``wb_*``
 ``pix_*``           output   3.0        the relay register sits in strip B
-``ring_*``          in, out  10         20 at the die pins, four hops of 50 ns
-``scan_*``          in, out  10         as the ring
+``ring_*``          in, out  25         a hop between tiles needs the sum of
+                                        both at least one period, less the
+                                        uncertainty
+``scan_*``          in, out  25         as the ring, and above the 20 ns at the
+                                        die pins plus the wire to tile 0 or 3
 ==================  =======  =========  ==========================================
 
 The top's tree brings the tiles' clock pins in earlier than its own

@@ -68,16 +68,26 @@ module cadc_row_ctrl (
 
   // Row acceptance
   logic accepted;
+  logic ready;
 
-  assign core_ready = core_init & cfg_valid;
+  assign ready = core_init & cfg_valid;
   assign row_start = row_sync_q;
-  assign row_accept = core_ready;
+  assign row_accept = ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= 1'b0;
     end else if (row_sync_q) begin
-      accepted <= core_ready;
+      accepted <= ready;
+    end
+  end
+
+  // The ring synchronizes this level, so it must leave a single flip-flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= ready;
     end
   end
 

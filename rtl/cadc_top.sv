@@ -280,9 +280,7 @@ module cadc_top (
   assign tile_col_valid = {4{col_valid}} & take;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cadc_tile #(
-    .LANES (4)
-  ) u_tile0 (
+  cadc_tile u_tile0 (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),
@@ -319,9 +317,7 @@ module cadc_top (
     .pix_data         (tile_pix_data[0 +: 56])
   );
 
-  cadc_tile #(
-    .LANES (4)
-  ) u_tile1 (
+  cadc_tile u_tile1 (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),
@@ -358,9 +354,7 @@ module cadc_top (
     .pix_data         (tile_pix_data[56 +: 56])
   );
 
-  cadc_tile #(
-    .LANES (4)
-  ) u_tile2 (
+  cadc_tile u_tile2 (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),
@@ -397,9 +391,7 @@ module cadc_top (
     .pix_data         (tile_pix_data[112 +: 56])
   );
 
-  cadc_tile #(
-    .LANES (4)
-  ) u_tile3 (
+  cadc_tile u_tile3 (
     .clk              (core_clk),
     .rst_n            (rst_n),
     .ring_clk         (ring_clk),

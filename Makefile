@@ -1,0 +1,61 @@
+# Column ADC back end: physical flow of cadc_tile and cadc_top
+
+CADC_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# Yosys's abc can hang without a terminal when TMPDIR is long.
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := help
+
+include flow/common/flow.mk
+include flow/cadc_tile/rules.mk
+-include flow/cadc_top/rules.mk
+
+.PHONY: help
+help:
+	@echo "make LEVEL-STAGE   LEVEL cadc_tile or cadc_top, STAGE one of: $(STAGES)"
+	@echo "make ci            tile to global placement with its checks"
+	@echo "make count         cell counts of the tile at 4 and 2 lanes and of the top"
+
+# CI: the tile to global placement with its checks. A level adds its own as
+# a further prerequisite of ci.
+.PHONY: ci
+ci: cadc_tile-ci
+
+# Placed-cell estimate at first synthesis, ABC's buffers left out
+COUNT_REPORT = build/cadc_tile/count.txt
+TILE_STAT = build/cadc_tile/reports/ihp-sg13g2/cadc_tile
+TOP_STAT = build/cadc_top/reports/ihp-sg13g2/cadc_top/base/synth_stat.txt
+
+.PHONY: count
+count:
+	$(MAKE) cadc_tile-synth cadc_tile_VARIANT=lanes4
+	$(MAKE) cadc_tile-synth
+	$(MAKE) cadc_top-synth
+	$(PYTHON) flow/common/count_cells.py "cadc_tile, 4 lanes x4=$(TILE_STAT)/lanes4/synth_stat.txt" \
+	  "cadc_top=$(TOP_STAT)" > $(COUNT_REPORT)
+	$(PYTHON) flow/common/count_cells.py "cadc_tile, 2 lanes x4=$(TILE_STAT)/base/synth_stat.txt" \
+	  "cadc_top=$(TOP_STAT)" >> $(COUNT_REPORT)
+	cat $(COUNT_REPORT)
+
+# Landing check, the README's test command: model tests, the bench with its
+# mutants at both levels, the tile's flow to global placement with its checks,
+# and the early sign-off runs on the placed tile and the synthesized top.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: check model-test function-check early-check
+check: model-test function-check ci early-check
+
+model-test:
+	cd model && $(PYTHON) -m unittest discover -s . -q
+	find model -name __pycache__ -prune -exec rm -rf {} +
+
+function-check:
+	signoff run signoff/cadc_top.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/cadc_tile.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_function
+
+early-check: cadc_tile-gp cadc_top-netlist
+	signoff run signoff/cadc_tile.toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early
+	signoff run signoff/cadc_top.toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early

@@ -1,0 +1,70 @@
+# cadc_top settings for OpenROAD-flow-scripts, by stage
+
+export CADC_HOME
+export DESIGN_NAME = cadc_top
+export PLATFORM = ihp-sg13g2
+
+TOP_FLOW = $(CADC_HOME)/flow/cadc_top
+COMMON_FLOW = $(CADC_HOME)/flow/common
+
+# Macros
+# The tile's views come from its own run. Until they exist the tile stays a black box
+# and only synthesis can run.
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CADC_TILE_VIEWS ?= $(CADC_HOME)/build/cadc_tile/results/ihp-sg13g2/cadc_tile/base
+TILE_LEF = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile.lef)
+TILE_SLOW_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_slow.lib)
+TILE_FAST_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_fast.lib)
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+export CORNERS = slow fast
+
+# Synthesis
+# The tile's RTL stays in the design so its ports are known, but it is never mapped here.
+export VERILOG_FILES = $(addprefix $(CADC_HOME)/rtl/, \
+  cadc_top.sv cadc_clock_mux.sv cadc_reset_sync.sv cadc_sync.sv cadc_crc8.sv \
+  cadc_ring_ctrl.sv cadc_ring_core.sv cadc_row_ctrl.sv cadc_feeder.sv cadc_bank.sv \
+  cadc_tile.sv cadc_lane.sv cadc_lane_input.sv cadc_coef_queue.sv cadc_clock_gate.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = cadc_tile
+export SYNTH_SCRIPT = $(TOP_FLOW)/synth.tcl
+export SDC_FILE = $(CADC_HOME)/constraints/cadc_top.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_AREA = 1
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(COMMON_FLOW)/check_grid.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export CADC_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

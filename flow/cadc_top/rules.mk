@@ -1,0 +1,68 @@
+# cadc_top targets
+
+$(eval $(call level,cadc_top))
+
+# Files that the hooks source, by the stage that reads them
+cadc_top_synth_FILES = constraints/cadc_top.func.sdc
+cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
+cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl
+cadc_top_cts_FILES = constraints/cadc_top.func.sdc
+
+cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts
+
+# Netlist alone, for the early sign-off run while the tile has no views yet
+.PHONY: cadc_top-netlist
+cadc_top-netlist:
+	$(call orfs,cadc_top) do-yosys-canonicalize do-yosys
+
+SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_TILE_VIEWS ?= $(cadc_tile_RESULTS)
+TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)_slow_1p08V_125C.lib $(wildcard $(TOP_TILE_VIEWS)/cadc_tile_slow.lib)
+TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_LIBS)_fast_1p32V_m55C.lib $(wildcard $(TOP_TILE_VIEWS)/cadc_tile_fast.lib)
+
+# Placed timing at both corners, against the functional constraints
+.PHONY: cadc_top-timing
+cadc_top-timing: cadc_top-place
+	CADC_HOME=$(CADC_HOME) CADC_TIMING_DB=$(cadc_top_RESULTS)/3_place.odb \
+	  CADC_TIMING_SDC=$(CADC_HOME)/constraints/cadc_top.func.sdc CADC_TIMING_OUT=$(cadc_top_REPORTS)/place_timing.rpt \
+	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/timing_report.tcl \
+	  > $(cadc_top_LOGS)/place_timing.log 2>&1 || (tail -20 $(cadc_top_LOGS)/place_timing.log; false)
+	@sed -n '/== slow/,/== Worst setup paths/p' $(cadc_top_REPORTS)/place_timing.rpt | head -60
+
+# Floorplan facts of the placed top and the floorplan check
+TOP_SCAN_INS = scan_in[4] scan_in[5] scan_in[6] u_tile3/scan_out[4]
+TOP_SCAN_OUTS = scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+
+.PHONY: cadc_top-floorplan-report cadc_top-check-floorplan
+cadc_top-floorplan-report: cadc_top-gp
+	CADC_HOME=$(CADC_HOME) CADC_REPORT_DB=$(cadc_top_RESULTS)/3_3_place_gp.odb \
+	  CADC_REPORT_JSON=$(cadc_top_REPORTS)/floorplan.json \
+	  CADC_SCAN_INS="$(TOP_SCAN_INS)" CADC_SCAN_OUTS="$(TOP_SCAN_OUTS)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/floorplan_report.tcl \
+	  > $(cadc_top_LOGS)/floorplan_report.log 2>&1 || (tail -20 $(cadc_top_LOGS)/floorplan_report.log; false)
+
+cadc_top-check-floorplan: cadc_top-floorplan-report
+	$(PYTHON) scripts/check_floorplan.py --report $(cadc_top_REPORTS)/floorplan.json \
+	  --targets flow/cadc_top/floorplan.toml --settings $(cadc_top_STAMPS)/vars.txt \
+	  --sizing $(cadc_top_RESULTS)/floorplan_sizing.json
+
+# Picture of the placed top: tiles, SRAMs, keep-outs and the cells by group
+.PHONY: cadc_top-picture
+cadc_top-picture: cadc_top-place
+	CADC_PICTURE_DB=$(cadc_top_RESULTS)/3_place.odb CADC_PICTURE_BOXES=$(cadc_top_RESULTS)/3_place_boxes.txt \
+	  openroad -no_init -no_splash -exit flow/cadc_top/picture_dump.tcl > $(cadc_top_LOGS)/picture.log 2>&1
+	klayout -zz -r flow/cadc_top/picture.py -rd boxes=$(cadc_top_RESULTS)/3_place_boxes.txt \
+	  -rd out=runs/cadc_top_placed.png -rd width=2400
+	rm -f runs/cadc_top_placed.gds
+
+# The chain report must fail on a broken chain.
+.PHONY: cadc_top-scan-check-bad
+cadc_top-scan-check-bad: cadc_top-gp
+	@mkdir -p $(cadc_top_WORK)/scratch/scan_bad
+	@if CADC_HOME=$(CADC_HOME) CADC_SCAN_DB=$(cadc_top_RESULTS)/3_3_place_gp.odb REPORTS_DIR=$(cadc_top_WORK)/scratch/scan_bad \
+	  openroad -no_init -no_splash -exit $(CADC_HOME)/flow/cadc_top/scan_check_bad.tcl > $(cadc_top_LOGS)/scan_check_bad.log 2>&1; then \
+	  echo "the chain report passed a broken chain"; false; \
+	else grep -E 'FLW-09(45|46|47|48|49)' $(cadc_top_LOGS)/scan_check_bad.log && echo "the chain report failed the broken chain, as it must"; fi

@@ -1,0 +1,6 @@
+# Every supply net must reach its grid before placement
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    check_power_grid -net [$net getName]
+  }
+}

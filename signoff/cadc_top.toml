@@ -1,0 +1,44 @@
+include = "signoff/cadc_top.limits.toml"
+design = "designs/cadc_top.json"
+patience = 6
+
+[files]
+synth = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/1_2_yosys.v"
+odb = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/6_final.odb"
+gds = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "cadc_tile"
+lef = "build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/cadc_tile.lef"
+gds = "build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/6_final.gds"
+lib = { slow = "build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/cadc_tile_slow.lib", typical = "build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/cadc_tile_typ.lib", fast = "build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/cadc_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cadc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cadc_top.shift.sdc"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets from the pins, released through two-stage synchronizers in each level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the raw resets reach the flip-flops in shift"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"

@@ -48,7 +48,10 @@ cycles, first the 16 reset samples and then the 16 signal samples of columns
 ``16g`` to ``16g+15``. A full row has 512 valid cycles. The first valid cycle
 after ``row_sync`` is a reset sample, and the phase alternates from there.
 ``col_valid`` may be low between any two valid cycles of a row, and the bus
-has no backpressure.
+has no backpressure. The block is built with two lanes a tile (plan,
+"Two-lane form"), so ``col_valid`` must never be high in two cycles in a
+row. What the block does with a valid cycle that follows another is not
+specified.
 
 The timing generator must keep these rules:
 
@@ -58,7 +61,8 @@ Rule                                       Cycles
 first sample of a row after ``row_sync``   at least 14 (cycle R+14)
 last sample of a row before next row_sync  at least 1
 blanking, last sample to next first one    at least 16
-row period at full rate                    528
+cycles from one valid cycle to the next    at least 2
+row period at full rate                    1,040
 =========================================  =========
 
 A sample at the pins in cycle ``c`` is taken into the lanes when all of the
@@ -90,10 +94,10 @@ Pixel stream
 
 The 16 pixels of column group ``g`` leave together in one cycle with
 ``pix_valid`` high. ``pix_valid`` is high for one cycle per column group,
-so a full row gives 256 transfers, at most one every second cycle. The
+so a full row gives 256 transfers, at most one every fourth cycle. The
 signal samples of group ``g`` enter at cycle ``X``, and its pixels are on
-``pix_data`` in cycle X+9 with ``pix_valid`` high. The latency is fixed at 9
-cycles. While ``pix_valid`` is low, ``pix_data`` holds the last transfer
+``pix_data`` in cycle X+10 with ``pix_valid`` high. The latency is fixed at
+10 cycles. While ``pix_valid`` is low, ``pix_data`` holds the last transfer
 (zero after a core reset).
 
 Configuration ring

@@ -181,8 +181,20 @@ S0 and the second one cycle later, so the bus may be valid at most every
 second cycle, a row takes 1,040 cycles and the throughput goal is missed.
 The tile's ports are the same in both forms.
 
-The count at the first synthesis decides ``LANES`` (runs page, first
-synthesis). We build 4.
+The count at the first synthesis decides ``LANES``: whichever form comes
+nearer 80,000 placed cells in all (four tiles and the top, ABC's buffers
+left out) is built. The lanes came out larger than the estimate of 17,000
+cells a tile. At 4 lanes the block had 98,331 cells and at 2 it had 71,055
+(runs page, first synthesis), so the rule picks 2 and the design is built
+with ``LANES = 2``. A row then takes 1,040 cycles against the goal of 528,
+about 43 frames a second at 3,072 rows, and that goal stands as a listed
+miss. The four-lane form stays in the RTL and elaborates, but it is not
+the design that is hardened or signed off.
+
+At 2 lanes a bank gives a word at most every fourth cycle, so the credit
+loop of the next section has eight cycles to spare, and the pixel of the first sample
+of a lane waits one cycle for the second, so the 16 pixels still leave
+together, at X+10 on the pins.
 
 Banks and feeders
 -----------------

@@ -12,6 +12,7 @@ export TMPDIR := /tmp
 include flow/common/flow.mk
 include flow/cadc_tile/rules.mk
 -include flow/cadc_top/rules.mk
+include checks/rules.mk
 
 .PHONY: help
 help:
@@ -46,7 +47,7 @@ count:
 SIGNOFF_OUT = build/signoff
 
 .PHONY: check model-test function-check early-check
-check: model-test function-check ci early-check
+check: model-test reset-check reset-check-bad function-check ci early-check
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . -q
@@ -56,6 +57,9 @@ function-check:
 	signoff run signoff/cadc_top.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/cadc_tile.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_function
 
+# Both levels run even when the first fails, so one landing shows every failing item.
 early-check: cadc_tile-gp cadc_top-netlist
-	signoff run signoff/cadc_tile.toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early
-	signoff run signoff/cadc_top.toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early
+	@status=0; \
+	signoff run signoff/cadc_tile.toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early || status=1; \
+	signoff run signoff/cadc_top.toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early || status=1; \
+	exit $$status

@@ -278,7 +278,8 @@ A core reset alone leaves the ring registers as they are and ends a busy
 bank access as refused. The core takes no row until the set has arrived
 again. A ring reset alone leaves the banks, rows and pixels running. The set
 in use stays until the defaults arrive and a ``row_sync`` loads them.
-``ring_out_*`` is low during a ring reset. ``pix_valid`` is low during a
+``ring_out_*`` is low during a ring reset, and stays low after the release
+until the first bit received after it comes out, 15 cycles later. ``pix_valid`` is low during a
 core reset and after it until the first accepted row gives pixels.
 
 A ring frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
@@ -305,8 +306,9 @@ Ports of cadc_tile
 ------------------
 
 The tile is hardened once and placed four times. Its parameter ``LANES``
-is 4. The table is for bank slot ``k`` (0 to 3), which is bank 4t+k of tile
-``t``.
+is 2 in the built design and may be 4. The table is for bank slot ``k``
+(0 to 3), which is bank 4t+k of tile ``t``. With two lanes, lane ``j``
+serves slots 2j and 2j+1.
 
 =====================  =====  =====  ===========================================
 Port                   Dir    Width  Edge and function

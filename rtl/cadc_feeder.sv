@@ -126,8 +126,10 @@ module cadc_feeder #(
           end
         end
         STATE_DRAIN: begin
-          if (leave_drain) begin
-            state <= row_granted ? STATE_ROW : STATE_IDLE;
+          if (leave_drain && row_granted) begin
+            state <= STATE_ROW;
+          end else if (leave_drain) begin
+            state <= STATE_IDLE;
           end
         end
         STATE_ROW: begin

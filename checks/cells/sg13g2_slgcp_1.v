@@ -1,0 +1,19 @@
+// Scan clock gate: the enable is latched while CLK is low
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  SCE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

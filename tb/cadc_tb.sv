@@ -3,23 +3,29 @@
 // Self-checking testbench of cadc_top. A core model (banks, row counter,
 // take rule, sets, flags) predicts every pixel transfer, and a ring model
 // predicts every read frame and the register values behind it. Each run
-// below is one plusargs entry and ends with BENCH PASS or BENCH FAIL.
+// below is one plusargs entry and ends with BENCH PASS or BENCH FAIL. The
+// column bus is paced for the two-lane build, one valid cycle in two.
 //
 //   Run                  Covers
-//   +test=workload       130 full-rate rows (lead 14, blanking 16), lit scene, calibration
+//   +test=workload       130 rows at the full rate of 1,040 cycles, lit scene, calibration
 //                        on, two gain steps in every column
 //   +test=model          replay of the reference model's row cases
 //   +test=config         R1, commits at every core-cycle offset around a row boundary
 //   +test=access         R2 and R6, bank access at minimum blanking and lead, refused while
 //                        busy, reads and writes while rows run and while they are stopped
 //   +test=long_blank     R3, long blanking with distinct gains in words 0 to 4
-//   +test=core_reset     R4 and R5, rst_n alone in each phase of a row, pending access
+//   +test=core_reset     R4 and R5, rst_n alone in each phase of a row, pending access,
+//                        a commit held behind a transfer that waits for the core
 //   +test=ring_reset     R4, ring_rst_n alone in mid-traffic and in each cycle of a transfer
 //   +test=both_resets    both resets at their least length from random inputs
-//   +test=rows           R5, short, long and early rows, gaps, flags with STATUS and CLEAR
+//   +test=rows           R5, short, long and early rows, gaps, flags with STATUS and CLEAR,
+//                        flag events swept across the arrival of a clear
 //   +test=ring_errors    failing and cut frames, other ops, the reference frame cases
 //   +test=saturation     accumulator, gain and pixel saturation, rounding ties, the row
 //                        count of the first row after a core reset
+//
+// Every run toggles scan_in in functional mode, which must change nothing. scan_out
+// is not checked there, since the stitched netlist shows its last chain flop on it.
 
 module cadc_tb;
   import cadc_tb_pkg::*;
@@ -160,6 +166,9 @@ module cadc_tb;
 
   always @(posedge ring_clk) ring_cycle++;
 
+  // The core clock can be stopped where only the ring is exercised
+  bit clk_stopped = 1'b0;
+
   function automatic realtime posedge_time(longint target);
     return last_posedge_time + real'(target - cycle) * clk_period;
   endfunction
@@ -177,12 +186,14 @@ module cadc_tb;
   localparam int SET_FROM_RING_RESET = 2;
 
   localparam int INIT_CYCLES = 500;
+  localparam realtime NEVER = 1.0e15;
 
   typedef struct {
     logic [15:0] black;
     logic [11:0] dgain;
     logic        cal;
     realtime     sent;
+    realtime     start;
     realtime     deadline;
     bit          required;
     bit          valid;
@@ -243,6 +254,7 @@ module cadc_tb;
   int row_index = 0;
 
   transfer_t transfers[$];
+  longint last_transfer_cycle = -1000;
   logic [223:0] last_pixels = '0;
   int max_latency = -1;
   int transfer_total = 0;
@@ -352,9 +364,35 @@ module cadc_tb;
     entry.required = core_state_at(t) == READY;
     transfer_time = (origin == SET_FROM_RING_RESET ? 22.0 : 20.0) * ring_period;
     start = transfer_free_time > t ? transfer_free_time : t;
-    entry.deadline = start + transfer_time;
+    entry.start = start;
+    entry.deadline = rst_n === 1'b1 ? start + transfer_time : NEVER;
     if (origin != SET_FROM_CORE_RESET) transfer_free_time = entry.deadline;
     sets.push_back(entry);
+  endfunction
+
+  // A transfer waits while the core is held in reset. Commits behind it are
+  // held and take the staged values of the moment they are sent.
+  function automatic void release_held_sets(realtime t);
+    realtime free_time = t;
+    foreach (sets[i]) begin
+      if (sets[i].valid && sets[i].origin != SET_FROM_CORE_RESET && sets[i].deadline == NEVER) begin
+        if (sets[i].start == NEVER) sets[i].start = free_time;
+        if (sets[i].start > free_time) free_time = sets[i].start;
+        sets[i].deadline = free_time + (sets[i].origin == SET_FROM_RING_RESET ? 22.0 : 20.0) * ring_period;
+        free_time = sets[i].deadline;
+        transfer_free_time = free_time;
+      end
+    end
+  endfunction
+
+  function automatic void restage_held_sets();
+    foreach (sets[i]) begin
+      if (sets[i].valid && sets[i].start == NEVER) begin
+        sets[i].black = staged_black;
+        sets[i].dgain = staged_dgain;
+        sets[i].cal = staged_cal;
+      end
+    end
   endfunction
 
   function automatic int newest_set_before(realtime t);
@@ -442,6 +480,7 @@ module cadc_tb;
     predictions.delete();
     foreach (sets[i]) begin
       if (sets[i].deadline > now) sets[i].required = 1'b0;
+      if (sets[i].deadline == NEVER && sets[i].origin != SET_FROM_CORE_RESET) sets[i].valid = 1'b0;
       if (!core_is_ready && sets[i].origin == SET_FROM_CORE_RESET && i >= set_floor) sets[i].valid = 1'b0;
     end
     transfer_free_time = now;
@@ -449,7 +488,10 @@ module cadc_tb;
 
   always @(negedge rst_n) if (checks_on) core_reset_model();
 
-  always @(posedge rst_n) core_release_time = $realtime;
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+    if (checks_on) release_held_sets($realtime);
+  end
 
   always @(negedge ring_rst_n) if (ring_checks_on) ring_reset_model();
 
@@ -557,6 +599,14 @@ module cadc_tb;
       if (row_sync) start_row(cycle - 1);
       if (col_valid) take_sample(cycle - 1);
     end
+  end
+
+  // The stimulus itself keeps the two-lane pacing of the bus
+  logic previous_valid = 1'b0;
+
+  always @(posedge clk) begin
+    if (col_valid === 1'b1 && previous_valid === 1'b1) stimulus_error("col_valid high in two cycles in a row");
+    previous_valid = col_valid;
   end
 
   //--------------------------------------------------------------------------
@@ -752,6 +802,8 @@ module cadc_tb;
             transfer_t entry;
             int latency;
             entry = transfers.pop_front();
+            if (cycle - last_transfer_cycle < TRANSFER_SPACING)
+              report_error($sformatf("transfers %0d cycles apart", cycle - last_transfer_cycle));
             latency = int'(cycle - entry.sample_cycle);
             if (latency > max_latency) max_latency = latency;
             if (latency != PIXEL_LATENCY)
@@ -770,6 +822,7 @@ module cadc_tb;
             model_pixel_index++;
           end
           last_pixels = pix_data;
+          last_transfer_cycle = cycle;
           transfer_total++;
         end else if (pix_valid !== 1'b0) begin
           report_error("pix_valid unknown");
@@ -785,6 +838,12 @@ module cadc_tb;
         end
       end
     end
+  end
+
+  // Functional mode: scan_in toggles
+  always @(negedge ring_clk) begin
+    if (scan_mode === 1'b0 && scan_en === 1'b0)
+      scan_in <= {scan_in[6:0], scan_in[7] ^ scan_in[5] ^ scan_in[4] ^ scan_in[3]};
   end
 
   //--------------------------------------------------------------------------
@@ -839,9 +898,18 @@ module cadc_tb;
         end
         for (int i = ST_EARLY_SAMPLE; i <= ST_LONG_ROW; i++) if (data[i]) flag_clear(i, t);
       end
-      REG_BLACK: staged_black = data;
-      REG_DGAIN: staged_dgain = data[11:0];
-      REG_CAL: staged_cal = data[0];
+      REG_BLACK: begin
+        staged_black = data;
+        restage_held_sets();
+      end
+      REG_DGAIN: begin
+        staged_dgain = data[11:0];
+        restage_held_sets();
+      end
+      REG_CAL: begin
+        staged_cal = data[0];
+        restage_held_sets();
+      end
       REG_COMMIT: push_set(SET_FROM_COMMIT, t);
       REG_ACC_ADDR: acc_addr = data[11:0];
       REG_ACC_DATA_LO: begin
@@ -1035,6 +1103,7 @@ module cadc_tb;
   localparam int JOB_FRAME = 0;
   localparam int JOB_IDLE = 1;
   localparam int JOB_RESET = 2;
+  localparam int JOB_MARKERS = 3;
 
   typedef struct {
     int          kind;
@@ -1093,6 +1162,11 @@ module cadc_tb;
           if (job_step == 0) ring_sync_tag = active_job.tag;
         end
         JOB_RESET: if (job_step == 0) ring_rst_n <= #1 1'b0;
+        JOB_MARKERS: begin
+          sync_value = 1'b1;
+          data_value = job_step % 2;
+          ring_sync_tag = 0;
+        end
         default: ;
       endcase
       job_step++;
@@ -1459,6 +1533,7 @@ module cadc_tb;
         push_step(STEP_SYNC, core_request_first, -1, core_request_scene);
         for (int i = 1; i < core_request_lead; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
         for (int k = 0; k < core_request_samples; k++) begin
+          if (k > 0) for (int i = 1; i < SAMPLE_SPACING; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
           if (k == core_request_gap || k == core_request_gap_2) push_step(STEP_LEAD, 1'b0, -1, 0);
           push_step(STEP_SAMPLE, 1'b0, k, core_request_scene);
         end
@@ -1505,7 +1580,7 @@ module cadc_tb;
       STEP_RANDOM: begin
         row_sync <= random_range(0, 40) == 0;
         row_first <= random32() % 2;
-        col_valid <= random32() % 2;
+        col_valid <= col_valid === 1'b1 ? 1'b0 : logic'(random32() % 2);
         col_data <= random_bus();
         row_blank <= random32() % 2;
       end
@@ -1539,7 +1614,8 @@ module cadc_tb;
   endtask
 
   // Row with its row_sync in the next cycle (or in cycle start) and its first
-  // sample lead cycles later. A gap puts one idle cycle ahead of that sample.
+  // sample lead cycles later. Samples follow every SAMPLE_SPACING cycles, and
+  // a gap puts one more idle cycle ahead of that sample.
   task automatic drive_row(int scene, int lead, int samples, bit first, int gap = -1, int gap_2 = -1,
                            longint start = -1);
     core_call(CORE_ROW, scene, lead, samples, first, gap, gap_2, start);
@@ -1598,14 +1674,14 @@ module cadc_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Full rows at the row period of the specification until told to stop
+  // Full rows at the least blanking until told to stop
   bit stream_stop = 1'b0;
 
   task automatic stream_rows(int scene, bit first);
     while (!stream_stop) begin
       drive_row(scene, MIN_LEAD, ROW_SAMPLES, first);
       first = 1'b0;
-      drive_idle(2);
+      drive_idle(MIN_BLANK_TAIL);
     end
   endtask
 
@@ -1628,7 +1704,7 @@ module cadc_tb;
     col_data = '0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in = '0;
+    scan_in = 8'h5B;
     ring_in_sync = 1'b0;
     ring_in_data = 1'b0;
     wait_cycles(3);
@@ -1666,7 +1742,7 @@ module cadc_tb;
     blank_mode = BLANK_REAL;
     for (int row = 0; row < 130; row++) begin
       drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, row == 0);
-      drive_idle(2);
+      drive_idle(FULL_RATE_TAIL);
     end
     drain(30);
 
@@ -1733,7 +1809,7 @@ module cadc_tb;
     for (int row = 0; row < row_count; row++) begin
       if (model_ctrl[row][0]) begin
         drive_row(SCENE_FILE, MIN_LEAD, ROW_SAMPLES, model_ctrl[row][1]);
-        drive_idle(2);
+        drive_idle(FULL_RATE_TAIL);
         file_row_base += ROW_SAMPLES;
       end else begin
         drive_row(SCENE_FILE, MIN_LEAD, 0, model_ctrl[row][1]);
@@ -1754,6 +1830,7 @@ module cadc_tb;
     logic cal;
     int first_tag;
     int frames;
+    int ring_wait;
     realtime commit_end;
     longint boundary;
     logic [31:0] word;
@@ -1774,31 +1851,27 @@ module cadc_tb;
       else dgain = dgain == 12'h400 ? 12'h470 : 12'h400;
       if ((k + 4) % 10 == 9) cal = ~cal;
 
-      first_tag = 0;
-      frames = 1;
-      if (black != staged_black) begin
-        first_tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_BLACK, black), FRAME_BITS);
-        frames++;
-      end
-      if (dgain != staged_dgain) begin
+      // Idle ring ahead of the frames, so that row A can start before the commit
+      frames = 1 + int'(black != staged_black) + int'(dgain != staged_dgain) + int'(cal != staged_cal);
+      ring_wait = int'($ceil(((ROW_PERIOD + 12) * clk_period - frames * FRAME_BITS * ring_period) / ring_period));
+      if (ring_wait < 0) ring_wait = 0;
+      first_tag = ring_tags + 1;
+      if (ring_wait > 0) void'(ring_push(JOB_IDLE, '0, ring_wait));
+      if (black != staged_black)
+        void'(ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_BLACK, black), FRAME_BITS));
+      if (dgain != staged_dgain)
         void'(ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_DGAIN, {4'h0, dgain}), FRAME_BITS));
-        if (first_tag == 0) first_tag = ring_tags;
-        frames++;
-      end
-      if (cal != staged_cal) begin
+      if (cal != staged_cal)
         void'(ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_CAL, {15'h0, cal}), FRAME_BITS));
-        frames++;
-      end
       void'(ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_COMMIT, 16'h0001), FRAME_BITS));
-      if (first_tag == 0) first_tag = ring_tags;
 
       while (!ring_start_time.exists(first_tag)) @(negedge clk);
-      commit_end = ring_start_time[first_tag] + (FRAME_BITS * frames - 0.5) * ring_period;
+      commit_end = ring_start_time[first_tag] + (ring_wait + FRAME_BITS * frames - 0.5) * ring_period;
 
       // Row A ends three cycles before the boundary, row B starts there
       boundary = cycle + longint'($ceil((commit_end + k * clk_period - last_posedge_time) / clk_period)) - 1;
       drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0, -1, -1, boundary - ROW_PERIOD);
-      drive_idle(2);
+      drive_idle(FULL_RATE_TAIL);
       drive_row(SCENE_LIT, MIN_LEAD, 64, 1'b0);
       row_after[k] = last_seq;
       new_set[k] = sets.size() - 1;
@@ -1833,6 +1906,7 @@ module cadc_tb;
   // R2 and R6: bank access at minimum blanking and lead while rows run
   task automatic test_access();
     logic [31:0] word;
+    int late_banks [8] = '{3, 3, 7, 7, 11, 11, 15, 15};
     int banks [5] = '{0, 13, 6, 15, 8};
     int words [5] = '{0, 1, 2, 255, 255};
     longint next_sync;
@@ -1847,8 +1921,8 @@ module cadc_tb;
           acc_setup(banks[i], words[i], {18'(4096 + 300 * (i + 1) * ((i % 2) ? -1 : 1)), 14'(i * 37 - 150)});
 
           // Command ends about 60 cycles into the next row
-          next_sync = last_row_sync_driven + ROW_PERIOD;
-          while (cycle > next_sync - 240) next_sync += ROW_PERIOD;
+          next_sync = last_row_sync_driven + MIN_BLANK_PERIOD;
+          while (cycle > next_sync - 240) next_sync += MIN_BLANK_PERIOD;
           ring_write_ending_near(REG_ACC_CMD, 16'h0001, next_sync + 60);
 
           // A second command while the first is surely busy
@@ -1857,16 +1931,16 @@ module cadc_tb;
             expect_register(REG_ACC_STATUS, 16'hFFFF, 16'h0005, "command while busy");
             acc_wait(3'b110, 3'b111, "write after a refused command");
           end else begin
-            wait_cycle(next_sync + ROW_PERIOD - 10);
+            wait_cycle(next_sync + MIN_BLANK_PERIOD - 10);
             acc_wait(3'b010, 3'b111, "write while rows run");
           end
 
           // Read back after the next row has used and updated the word
           ring_write(REG_ACC_ADDR, {4'h0, 4'(banks[i]), 8'(words[i])});
-          next_sync = last_row_sync_driven + ROW_PERIOD;
-          while (cycle > next_sync - 240) next_sync += ROW_PERIOD;
+          next_sync = last_row_sync_driven + MIN_BLANK_PERIOD;
+          while (cycle > next_sync - 240) next_sync += MIN_BLANK_PERIOD;
           ring_write_ending_near(REG_ACC_CMD, 16'h0000, next_sync + 60);
-          wait_cycle(next_sync + ROW_PERIOD - 10);
+          wait_cycle(next_sync + MIN_BLANK_PERIOD - 10);
           acc_wait(3'b010, 3'b111, "read while rows run");
           ring_read(REG_ACC_DATA_LO, word[15:0]);
           ring_read(REG_ACC_DATA_HI, word[31:16]);
@@ -1875,6 +1949,26 @@ module cadc_tb;
       end
     join
     drain(40);
+
+    // An access made after a short row waits for the next row_sync and is
+    // served between the flush and the prefetch, so that bank's queue fills
+    // late for a row at the least lead. Both phases of the slot bit are used.
+    ring_write(REG_ACC_DATA_LO, 16'h0000);
+    foreach (late_banks[i]) begin
+      drive_row(SCENE_LIT, MIN_LEAD, 40, 1'b0);
+      ring_write(REG_ACC_ADDR, {4'h0, 4'(late_banks[i]), 8'h00});
+      ring_write(REG_ACC_DATA_HI, 16'((4096 + 160 * (i + 1)) >> 2));
+      ring_write(REG_ACC_CMD, 16'h0001);
+      drive_idle(150 + i % 2);
+      drive_row(SCENE_LIT, MIN_LEAD, 64, 1'b0);
+      drive_idle(20);
+      acc_wait(3'b010, 3'b111, "write held for a row start");
+    end
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drain(40);
+    expect_status(16'h003F, 16'h000A, "after the short rows");
+    ring_write(REG_CLEAR, 16'h0008);
+    ring_idle(8);
 
     // With the rows stopped
     acc_write(15, 255, {18'd262143, 14'h1FFF});
@@ -1912,7 +2006,7 @@ module cadc_tb;
         ring_write(REG_ACC_ADDR, {4'h0, 4'd15, 8'd0});
         ring_write(REG_ACC_DATA_HI, 16'((4096 - 900) >> 2));
         while (rows_driven < 4) @(negedge clk);
-        ring_write_ending_near(REG_ACC_CMD, 16'h0001, last_row_sync_driven + MIN_LEAD + ROW_SAMPLES + 150);
+        ring_write_ending_near(REG_ACC_CMD, 16'h0001, last_row_sync_driven + ROW_SPAN + 150);
         acc_wait(3'b010, 3'b111, "write in a long blanking");
       end
     join
@@ -1927,14 +2021,14 @@ module cadc_tb;
   task automatic core_reset_in_phase(int phase, int length);
     longint row_a;
     longint release_cycle;
-    int offsets [7] = '{0, 5, MIN_LEAD + 100, MIN_LEAD + 101, MIN_LEAD + ROW_SAMPLES + 1, MIN_LEAD + ROW_SAMPLES + 5,
-                        MIN_LEAD + 40};
+    int offsets [7] = '{0, 5, MIN_LEAD + SAMPLE_SPACING * 100, MIN_LEAD + SAMPLE_SPACING * 101 + 1, ROW_SPAN + 1,
+                        ROW_SPAN + 5, MIN_LEAD + SAMPLE_SPACING * 40 + 1};
 
     row_a = cycle + 8;
     release_cycle = row_a + ROW_PERIOD + offsets[phase];
     schedule_core_reset(release_cycle - length, release_cycle);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1, -1, -1, row_a);
-    drive_idle(2);
+    drive_idle(FULL_RATE_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, phase == 6 ? 200 : ROW_SAMPLES, 1'b0, phase == 6 ? 25 : -1);
     drive_idle(20);
     wait_core_reset_done();
@@ -1951,6 +2045,7 @@ module cadc_tb;
     realtime command_end;
     longint release_cycle;
     int early_before;
+    longint hold_start;
 
     start_up(16'h0180, 12'h3C0, 1'b1);
 
@@ -1959,13 +2054,13 @@ module cadc_tb;
     fork
       begin
         drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
-        drive_idle(2);
+        drive_idle(MIN_BLANK_TAIL);
         drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
         drive_idle(20);
       end
       begin
         while (rows_driven < 1) @(negedge clk);
-        ring_write_ending_near(REG_ACC_CMD, 16'h0001, last_row_sync_driven + ROW_PERIOD + 60);
+        ring_write_ending_near(REG_ACC_CMD, 16'h0001, last_row_sync_driven + MIN_BLANK_PERIOD + 60);
         wait_cycle(last_row_sync_driven + 420);
         core_reset_pulse(4);
       end
@@ -1976,7 +2071,7 @@ module cadc_tb;
     ring_write(REG_CLEAR, 16'h0004);
     ring_idle(8);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drain(30);
     acc_read(2, 10, word);
@@ -1996,11 +2091,11 @@ module cadc_tb;
     command_end = ring_start_time[command_tag] + (FRAME_BITS - 0.5) * ring_period;
     release_cycle = cycle + longint'($floor((command_end - last_posedge_time) / clk_period)) - 1;
     schedule_core_reset(release_cycle - 4, release_cycle);
-    drive_row(SCENE_LIT, MIN_LEAD, 200, 1'b1, -1, -1, release_cycle + 1);
+    drive_row(SCENE_LIT, MIN_LEAD, 150, 1'b1, -1, -1, release_cycle + 1);
 
     // A second row, still before the banks are initialized
     drive_idle(3);
-    drive_row(SCENE_LIT, MIN_LEAD, 40, 1'b1);
+    drive_row(SCENE_LIT, MIN_LEAD, 30, 1'b1);
     drive_idle(3);
     if (cycle > release_cycle + INIT_CYCLES) stimulus_error("rows after reset ran into the initialization");
     if (flag_events[ST_EARLY_SAMPLE] == early_before) stimulus_error("the rows after the reset raised no early_sample");
@@ -2013,11 +2108,34 @@ module cadc_tb;
     ring_idle(8);
     expect_status(16'h003F, 16'h0002, "after CLEAR");
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drain(30);
     acc_read(1, 3, word);
     if (word[31:14] == 18'd7777) report_error("the refused bank write was performed");
+
+    // A commit held behind a transfer in progress. The core takes no set while
+    // rst_n is low, so the first commit stays in transfer and the second one
+    // waits behind it. The rows must then use the staged values of the moment
+    // the held commit is sent, not those of its frame.
+    hold_start = cycle + 1;
+    schedule_core_reset(hold_start, hold_start + 4000);
+    ring_write(REG_BLACK, 16'h0240);
+    ring_write(REG_COMMIT, 16'h0001);
+    ring_write(REG_BLACK, 16'h0280);
+    ring_write(REG_COMMIT, 16'h0001);
+    expect_status(16'h0022, 16'h0020, "commit_busy while the core is held in reset");
+    ring_write(REG_BLACK, 16'h01C0);
+    ring_write(REG_DGAIN, 16'h0520);
+    expect_status(16'h0022, 16'h0020, "commit_busy before the release");
+    if (cycle >= hold_start + 4000) stimulus_error("core reset released before the held commit was set up");
+    wait_core_reset_done();
+    wait_cycle(hold_start + 4000 + INIT_CYCLES);
+    wait_core_ready();
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
+    drain(30);
+    if (sets[set_floor].black !== 16'h01C0 || sets[set_floor].dgain !== 12'h520)
+      stimulus_error("the rows after the held commit did not run on its set");
   endtask
 
   // R4: ring reset alone, rows running throughout
@@ -2061,7 +2179,7 @@ module cadc_tb;
 
         // A read pending when the ring resets is forgotten
         ring_write(REG_ACC_ADDR, {4'h0, 4'd9, 8'd200});
-        ring_write_ending_near(REG_ACC_CMD, 16'h0000, last_row_sync_driven + ROW_PERIOD + 60);
+        ring_write_ending_near(REG_ACC_CMD, 16'h0000, last_row_sync_driven + MIN_BLANK_PERIOD + 60);
         ring_idle(20);
         ring_reset_pulse(4);
         expect_register(REG_ACC_STATUS, 16'hFFFF, 16'h0000, "ACC_STATUS after a ring reset during a read");
@@ -2106,7 +2224,7 @@ module cadc_tb;
       expect_register(REG_ID, 16'hFFFF, 16'hCADC, "ID after both resets");
       expect_register(REG_ERROR_COUNT, 16'hFFFF, 16'h0000, "ERROR_COUNT after both resets");
       drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
-      drive_idle(2);
+      drive_idle(MIN_BLANK_TAIL);
       drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
       drain(30);
       acc_write(round + 4, 9, {18'd3000, 14'd2});
@@ -2120,6 +2238,12 @@ module cadc_tb;
   // R5: row rules and the flags behind them
   task automatic test_rows();
     logic [31:0] word;
+    logic [15:0] status;
+    int clear_offsets [18] = '{-3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 10, 14, 20, 30, 44, 50, 60};
+    int clear_tag;
+    realtime clear_end;
+    longint end_cycle;
+    int first_kept;
 
     start_up(16'hFFC0, 12'h3F0, 1'b1);
     blank_mode = BLANK_RANDOM;
@@ -2127,21 +2251,30 @@ module cadc_tb;
 
     // Minimum blanking (16 idle cycles), then 17 idle cycles
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(3);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0, 0, 301);
     drive_idle(1);
     drive_row(SCENE_LIT, MIN_LEAD + 2, ROW_SAMPLES, 1'b0, 100, 511);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
     expect_status(16'h003F, 16'h0002, "after legal rows with gaps");
 
+    // The gap ahead of signal sample 301 keeps the term of group 150 waiting
+    // one cycle longer in every lane, so read its accumulators back.
+    for (int bank_index = 0; bank_index < LANE_COUNT; bank_index++) begin
+      ring_write(REG_ACC_ADDR, {4'h0, 4'(bank_index), 8'd150});
+      ring_write(REG_ACC_CMD, 16'h0000);
+      acc_wait(3'b010, 3'b111, "read of word 150");
+      ring_read(REG_ACC_DATA_LO, status);
+    end
+
     // Short row ending on a reset sample
     drive_row(SCENE_LIT, MIN_LEAD, 301, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
     expect_status(16'h003F, 16'h000A, "short row");
     ring_write(REG_CLEAR, 16'h0008);
@@ -2150,19 +2283,19 @@ module cadc_tb;
 
     // Long row
     drive_row(SCENE_LIT, MIN_LEAD, 520, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
     expect_status(16'h003F, 16'h0012, "long row");
 
     // Too little lead: two samples dropped, then a full row
-    drive_row(SCENE_LIT, MIN_LEAD - 2, ROW_SAMPLES + 2, 1'b0);
+    drive_row(SCENE_LIT, MIN_LEAD - 2 * SAMPLE_SPACING, ROW_SAMPLES + 2, 1'b0);
     drive_idle(4);
     drive_row(SCENE_LIT, MIN_LEAD - 1, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
     expect_status(16'h003F, 16'h001E, "early samples");
     ring_write(REG_CLEAR, 16'h001C);
@@ -2172,14 +2305,42 @@ module cadc_tb;
     // A row_sync one cycle after a short row's last sample
     drive_row(SCENE_LIT, MIN_LEAD, 200, 1'b0);
     drive_row(SCENE_LIT, MIN_LEAD + 3, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, 0, 1'b0);
     drive_idle(20);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
     expect_status(16'h003F, 16'h000A, "short and empty rows");
     acc_read(6, 150, word);
+
+    // Flag events near a clear. Each step has one early sample, offset cycles
+    // after the cycle in which the CLEAR frame's last bit is captured. A sample
+    // before that edge must be cleared. One that comes after the clear has had
+    // its 6 ring_clk cycles to reach STATUS must stay set.
+    ring_write(REG_CLEAR, 16'h001C);
+    ring_idle(8);
+    first_kept = 1000;
+    foreach (clear_offsets[i]) begin
+      clear_tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_CLEAR, 16'h0004), FRAME_BITS);
+      while (!ring_start_time.exists(clear_tag)) @(negedge clk);
+      clear_end = ring_start_time[clear_tag] + (FRAME_BITS - 0.5) * ring_period;
+      end_cycle = cycle + longint'($floor((clear_end - last_posedge_time) / clk_period));
+      drive_row(SCENE_LIT, 2, 1, 1'b0, -1, -1, end_cycle + clear_offsets[i] - 2);
+      ring_read(REG_STATUS, status);
+      if (status[ST_EARLY_SAMPLE] && clear_offsets[i] < first_kept) first_kept = clear_offsets[i];
+      if (clear_offsets[i] < 0 && status[ST_EARLY_SAMPLE])
+        report_error($sformatf("early_sample %0d cycles before the end of CLEAR survived it", -clear_offsets[i]));
+      if (clear_offsets[i] * clk_period > 6.0 * ring_period + clk_period && !status[ST_EARLY_SAMPLE])
+        report_error($sformatf("early_sample %0d cycles after the end of CLEAR was lost", clear_offsets[i]));
+    end
+    $display("rows: early_sample kept from %0d cycles after the end of CLEAR on", first_kept);
+    ring_write(REG_CLEAR, 16'h001C);
+    ring_idle(8);
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h003F, 16'h000A, "after the sweep around CLEAR");
 
     // A core reset clears the core's flags. Samples after a release in mid-row
     // raise early_sample, and the release after the row's last sample leaves none.
@@ -2242,6 +2403,16 @@ module cadc_tb;
     expect_register(8'h05, 16'hFFFF, 16'h0000, "unlisted register");
     expect_register(8'h7F, 16'hFFFF, 16'h0000, "unlisted register");
     expect_register(8'hFF, 16'hFFFF, 16'h0000, "unlisted register");
+
+    // A marker in every cycle cuts each frame after one bit, which gives
+    // enough failing frames to saturate the count. The core clock is stopped
+    // meanwhile to save run time.
+    clk_stopped = 1'b1;
+    tag = ring_push(JOB_MARKERS, '0, 65540);
+    wait_ring_tag(tag);
+    clk_stopped = 1'b0;
+    expect_register(REG_ERROR_COUNT, 16'hFFFF, 16'hFFFF, "ERROR_COUNT after 65,540 cut frames");
+    expect_status(16'h0001, 16'h0001, "frame_error after the cut frames");
 
     ring_write(REG_CLEAR, 16'h0001);
     expect_status(16'h0001, 16'h0000, "frame_error after CLEAR");
@@ -2339,6 +2510,25 @@ module cadc_tb;
     craft_sample[0][13][6] = {1'b1, 9'd103, 7'd3};
     craft_sample[1][13][6] = {1'b1, 9'd100, 7'd3};
 
+    // Word 2 of every bank holds a gain with a long carry chain, 0x0FFFF
+    // stepping up in even banks and 0x10000 stepping down in odd ones at the
+    // cal_step row. Coarse counts of 63 and 64 differ in every bit, so each
+    // partial product of c * G reaches the pixel.
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      craft_sample[0][lane][2] = {1'b0, 9'(40 + 7 * lane), 7'd63};
+      craft_sample[1][lane][2] = {1'b0, 9'(50 + 11 * lane), 7'd64};
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      word = parity == 0 ? {18'h0FFFF, 14'sd4000} : {18'h10000, -14'sd4000};
+      ring_write(REG_ACC_DATA_LO, word[15:0]);
+      ring_write(REG_ACC_DATA_HI, word[31:16]);
+      for (int bank_index = parity; bank_index < LANE_COUNT; bank_index += 2) begin
+        ring_write(REG_ACC_ADDR, {4'h0, 4'(bank_index), 8'd2});
+        ring_write(REG_ACC_CMD, 16'h0001);
+        acc_wait(3'b010, 3'b111, "wide gain write");
+      end
+    end
+
     for (int lane = 0; lane < 6; lane++) acc_write(lane, 1, start_words[lane]);
     acc_write(8, 5, {18'd262143, 14'd0});
 
@@ -2356,9 +2546,9 @@ module cadc_tb;
       drive_idle(19);
     end
     drive_row(SCENE_CRAFT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_CRAFT, MIN_LEAD, ROW_SAMPLES, 1'b0);
-    drive_idle(2);
+    drive_idle(MIN_BLANK_TAIL);
     drain(30);
     acc_read(2, 1, word);
     acc_read(3, 1, word);
@@ -2369,6 +2559,12 @@ module cadc_tb;
     drive_row(SCENE_CRAFT, MIN_LEAD, 64, 1'b0);
     drive_idle(20);
     commit_set(16'h7FFF, 12'h000, 1'b1);
+    wait_core_ready();
+    drive_row(SCENE_CRAFT, MIN_LEAD, 64, 1'b0);
+    drive_idle(20);
+
+    // Digital gain 0xAAA has the Booth digit pattern 101 at every position
+    commit_set(16'h0000, 12'hAAA, 1'b1);
     wait_core_ready();
     drive_row(SCENE_CRAFT, MIN_LEAD, 64, 1'b0);
     drive_idle(20);
@@ -2423,7 +2619,7 @@ module cadc_tb;
 
     fork
       forever begin
-        #(clk_period / 2.0) clk = 1'b1;
+        #(clk_period / 2.0) clk = !clk_stopped;
         #(clk_period / 2.0) clk = 1'b0;
       end
       begin
@@ -2436,9 +2632,11 @@ module cadc_tb;
     join_none
 
     case (test_name)
-      "workload": watchdog_ns = 700000;
-      "config", "access", "core_reset": watchdog_ns = 400000;
-      default: watchdog_ns = 300000;
+      "workload": watchdog_ns = 1500000;
+      "config", "access", "core_reset": watchdog_ns = 600000;
+      "rows": watchdog_ns = 800000;
+      "ring_errors": watchdog_ns = 4500000;
+      default: watchdog_ns = 400000;
     endcase
     fork
       begin

@@ -9,9 +9,24 @@ package cadc_tb_pkg;
   localparam int GROUP_COUNT = 256;
   localparam int ROW_SAMPLES = 512;
   localparam int MIN_LEAD = 14;
-  localparam int PIXEL_LATENCY = 9;
+  localparam int MIN_BLANK = 16;
+  localparam int ROW_PERIOD = 1040;
+
+  // The block is built with two lanes a tile. Each lane takes two samples of
+  // a bus cycle, so the bus may be valid only every second cycle.
+  localparam int TILE_LANES = 2;
+  localparam int SAMPLE_SPACING = 4 / TILE_LANES;
+  localparam int TRANSFER_SPACING = 2 * SAMPLE_SPACING;
+  localparam int PIXEL_LATENCY = 10;
   localparam int LATENCY_LIMIT = 13;
-  localparam int ROW_PERIOD = 528;
+
+  // Cycles from a full row's row_sync through its last sample, and the idle
+  // cycles after it up to the next row_sync at the full rate and at the least
+  // blanking (16 idle cycles from the last sample to the next first one)
+  localparam int ROW_SPAN = MIN_LEAD + SAMPLE_SPACING * (ROW_SAMPLES - 1) + 1;
+  localparam int FULL_RATE_TAIL = ROW_PERIOD - ROW_SPAN;
+  localparam int MIN_BLANK_TAIL = MIN_BLANK - MIN_LEAD;
+  localparam int MIN_BLANK_PERIOD = ROW_SPAN + MIN_BLANK_TAIL;
 
   // Bank words
   localparam longint GAIN_NOMINAL = 4096;

@@ -42,3 +42,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
+
+# Ports and modes that the specification's limits leave out: the raw resets,
+# the scan ports in func and the functional buses in shift. Drivers and loads
+# as for the other ports of the same kind.
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "col_*"
+modes = ["shift"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+driver = "sg13g2_buf_2"
+load_ff = 20

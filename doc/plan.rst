@@ -335,11 +335,17 @@ No chain ends on the first stage of a synchronizer.
 Floorplan
 ---------
 
-The tile sizes come from the cell area at 62% utilization. With the
-estimate of 17,000 cells a tile and an average cell of 16 um2 that is
-about 440,000 um2, or 900 by 490 um. The width is set by what sits above
-the tile. Each tile carries two banks in each SRAM row, and two banks of
-416.64 um with a channel of 65 um take 898 um.
+The tile sizes come from the cell area at 62% utilization. The width is
+set by what sits above the tile. Each tile carries two banks in each SRAM
+row, and two banks of 416.64 um with a channel of 65 um take 898.28 um, so
+the core is 1,872 sites of 0.48 um (898.56 um) and the die 900.48 um. The
+height follows from the synthesized cell area, scan flops in and ABC's
+buffers out, divided by 0.62 and by the core width, in whole rows of
+3.78 um. The estimate of 17,000 cells a tile (about 16 um2 each) gave
+490 um. The two-lane tile that is built has 14,724 cells and about
+222,000 um2, so its core is 106 rows (400.68 um) and its die
+900.48 by 408.24 um (run record "Tile placement"). The top reads the
+tile's size from its LEF, not from this page.
 
 The die stacks, south to north:
 
@@ -348,7 +354,7 @@ Strip                               Height um
 ==================================  =========
 margin for the core ring            17.5
 south strip, column bus buffers     15
-tiles                               490
+tiles                               408
 strip A, feeders of the lower row   75
 lower SRAM row                      118.78
 strip B, upper feeders and relay    85
@@ -357,12 +363,13 @@ north strip, pixel port registers   25
 margin                              17.5
 ==================================  =========
 
-That is about 963 um. Across, a 100 um west strip holds the row and ring
+That is about 881 um with the two-lane tile. Across, a 100 um west strip holds the row and ring
 port registers, the ring controller, the clock mux and the reset
-synchronizers. Four tiles take 3,600 um with three 30 um channels, and a
+synchronizers. Four tiles and three 30 um channels take 3,692 um, and a
 30 um east strip holds the ``ring_out`` port registers. The scan outputs
 come straight from the last flip-flop of each chain. With
-the margins the die is about 3,855 um wide, 4.0 times its height.
+the margins the die is about 3,855 um wide, 4.4 times its height. The
+flow rounds every strip to whole sites and rows (flow notes of the top).
 
 Both SRAM rows are R0, so their pins face south into strips A and B. A
 40 um placement keep-out stands at every SRAM pin face. SRAMs block Metal1

@@ -18,6 +18,9 @@ include checks/rules.mk
 help:
 	@echo "make LEVEL-STAGE   LEVEL cadc_tile or cadc_top, STAGE one of: $(STAGES)"
 	@echo "make ci            tile to global placement with its checks"
+	@echo "make early-check   sign-off's early checks on the placed tile and the top's netlist"
+	@echo "make LEVEL-timing-cts, LEVEL-timing-final   timing after the tree and on the final layout"
+	@echo "make cadc_tile-abstract   the tile's LEF and Liberty views for the top, from its final layout"
 	@echo "make count         cell counts of the tile at 4 and 2 lanes and of the top"
 
 # CI: the tile to global placement with its checks. A level adds its own as

@@ -57,10 +57,12 @@ set_output_delay {*}$core -max 3.0 [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data[*]}]
 
 # Configuration ring and ring scan chain
+# 25 ns out of one tile and 25 ns into the next fill the 50 ns ring_clk
+# period, so a hop across a channel closes with both budgets spent.
 set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 10.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
+set_input_delay {*}$ring -max 25.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
+set_output_delay {*}$ring -max 25.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 
 # Raw resets

@@ -27,10 +27,11 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
 
 # Scan chains and ring
+# Two hops of 25 ns each make up the 50 ns shift period between tiles.
 set shift [at_mean_arrival ring_clk]
-set_input_delay {*}$shift -max 10.0 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
+set_input_delay {*}$shift -max 25.0 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
 set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
-set_output_delay {*}$shift -max 10.0 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
+set_output_delay {*}$shift -max 25.0 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
 set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
 
 # Functional ports, held to their functional budgets against the shift clock

@@ -7,5 +7,10 @@ source $::env(CADC_HOME)/constraints/cadc_top.func.sdc
 # 3.7 mm from its pin, and the tester sets it long before a capture edge, so it gets
 # no external delay and the whole cycle for its tree.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+# It is timed from the clock edge and not from the registers' mean arrival.
+# Counted from the mean arrival, the bound below would lose the core insertion
+# (about 4.7 ns at slow) and repair would work on a static pin.
+set_input_delay -clock clk 0.0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency 7.142 -from [get_ports scan_en]
+# Its hold is that of a static pin.
+set_false_path -hold -from [get_ports scan_en]

@@ -64,5 +64,5 @@ export CADC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -7,6 +7,7 @@ cadc_tile_synth_FILES = constraints/cadc_tile.func.sdc
 cadc_tile_floorplan_FILES = flow/common/scan.tcl
 cadc_tile_gp_FILES = flow/common/scan.tcl flow/common/supplies.tcl
 cadc_tile_cts_FILES = constraints/cadc_tile.func.sdc flow/common/supplies.tcl
+cadc_tile_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl
 
 cadc_tile_ASSIGN = CADC_CORE_WIDTH=floorplan CADC_UTILIZATION=floorplan CADC_SDC=cts
 
@@ -77,42 +78,70 @@ cadc_tile-ci-checks-bad: cadc_tile-gp
 .PHONY: cadc_tile-ci
 cadc_tile-ci: cadc_tile-ci-checks cadc_tile-check-floorplan cadc_tile-check-floorplan-bad cadc_tile-ci-checks-bad
 
-# Placed timing at both corners
-.PHONY: cadc_tile-timing
-cadc_tile-timing: cadc_tile-place
-	CADC_HOME=$(CADC_HOME) CADC_TIMING_DB=$(cadc_tile_RESULTS)/3_place.odb \
-	  CADC_TIMING_SDC=$(cadc_tile_RESULTS)/3_place.sdc CADC_TIMING_OUT=$(cadc_tile_REPORTS)/place_timing.rpt \
-	  SLOW_LIB_FILES=$(TILE_SLOW_LIBS) FAST_LIB_FILES=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/timing_report.tcl \
-	  > $(cadc_tile_LOGS)/place_timing.log 2>&1 || (tail -20 $(cadc_tile_LOGS)/place_timing.log; false)
-	@sed -n '/== Setup/,/== Worst setup paths/p' $(cadc_tile_REPORTS)/place_timing.rpt | head -60
+# Timing at both corners: placed with ideal clocks, then with the tree built,
+# and on the final layout with its extracted parasitics
+TILE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# Views for the top: one session per corner, then the LEF
-TILE_ABSTRACT_DB ?= $(cadc_tile_RESULTS)/3_place.odb
-TILE_ABSTRACT_TREE ?= 0
+# $(call tile_timing,STAGE,DB,SDC,TREE,SPEF)
+tile_timing = CADC_HOME=$(CADC_HOME) CADC_TIMING_DB=$(2) CADC_TIMING_SDC=$(3) CADC_TIMING_TREE=$(4) \
+	CADC_TIMING_SPEF=$(5) CADC_TIMING_OUT=$(cadc_tile_REPORTS)/$(1)_timing.rpt \
+	SLOW_LIB_FILES=$(TILE_SLOW_LIBS) FAST_LIB_FILES=$(TILE_FAST_LIBS) \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/timing_report.tcl \
+	> $(cadc_tile_LOGS)/$(1)_timing.log 2>&1 || (tail -20 $(cadc_tile_LOGS)/$(1)_timing.log; false); \
+	sed -n '/== Setup/,/== Worst setup endpoints/p' $(cadc_tile_REPORTS)/$(1)_timing.rpt
+
+.PHONY: cadc_tile-timing cadc_tile-timing-cts cadc_tile-timing-final
+cadc_tile-timing: cadc_tile-place
+	@$(call tile_timing,place,$(cadc_tile_RESULTS)/3_place.odb,$(cadc_tile_RESULTS)/3_place.sdc,0,)
+
+cadc_tile-timing-cts: cadc_tile-cts
+	@$(call tile_timing,cts,$(cadc_tile_RESULTS)/4_cts.odb,$(CADC_HOME)/constraints/cadc_tile.flow.sdc,1,)
+
+cadc_tile-timing-final: cadc_tile-finish
+	@$(call tile_timing,final,$(cadc_tile_RESULTS)/6_final.odb,$(CADC_HOME)/constraints/cadc_tile.flow.sdc,1,$(cadc_tile_RESULTS)/6_final.spef)
+
+# Views for the top: one session per corner, then the LEF. By default they come
+# from the final layout, with its clock tree and extracted parasitics.
+# TILE_ABSTRACT_FROM=4_cts lets the top start before the tile is routed.
+# TILE_ABSTRACT_FROM=3_place gives ideal clocks, and the clock insertion of the
+# unbuffered clock net (about 5 ns at slow), so those views serve the top's
+# placement only and never its tree.
+TILE_ABSTRACT_FROM ?= 6_final
+TILE_ABSTRACT_STAGE_6_final = finish
+TILE_ABSTRACT_STAGE_4_cts = cts
+TILE_ABSTRACT_STAGE_3_place = place
+TILE_ABSTRACT_TREE = $(if $(filter 3_place,$(TILE_ABSTRACT_FROM)),0,1)
 TILE_LIB_slow = $(TILE_SLOW_LIBS)
 TILE_LIB_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-TILE_LIB_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TILE_LIB_fast = $(TILE_FAST_LIBS)
 
 # $(call abstract,CORNER,LEF)
-abstract = CADC_HOME=$(CADC_HOME) CADC_ABSTRACT_DB=$(TILE_ABSTRACT_DB) CADC_ABSTRACT_CORNER=$(1) \
-	CADC_ABSTRACT_LIBS="$(TILE_LIB_$(1))" CADC_ABSTRACT_SDC=$(CADC_HOME)/constraints/cadc_tile.flow.sdc \
+abstract = CADC_HOME=$(CADC_HOME) CADC_ABSTRACT_DB=$(cadc_tile_RESULTS)/$(TILE_ABSTRACT_FROM).odb \
+	CADC_ABSTRACT_CORNER=$(1) CADC_ABSTRACT_LIBS="$(TILE_LIB_$(1))" \
+	CADC_ABSTRACT_SDC=$(CADC_HOME)/constraints/cadc_tile.flow.sdc \
 	CADC_ABSTRACT_DIR=$(cadc_tile_RESULTS) CADC_ABSTRACT_LEF=$(2) CADC_ABSTRACT_TREE=$(TILE_ABSTRACT_TREE) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/abstract.tcl \
 	> $(cadc_tile_LOGS)/abstract_$(1).log 2>&1 || (tail -20 $(cadc_tile_LOGS)/abstract_$(1).log; false)
 
 .PHONY: cadc_tile-abstract
-cadc_tile-abstract: cadc_tile-place
+cadc_tile-abstract: cadc_tile-$(TILE_ABSTRACT_STAGE_$(TILE_ABSTRACT_FROM))
 	$(call abstract,slow,1)
 	$(call abstract,typ,0)
 	$(call abstract,fast,0)
 	@ls -l $(cadc_tile_RESULTS)/cadc_tile.lef $(cadc_tile_RESULTS)/cadc_tile_*.lib
 
-# Picture of the placed tile
-.PHONY: cadc_tile-picture
+# Pictures of the placed and the routed tile
+TILE_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# $(call tile_picture,DB,PNG,ROUTED)
+tile_picture = echo 'read_db $(cadc_tile_RESULTS)/$(1).odb; write_def $(cadc_tile_RESULTS)/$(1).def' \
+	  | openroad -no_init -no_splash -exit > $(cadc_tile_LOGS)/$(1)_def.log 2>&1 && \
+	klayout -zz -r flow/common/picture.py -rd def_file=$(cadc_tile_RESULTS)/$(1).def \
+	  -rd lefs="$(TILE_PICTURE_LEFS)" -rd out=runs/$(2) -rd width=1600 -rd routed=$(3)
+
+.PHONY: cadc_tile-picture cadc_tile-picture-routed
 cadc_tile-picture: cadc_tile-place
-	echo 'read_db $(cadc_tile_RESULTS)/3_place.odb; write_def $(cadc_tile_RESULTS)/3_place.def' \
-	  | openroad -no_init -no_splash -exit > $(cadc_tile_LOGS)/place_def.log 2>&1
-	klayout -zz -r flow/common/picture.py -rd def_file=$(cadc_tile_RESULTS)/3_place.def \
-	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" \
-	  -rd out=runs/cadc_tile_placed.png -rd width=1600
+	$(call tile_picture,3_place,cadc_tile_placed.png,0)
+
+cadc_tile-picture-routed: cadc_tile-finish
+	$(call tile_picture,6_final,cadc_tile_routed.png,1)

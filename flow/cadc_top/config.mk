@@ -21,6 +21,8 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_FAST_LIB)
+# Synthesis reads the typical libraries, so the tile's typical view stays out of
+# them. With it, Yosys takes the tile for a cell without parameters and stops.
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
@@ -60,11 +62,21 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# IHP's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
+# The core tree spans 3.8 mm from the clock mux in the west strip, and buffers
+# every 200 um gave less insertion than every 100 um (4.3 against 4.8 ns at
+# slow). The tree must see the macros: built across them, it looked better after
+# legalization (core registers 4.07 to 4.54 ns against 4.04 to 4.85 ns), but its
+# branches over the SRAMs detoured in global routing, and the registers then
+# spread from 4.1 to 8.9 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 200
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export CADC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -19,13 +19,18 @@ namespace eval geometry {
   variable sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
   # Planned strip sizes in um. Each is rounded up to whole sites or rows below.
+  # Strips A and B are ten rows deeper than the plan's 75 and 85 um. The tile came
+  # out 82 um lower than planned, and with the planned strips the feeders and the
+  # SRAM hold buffers spilled into the channels between the tiles and into the
+  # north strip, which left global routing with overflow over the tiles and the
+  # lower SRAMs. The die keeps the plan's height of about 963 um.
   variable margin 17.5
   variable west_strip 100.0
   variable east_strip 30.0
   variable channel 30.0
   variable south_strip 15.0
-  variable strip_a 75.0
-  variable strip_b 85.0
+  variable strip_a 112.8
+  variable strip_b 122.8
   variable north_strip 25.0
   variable keepout 40.0
 

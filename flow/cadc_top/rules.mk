@@ -6,7 +6,8 @@ $(eval $(call level,cadc_top))
 cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl
-cadc_top_cts_FILES = constraints/cadc_top.func.sdc
+cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/common/supplies.tcl
+cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl
 
 cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts
 
@@ -22,23 +23,37 @@ TOP_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 TOP_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIBS)_fast_1p32V_m55C.lib $(wildcard $(TOP_TILE_VIEWS)/cadc_tile_fast.lib)
 
-# Placed timing at both corners, against the functional constraints
-.PHONY: cadc_top-timing
+# Timing at both corners against the functional constraints: placed with ideal
+# clocks, then with the tree built, and on the final layout with its extracted
+# parasitics
+
+# $(call top_timing,STAGE,DB,TREE,SPEF)
+top_timing = CADC_HOME=$(CADC_HOME) CADC_TIMING_DB=$(2) CADC_TIMING_SDC=$(CADC_HOME)/constraints/cadc_top.func.sdc \
+	CADC_TIMING_TREE=$(3) CADC_TIMING_SPEF=$(4) CADC_TIMING_OUT=$(cadc_top_REPORTS)/$(1)_timing.rpt \
+	SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/timing_report.tcl \
+	> $(cadc_top_LOGS)/$(1)_timing.log 2>&1 || (tail -20 $(cadc_top_LOGS)/$(1)_timing.log; false); \
+	sed -n '/== Setup/,/== Worst setup endpoints/p' $(cadc_top_REPORTS)/$(1)_timing.rpt
+
+.PHONY: cadc_top-timing cadc_top-timing-cts cadc_top-timing-final
 cadc_top-timing: cadc_top-place
-	CADC_HOME=$(CADC_HOME) CADC_TIMING_DB=$(cadc_top_RESULTS)/3_place.odb \
-	  CADC_TIMING_SDC=$(CADC_HOME)/constraints/cadc_top.func.sdc CADC_TIMING_OUT=$(cadc_top_REPORTS)/place_timing.rpt \
-	  SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/timing_report.tcl \
-	  > $(cadc_top_LOGS)/place_timing.log 2>&1 || (tail -20 $(cadc_top_LOGS)/place_timing.log; false)
-	@sed -n '/== slow/,/== Worst setup paths/p' $(cadc_top_REPORTS)/place_timing.rpt | head -60
+	@$(call top_timing,place,$(cadc_top_RESULTS)/3_place.odb,0,)
+
+cadc_top-timing-cts: cadc_top-cts
+	@$(call top_timing,cts,$(cadc_top_RESULTS)/4_cts.odb,1,)
+
+cadc_top-timing-final: cadc_top-finish
+	@$(call top_timing,final,$(cadc_top_RESULTS)/6_final.odb,1,$(cadc_top_RESULTS)/6_final.spef)
 
 # Floorplan facts of the placed top and the floorplan check
 TOP_SCAN_INS = scan_in[4] scan_in[5] scan_in[6] u_tile3/scan_out[4]
 TOP_SCAN_OUTS = scan_out[4] scan_out[5] scan_out[6] scan_out[7]
 
 .PHONY: cadc_top-floorplan-report cadc_top-check-floorplan
-cadc_top-floorplan-report: cadc_top-gp
-	CADC_HOME=$(CADC_HOME) CADC_REPORT_DB=$(cadc_top_RESULTS)/3_3_place_gp.odb \
+# Global placement leaves about a thousand cells inside the SRAM keep-outs, which
+# only legalization clears, so the top is checked after detailed placement.
+cadc_top-floorplan-report: cadc_top-place
+	CADC_HOME=$(CADC_HOME) CADC_REPORT_DB=$(cadc_top_RESULTS)/3_place.odb \
 	  CADC_REPORT_JSON=$(cadc_top_REPORTS)/floorplan.json \
 	  CADC_SCAN_INS="$(TOP_SCAN_INS)" CADC_SCAN_OUTS="$(TOP_SCAN_OUTS)" \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/floorplan_report.tcl \
@@ -49,6 +64,23 @@ cadc_top-check-floorplan: cadc_top-floorplan-report
 	  --targets flow/cadc_top/floorplan.toml --settings $(cadc_top_STAMPS)/vars.txt \
 	  --sizing $(cadc_top_RESULTS)/floorplan_sizing.json
 
+# The check must fail on a report with a pixel pin over the wrong tile, cells in
+# a keep-out and the free area overfilled, for exactly those faults.
+TOP_BAD_FAULTS = "FAIL utilization.placed" "FAIL keepouts.cells" "FAIL pins.tiles pix_data" "3 failed"
+
+.PHONY: cadc_top-check-floorplan-bad
+cadc_top-check-floorplan-bad:
+	@mkdir -p $(cadc_top_LOGS)
+	@! $(PYTHON) scripts/check_floorplan.py --report tests/cases/cadc_top_floorplan_bad.json \
+	  --targets flow/cadc_top/floorplan.toml --settings tests/cases/cadc_top_floorplan_bad.vars \
+	  --sizing tests/cases/cadc_top_floorplan_bad.sizing.json > $(cadc_top_LOGS)/check_floorplan_bad.log
+	@for fault in $(TOP_BAD_FAULTS); do \
+	  grep -qF "$$fault" $(cadc_top_LOGS)/check_floorplan_bad.log \
+	    || { cat $(cadc_top_LOGS)/check_floorplan_bad.log; echo "missed: $$fault"; exit 1; }; \
+	done
+	@grep FAIL $(cadc_top_LOGS)/check_floorplan_bad.log
+	@echo "the floorplan check failed the bad report on its three faults, as it must"
+
 # Picture of the placed top: tiles, SRAMs, keep-outs and the cells by group
 .PHONY: cadc_top-picture
 cadc_top-picture: cadc_top-place
@@ -57,6 +89,19 @@ cadc_top-picture: cadc_top-place
 	klayout -zz -r flow/cadc_top/picture.py -rd boxes=$(cadc_top_RESULTS)/3_place_boxes.txt \
 	  -rd out=runs/cadc_top_placed.png -rd width=2400
 	rm -f runs/cadc_top_placed.gds
+
+# Picture of the routed top, drawn from its DEF with the macros' LEFs
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(TOP_TILE_VIEWS)/cadc_tile.lef
+
+.PHONY: cadc_top-picture-routed
+cadc_top-picture-routed: cadc_top-finish
+	echo 'read_db $(cadc_top_RESULTS)/6_final.odb; write_def $(cadc_top_RESULTS)/6_final_picture.def' \
+	  | openroad -no_init -no_splash -exit > $(cadc_top_LOGS)/6_final_def.log 2>&1
+	klayout -zz -r flow/common/picture.py -rd def_file=$(cadc_top_RESULTS)/6_final_picture.def \
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd out=runs/cadc_top_routed.png -rd width=2400 -rd routed=1
 
 # The chain report must fail on a broken chain.
 .PHONY: cadc_top-scan-check-bad

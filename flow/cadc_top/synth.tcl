@@ -1,9 +1,10 @@
 # cadc_top synthesis on the stock script
 source $::env(SCRIPTS_DIR)/synth.tcl
 
-# The black-boxed tile keeps the parameters of its instances, and OpenROAD's netlist
-# reader can't parse a parameter list on a cell. The tile is hardened with LANES 4 only,
-# so we drop the lists from the written netlist.
+# The black-boxed tile keeps its resolved parameters on every instance, and
+# OpenROAD's netlist reader can't parse a parameter list on a cell. The top
+# takes the tile's default LANES, which is the hardened form, so we drop the
+# lists from the written netlist.
 set netlist $::env(RESULTS_DIR)/1_2_yosys.v
 set handle [open $netlist]
 set text [read $handle]

@@ -1,5 +1,5 @@
 # PNG of a placed or routed DEF, for klayout -zz -r picture.py
-#   -rd def_file=FILE -rd lefs="TECH.lef CELLS.lef ..." -rd out=FILE.png -rd width=PIXELS
+#   -rd def_file=FILE -rd lefs="TECH.lef CELLS.lef ..." -rd out=FILE.png -rd width=PIXELS -rd routed=0|1
 
 import pya
 
@@ -29,6 +29,10 @@ styles = {
     "Metal2.PIN": (0x2050B0, 0),
     "Metal3.PIN": (0x208020, 0),
 }
+# Signal wiring of a routed layout, light so the grid stays readable
+if globals().get("routed", "0") == "1":
+    styles["Metal2"] = (0x9fb8e0, 0)
+    styles["Metal3"] = (0xa8d8a8, 0)
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()

@@ -57,9 +57,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {coef_credit[*] coef_busy[*] wb_va
 
 # Configuration ring and ring scan chain
 set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 10.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
+set_input_delay {*}$ring -max 25.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
+set_output_delay {*}$ring -max 25.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 
 # Raw resets

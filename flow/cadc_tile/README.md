@@ -20,11 +20,11 @@ rounds up to whole rows of 3.78 um. One row is left free above and below the
 core, since `initialize_floorplan` snaps the rows to whole row heights from
 the die origin.
 
-For example, the synthesis of the current RTL gives 21,543 cells and
-303,665 um2 with scan. That is 303,665 / 0.62 / 898.56 = 545.1 um, or
-145 rows (548.10 um). The die is then 900.48 by 555.66 um and placement starts
-at 61.7%. Note that the plan's 490 um assumed 17,000 cells, so the top
-reads the tile's size from its LEF and not from the plan.
+For example, the synthesis of the current RTL gives 14,797 cells and
+222,444 um2 with scan. That is 222,444 / 0.62 / 898.56 = 399.3 um, or
+106 rows (400.68 um). The die is then 900.48 by 408.24 um and placement
+starts at 61.8%. Note that the plan's 490 um assumed 17,000 cells in four
+lanes, so the top reads the tile's size from its LEF and not from the plan.
 
 ## Pins
 
@@ -32,8 +32,11 @@ reads the tile's size from its LEF and not from the plan.
 |---|---|---|---|
 | west | Metal3 | `row_in_*`, `ring_in_*`, `scan_in[4:0]`, `clk`, `rst_n`, `ring_clk`, `ring_rst_n`, `scan_mode`, `scan_en` | 45 slots spread evenly over the core height on the 0.42 um track grid |
 | east | Metal3 | `row_out_*`, `ring_out_*`, `scan_out[4:0]` | same offset and layer as the west twin |
-| north | Metal2 | `coef_*`, `wb_*`, `pix_*` | slot k's 82 pins over lane k at 2.40 um, `pix_valid` at the centre |
-| south | Metal2 | `col_data`, `col_valid` | sample i's 17 bits over lane i at 12.96 um, `col_valid` at the centre |
+| north | Metal2 | `coef_*`, `wb_*`, `pix_*` | slot k's 82 pins over band k at 2.40 um, `pix_valid` at the centre |
+| south | Metal2 | `col_data`, `col_valid` | sample i's 17 bits over band i at 12.96 um, `col_valid` at the centre |
+
+A band is a quarter of the core width. With two lanes, lane j spans bands 2j
+and 2j+1, since it takes two samples and serves two banks.
 
 The west order runs from `row_in_black[0]` in the south to `row_in_dgain[11]`
 in the north, with the clocks, resets and test pins in between. Each core
@@ -51,16 +54,19 @@ instance to the next across the 30 um channels.
 | Metal5 | horizontal stripes | 5.00 | 37.80 | the tile's supply pins, to the die edge |
 
 Metal1 and Metal5 both run east and west, so without the Metal4 straps most
-rails would float. The tile's share of the static drop is 1% (12 mV). At
-placement, with 0.2 toggle activity on the inputs, the tile draws about
+rails would float. The tile's share of the static drop is 1% (12 mV). The
+grid was sized on the four-lane tile, whose core was 653.94 um high. At
+placement, with 0.2 toggle activity on the inputs, that tile drew about
 132 mW at the typical corner, and `analyze_power_grid` fed from the Metal5
 pins gives a worst drop of 5.6 mV on VDD (0.47%) and 7.4 mV on VSS (0.61%). The
 first grid had straps of 1.6 um every 75.84 um and dropped 1.75%, most of it
 on the rails beside the east edge and in the Via1 to Via3 stacks at 20 ohm
 a cut. Halving the pitch cut the drop by a factor of four, while the strap
 width hardly mattered (0.8 or 1.6 um changed it by 0.01 points). The straps
-take 5.3% of Metal4. These figures are estimates: the sign-off drop uses the
-bench's workload and extracted parasitics.
+take 5.3% of Metal4. The drop has not been measured again on the two-lane
+tile, which has fewer cells under the same straps. These figures are
+estimates, because the sign-off drop uses the bench's workload and extracted
+parasitics.
 
 ## Scan
 
@@ -71,7 +77,7 @@ frame).
 
 | Chain | In | Out | Clock | Flops |
 |---|---|---|---|---|
-| 0 to 3 | `scan_in[k]` | `scan_out[k]` | `clk` | 505, 504, 504, 504 |
+| 0 to 3 | `scan_in[k]` | `scan_out[k]` | `clk` | 411, 410, 410, 410 |
 | 4 | `scan_in[4]` | `scan_out[4]` | `ring_clk` | 4 |
 
 The core flops are split into four bands of equal count from south to north.
@@ -97,12 +103,15 @@ clock arrival (`at_mean_arrival`). Every input has a minimum delay of 0.
 | `col_*` in | 4.4 ns, `clk` | 4.4 ns, `ring_clk` |
 | `row_in_*` in, `row_out_*` out | 3.5 and 3.6 ns, `clk` | the same against `ring_clk` |
 | `coef_*` in, `coef_credit`, `coef_busy`, `wb_*`, `pix_*` out | 3.0 ns, `clk` | the same against `ring_clk` |
-| `ring_*` in and out | 10 ns, `ring_clk` | 10 ns |
-| `scan_in[3:0]`, `scan_out[3:0]` | 3.5 and 3.6 ns, `clk` | 10 ns |
-| `scan_in[4]`, `scan_out[4]` | 10 ns, `ring_clk` | 10 ns |
+| `ring_*` in and out | 25 ns, `ring_clk` | 25 ns |
+| `scan_in[3:0]`, `scan_out[3:0]` | 3.5 and 3.6 ns, `clk` | 25 ns |
+| `scan_in[4]`, `scan_out[4]` | 25 ns, `ring_clk` | 25 ns |
 
-In func the core chains' end flops run on `clk`, so their ports are timed
-like the row bus between tiles. The raw resets are asynchronous: each has a
+The ring and scan budgets of 25 ns in and 25 ns out add up to the 50 ns
+`ring_clk` period, so a hop from one tile's east pin to the next tile's west
+pin closes with both spent. In func the core chains' end flops run on `clk`,
+where 25 ns would be more than three periods, so their ports are timed like
+the row bus between tiles. The raw resets are asynchronous: each has a
 bound of one `clk` period in func, where it reaches only its synchronizer,
 and 20 ns in shift, where the bypass takes it to every flop of its domain.
 Neither has a hold check. The two clocks share no path in the tile. The flow
@@ -117,27 +126,63 @@ tree by one `clk` period.
 | floorplan | ABC's buffers removed, core sized by `floorplan.tcl`, pins by `pins.tcl`, tracks of 0.48 by 0.42 um, routing Metal2 to Metal4, grid by `pdn.tcl` and checked by `check_power_grid` |
 | placement | density 0.68, timing and routability driven, chains stitched and new cells tied to the grid after global placement |
 | clock tree | clusters of 8 sinks, buffers every 100 um, repair in `clock.tcl` after the constraints are read again with `clock_tree_built` set |
-| routing | layer adjustments 0.65 on Metal2 and 0.15 on Metal3 and Metal4, fill cells without decap |
+| routing | `route.tcl`: layer adjustments 0.65 on Metal2 and 0.15 on Metal3 and Metal4, an antenna diode beside every gate behind a signal input pin; fill cells without decap |
 
-## Placement results
+## Results
 
-Placement parasitics and ideal clocks, so the slacks are estimates.
+All figures are at the slow corner for setup and the fast corner for hold.
+Until the final step the parasitics are estimates (placement, then global
+routing). The final figures use the flow's own extraction (`6_final.spef`,
+one RC corner for both), so sign-off's per-corner extraction can move them by
+a few tens of ps.
 
-| Figure | Value |
+| Figure | Placed | Clock tree | Global route | Final |
+|---|---|---|---|---|
+| cells (fill left out) | 16,819 | 17,324 | 17,587 | 17,601 |
+| utilization | 66.8% | 72.1% | 72.6% | 72.6% |
+| worst setup slack | +0.25 ns | +0.12 ns | -0.105 ns | +0.05 ns |
+| setup TNS | 0 | 0 | -0.1 ns, 1 endpoint | 0 |
+| worst hold slack | +0.05 ns | +0.03 ns | met | +0.04 ns |
+| clock insertion, `clk` | ideal | 1.03 to 1.36 ns | | 0.94 to 1.26 ns |
+| clock skew, `clk` | | 0.33 ns | | 0.32 ns |
+
+The die is 900.48 by 408.24 um and placement starts at 61.8%. The worst
+placed paths run inside lane 0, from `s2_slot` through 28 cells to the
+write-back word (`wb_word`), where a `sg13g2_buf_1` fans out to eight loads
+with a 0.65 ns slew. On the final layout the worst path starts at
+`col_valid`: its 4.4 ns budget leaves 2.5 ns, and a chain of three
+placement buffers takes it to the input registers of lane 0
+(`waiting_sample`). The ports are buffered with `sg13g2_buf_4`, because the
+default `sg13g2_buf_1` left `col_valid` with a 0.8 ns slew and the four-lane
+tile missed by 0.249 ns. No setup repair runs before the clock tree.
+
+Insertion and skew are those of `report_clock_latency`, with the 5% derates,
+from the `clk` pin driven by `sg13g2_buf_8`. The limits are 1.6 ns and
+0.5 ns. The ring clock reaches its four registers at 0.22 ns. The tile's
+Liberty views give the clock pin an insertion of 0.89 to 1.11 ns at slow,
+without the driver.
+
+Global routing has no overflow. Metal2 is used to 72.7% of its adjusted
+capacity, Metal3 to 44.6% and Metal4 to 13.2%. Repair at global routing
+brought the setup slack from -0.895 ns to -0.105 ns, as expected of global
+routing's pessimism here, and the final layout meets it again.
+
+Detailed routing ends with no violation. The router went from 3,440
+violations after its first pass, mostly Metal2 spacing and shorts, to 1,054,
+974, 5 and 0. Antenna repair then found 11 nets, added 14 diodes and routed
+them clean. With the 248 guard diodes and those of global routing the tile
+holds 275 `sg13g2_antennanp`. Wire length is 561 mm.
+
+| Step | Time on 4 threads |
 |---|---|
-| die | 900.48 x 555.66 um |
-| cells placed | 24,063 with port and repair buffers |
-| utilization | 61.7% at the start, 66.1% after repair |
-| worst setup slack, slow | +0.227 ns, no failing endpoint |
-| worst hold slack, fast | +0.05 ns |
-| synthesis to detailed placement | about 4 min on 4 threads |
-
-The worst paths run from `col_valid` through seven cells to the active set
-registers (`active_black_negated`) and the lanes' `issue_sample` registers.
-With the default `sg13g2_buf_1` port buffers the same pin had a 0.8 ns slew
-and the tile missed by 0.249 ns (TNS -3.47 ns), so the ports are buffered
-with `sg13g2_buf_4`. No setup repair runs before
-the clock tree in this flow.
+| synthesis | 31 s |
+| floorplan | 14 s |
+| global placement | 83 s |
+| detailed placement | 42 s |
+| clock tree | 39 s |
+| global routing, most of it pin access | 270 s |
+| detailed routing with antenna repair | 1,703 s |
+| fill, final report and GDS | 92 s |
 
 ## Checks
 
@@ -146,6 +191,6 @@ the clock tree in this flow.
 | `make cadc_tile-ci-checks` | reads each SDC on the globally placed tile: any warning (a name that matches nothing, an unconstrained endpoint), a broken grid, a supply pin off its net or an illegal macro fails |
 | `make cadc_tile-check-floorplan` | `scripts/check_floorplan.py` against `floorplan.toml`: utilization, keep-outs, pin edges and twins, bus bits over their lanes, grid and routing layers, chain count, ends, clocks, balance and synchronizer stages |
 | `make cadc_tile-check-floorplan-bad`, `make cadc_tile-ci-checks-bad` | the same checks on the faulty inputs in `tests/cases`, which they must fail |
-| `make cadc_tile-timing` | placed setup and hold with the worst paths |
-| `make cadc_tile-abstract` | LEF and one Liberty view per corner for the top |
-| `make cadc_tile-picture` | `runs/cadc_tile_placed.png` |
+| `make cadc_tile-timing`, `-timing-cts`, `-timing-final` | setup and hold with the worst paths, placed, after the tree and on the final layout, with clock latencies once the tree exists |
+| `make cadc_tile-abstract` | LEF and one Liberty view per corner for the top, from the final layout (`TILE_ABSTRACT_FROM=4_cts` or `3_place` for earlier ones) |
+| `make cadc_tile-picture`, `-picture-routed` | `runs/cadc_tile_placed.png` and `runs/cadc_tile_routed.png` |

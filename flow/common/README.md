@@ -55,15 +55,16 @@ global (`::name`) or passed as arguments.
 |---|---|
 | `tracks.tcl` | `MAKE_TRACKS`: 0.48 by 0.42 um tracks on Metal1 to Metal5 |
 | `fastroute.tcl` | `FASTROUTE_TCL`: routing layers and a flat 0.3 adjustment for placement |
-| `route_layers.tcl` | `PRE_GLOBAL_ROUTE_TCL`: per-layer adjustments for global routing |
+| `route_layers.tcl` | per-layer adjustments for global routing, sourced by each level's `PRE_GLOBAL_ROUTE_TCL` (the top then frees Metal2 and Metal4 for its channels) |
+| `antenna_guard.tcl` | antenna diodes beside the gates behind a hardened block's pins |
 | `check_grid.tcl` | `POST_PDN_TCL`: `check_power_grid` on every supply net |
 | `supplies.tcl` | `global_connect` for cells added after the grid (placement, repair, tree) |
 | `scan.tcl` | `scan::swap`, `scan::stitch`, `scan::trace`, `scan::write_chains` |
 | `floorplan_report.tcl` | JSON of the placed floorplan for `scripts/check_floorplan.py` |
 | `ci_checks.tcl` | constraints, supplies and macros of a placed database |
-| `timing_report.tcl` | placed setup and hold at both corners |
+| `timing_report.tcl` | setup and hold at both corners, with clock latencies once the tree is built |
 | `abstract.tcl` | one Liberty view per session, and the LEF |
-| `picture.py` | PNG of a DEF with KLayout |
+| `picture.py` | PNG of a placed or routed DEF with KLayout |
 | `count_cells.py` | placed-cell estimate from Yosys statistics, ABC's buffers left out (`make count`) |
 
 `scan::stitch` takes the chains as dicts of `clock`, `in` and `out`. The
@@ -101,9 +102,19 @@ slices of the core, and `[[pins.tile_bus]]` over the boxes of named macros:
 `scan.west_step_um` (or `scan.column_um`) bounds how far a chain may step
 west between two flops.
 
+## Antenna diodes at block pins
+
+OpenROAD's abstract of a hardened block has no antenna values, so
+`check_antennas` never sees the top's wire into a tile pin together with the
+tile's gate behind it. Both sides get a diode (`sg13g2_antennanp`) before
+global routing. The tile puts one beside every gate that a signal input
+reaches (`antenna::guard_inputs`, 248 diodes), and the top one beside every
+gate that a tile output drives (`antenna::guard_block_loads cadc_tile`).
+Clock inputs are left out, since the tree's buffers take them.
+
 ## Tile views for the top
 
-`make cadc_tile-abstract` writes the placed tile's views into the tile's
+`make cadc_tile-abstract` writes the routed tile's views into the tile's
 results folder, `build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/`:
 
 | File | Content |
@@ -114,12 +125,20 @@ results folder, `build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/`:
 | `cadc_tile_fast.lib` | fast corner, 1.32 V, -40 C |
 
 Each Liberty file comes from an OpenROAD session with that corner alone, from
-the tile's functional constraints without drivers. Until the tile is routed
-they carry placement parasitics and ideal clocks, so figures that rest on
-them are estimates.
+the tile's functional constraints without drivers, with the clocks propagated
+and the parasitics of `6_final.spef`. The clock pin's `max_clock_tree_path` is
+the tile's insertion, which the top's tree takes into account.
+
+`make cadc_tile-abstract-placed` writes the same files from the placed tile
+with ideal clocks, so that the top can be placed before the tile is routed.
+Their clock insertion is that of the unbuffered clock net (about 5 ns at
+slow). The top's tree must never be built on them, because it would delay
+every top register by that much.
 
 ## CI
 
 `make ci` runs the tile to global placement and then its checks. A level adds
 its own by naming a target as a further prerequisite of `ci` in its
-`rules.mk` (`ci: cadc_top-ci`).
+`rules.mk` (`ci: cadc_top-ci`). `make early-check` runs sign-off's early
+checks on the placed tile and on the top's netlist, and runs the second even
+when the first fails.

@@ -1,0 +1,123 @@
+# cadc_top physical design
+
+The top holds the four hardened tiles along the south edge, sixteen SRAM banks
+in two rows above them, and the feeders, port registers and ring controller in
+the strips around the macros. It runs on OpenROAD-flow-scripts with the
+settings in `config.mk`, and reads the tile's LEF and Liberty views from the
+tile's results folder. The stage targets and stamps are those of the frame
+(`flow/common`).
+
+## Floorplan
+
+`geometry.tcl` derives the die from the tile's and the SRAM's LEF. Across, a
+100 um west strip, four tiles of 900.48 um with 30.72 um channels and a 30 um
+east strip give 3,858.72 um with the margins. Up, the strips stack as follows.
+
+| Strip | From um | Height um |
+|---|---|---|
+| margin and south strip | 0 | 34.02 |
+| tiles | 34.02 | 408.24 |
+| strip A, feeders of the lower row | 442.26 | 113.40 |
+| lower SRAM row | 555.66 | 118.78 |
+| strip B, upper feeders and pixel relay | 674.44 | 123.14 |
+| upper SRAM row | 797.58 | 118.78 |
+| north strip and margin | 916.36 | 47.54 |
+
+The die is 3,858.72 by 963.90 um, 4.0 times as wide as high. The two-lane
+tile is 82 um lower than the plan's 490 um, and we give that height to strips
+A and B (ten rows each beyond the plan's 75 and 85 um). With the planned strips
+the die was 888.30 um high, and the feeders, the SRAM hold buffers and their
+wires spilled into the channels between the tiles and into the north strip.
+Global routing then found most of its overflow over the tiles.
+
+Each tile carries bank 4t+k of slot k: slots 0 and 3 in the lower row, flush
+with the tile's west and east edges, and slots 1 and 2 above them. The middle
+channel between two banks is 67.20 um. A 40 um placement blockage stands at the
+south face of every SRAM.
+
+## Clock tree
+
+The tree is built by `clock_pre.tcl` (before `clock_tree_synthesis`) and
+`clock.tcl` (after it).
+
+* The tiles' clock pins are sinks of their own macro tree. Their Liberty gives
+  a `max_clock_tree_path` of 0.89 to 1.11 ns at slow, so the tree brings them
+  in that much ahead of the top's registers.
+* The SRAM clock pins are held off the tree. Afterwards each tile's four banks
+  hang on the net of that tile's clock pin through one `sg13g2_buf_8` in
+  strip A above the middle channel.
+* The ring registers and the tiles' `ring_clk` pins move behind a buffer of
+  their own (`ring_clock_root`), while the clock mux keeps the port. After the
+  tree, delay cells go ahead of that buffer until the ring registers' mean
+  arrival is within half a delay cell (0.32 ns) of the core registers' at slow.
+  In shift the core tree runs from `ring_clk` through the mux, so this keeps the
+  crossings between the two domains free of hold misses in both modes.
+* Buffers stand 200 um apart, which gave 4.4 ns of insertion at slow against
+  4.8 ns with 100 um. The tree must see the macros. Built across them
+  (`-no_obstruction_aware`), it looked better once legalization had moved its
+  buffers off the SRAMs (core registers 4.07 to 4.54 ns), but its branches over
+  the SRAMs took detours of millimetres in global routing, and the registers
+  then spread from 4.1 to 8.9 ns.
+
+The port budgets count from the registers' mean arrival once the tree is
+built. The flow's constraints time `scan_en` from the clock edge instead, with
+a bound of one period and no hold, because counted from a mean arrival of
+4.3 ns the bound left its tree 2.8 ns and repair went after a static pin.
+
+## Results
+
+Setup at slow and hold at fast, against the functional constraints, with
+placement parasitics.
+
+| Figure | Placed | Clock tree |
+|---|---|---|
+| cells (fill left out) | 18,345 | 20,584 |
+| cell area over the free area of 1,011,752 um2 | 33.2% | 39.1% |
+| worst setup slack | +0.02 ns | -0.22 ns |
+| setup TNS | 0 | -0.82 ns |
+| worst hold slack | -0.50 ns (ideal clocks) | -0.01 ns, TNS -0.03 ns |
+
+| Clock arrival at slow | Min ns | Mean ns | Max ns |
+|---|---|---|---|
+| top core registers (3,008) | 4.16 | 4.37 | 4.67 |
+| tiles' `clk` pins | 3.23 | | 3.60 |
+| SRAM `A_CLK` pins | 3.59 | | 4.22 |
+| ring registers (298), one delay cell | 4.11 | 4.40 | 5.30 |
+
+With the tile's own insertion of 0.89 to 1.11 ns, the tiles' registers fall
+between 4.12 and 4.71 ns, so all core registers lie within 0.59 ns. The SRAMs
+are clocked 0.3 to 0.6 ns after their tile's pin, still ahead of the registers.
+
+The worst placed paths run from `col_valid` through the take gates to
+`u_tile0` and `u_tile3`. The tree needs about 1,400 hold buffers, nearly all on
+the SRAM address and data inputs: at the fast corner the 1.6 mm of wire behind
+each SRAM clock buffer does not scale with the cells, so the SRAMs are clocked
+after the feeders there (hold at `A_DIN` was -1.0 ns before repair).
+
+Global routing does not converge with the common layer adjustments. Three
+rounds of 30 iterations left overflow, and a diagnostic run of three iterations
+gave 9,295 overflows, 7,315 of them at the lower SRAMs and mostly on Metal4.
+About 940 nets cross the lower SRAM row, and only the channels carry them north.
+With Metal2 and Metal4 not derated the same diagnostic gave 1,606, and the full
+global routing ended with no overflow (2,957 mm of wire), so `route.tcl` sets
+those adjustments for the top.
+
+On the global routes, setup repair took the worst slack from -2.71 ns
+(245 endpoints, most of them bank read data on its way to `u_ring_core`) to
+-0.61 ns with 25 endpoints left. Hold repair then found 1,621 endpoints, the
+worst -2.74 ns in the ring domain (`u_ring_ctrl.read_value`), and stalled at
+-2.27 ns. The run was stopped there, before detailed routing, so the top has no
+global-route database yet. The ring tree spreads its registers over 1.2 ns
+already at placement (4.11 to 5.30 ns), from the west strip to the `ring_out`
+registers in the east strip 3.8 mm away, and that spread has to come down
+before the top is routed.
+
+## Checks
+
+| Target | What it does |
+|---|---|
+| `make cadc_top-check-floorplan` | `scripts/check_floorplan.py` on the placed top against `floorplan.toml`, after detailed placement |
+| `make cadc_top-check-floorplan-bad` | the same check on `tests/cases/cadc_top_floorplan_bad.json`, which it must fail on its three faults |
+| `make cadc_top-scan-check-bad` | the chain report on a broken chain, which it must fail |
+| `make cadc_top-timing`, `-timing-cts`, `-timing-final` | setup and hold with the worst paths, placed, after the tree and on the final layout |
+| `make cadc_top-picture`, `-picture-routed` | `runs/cadc_top_placed.png` and `runs/cadc_top_routed.png` |

@@ -355,27 +355,33 @@ Strip                               Height um
 margin for the core ring            17.5
 south strip, column bus buffers     15
 tiles                               408
-strip A, feeders of the lower row   75
+strip A, feeders of the lower row   113.4
 lower SRAM row                      118.78
-strip B, upper feeders and relay    85
+strip B, upper feeders and relay    123.14
 upper SRAM row                      118.78
 north strip, pixel port registers   25
 margin                              17.5
 ==================================  =========
 
-That is about 881 um with the two-lane tile. Across, a 100 um west strip holds the row and ring
+That is about 958 um with the two-lane tile. Strips A and B were first
+planned at 75 and 85 um, but at placement the feeders and the hold buffers
+of the SRAM inputs spilled into the channels between the tiles, and global
+routing overflowed over the tiles, so each is ten rows deeper (run table).
+Across, a 100 um west strip holds the row and ring
 port registers, the ring controller, the clock mux and the reset
 synchronizers. Four tiles and three 30 um channels take 3,692 um, and a
 30 um east strip holds the ``ring_out`` port registers. The scan outputs
 come straight from the last flip-flop of each chain. With
-the margins the die is about 3,855 um wide, 4.4 times its height. The
-flow rounds every strip to whole sites and rows (flow notes of the top).
+the margins the die is 3,857.28 by 963.90 um after the flow rounds every
+strip to whole sites and rows, 4.0 times as wide as tall.
 
 Both SRAM rows are R0, so their pins face south into strips A and B. A
 40 um placement keep-out stands at every SRAM pin face. SRAMs block Metal1
 to Metal4 and Metal5 runs east and west, so only the vertical channels
 carry signals north. Per tile that is 128 coefficient bits of the upper
-banks and 57 pixel bits.
+banks and 57 pixel bits, and with their controls about 190 nets climb past
+the lower SRAM row through the 67 um channel. The top's router therefore
+keeps Metal2 and Metal4 at full capacity, where the tile derates them.
 
 The tile's lanes are vertical slices, west to east, fed from the south and
 exchanging words at the north edge. Row, ring and scan pins are on the west
@@ -413,7 +419,10 @@ Tile port           Delay    Value ns   Derivation
                                         both at least one period, less the
                                         uncertainty
 ``scan_*``          in, out  25         as the ring, and above the 20 ns at the
-                                        die pins plus the wire to tile 0 or 3
+                                        die pins plus the wire to tile 0 or 3;
+                                        in func the four core chains' ports
+                                        are timed as the row hop against
+                                        ``clk`` (3.5 in, 3.6 out)
 ==================  =======  =========  ==========================================
 
 The top's tree brings the tiles' clock pins in earlier than its own

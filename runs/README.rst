@@ -7,12 +7,100 @@ clocks and placement parasitics, so their figures are estimates. Sign-off
 rows are ``signoff run`` on the routed database, with extracted parasitics.
 The record beside a row gives the cause and the fix.
 
-RUN_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area
+   * - First synthesis (``make count``)
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 98,331 cells at four lanes, 71,055 at two
+   * - Tile placement, four lanes
+     - tile
+     - placement
+     - +0.227
+     - 0
+     - +0.05
+     -
+     -
+     - 900.48 x 555.66 um, 61.7%
+   * - Top placement on the four-lane tile
+     - top
+     - placement
+     - +0.05 (-0.49 before repair)
+     - 0
+     - -0.49 (ideal clocks)
+     -
+     -
+     - 3,858.72 x 1,141.56 um
+   * - Tile placement, two lanes
+     - tile
+     - placement
+     - +0.25
+     - 0
+     - +0.05
+     -
+     -
+     - 900.48 x 408.24 um, 61.7%
+   * - Tile first full pass (flow)
+     - tile
+     - GDS
+     - +0.048 (flow extraction)
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 17,601 cells, 72.6%
+   * - Tile sign-off run 1
+     - tile
+     - sign-off
+     - -0.009
+     - -0.010
+     - -0.339 (shift)
+     - 0
+     - 0
+     - 261,344 um2 of cells
+   * - Tile sign-off run 2
+     - tile
+     - sign-off
+     - -0.009
+     - -0.010
+     - -0.339 (shift)
+     - 0
+     - 0
+     - 261,344 um2 of cells
+   * - Top, two-lane tile
+     - top
+     - global route
+     - +0.02 placed, -0.61 after repair at global route
+     -
+     - -2.27 at global route (repair stopped)
+     - 0
+     -
+     - 3,858.72 x 963.90 um, 33% of the free area placed
 
 Records
 -------
 
-* First synthesis: the lane count (``first_synthesis.rst``)
-* Tile placement (``tile_placement.rst``)
-* Top placement on the four-lane tile (``top_placement.rst``)
-* First full pass of the tile (``tile_first_pass.rst``)
+* First synthesis: the lane count
+* Tile placement
+* Top placement on the four-lane tile
+* First full pass of the tile (both sign-off runs)
+* Top at two lanes: clock tree and global route
+
+Tile sign-off run 2 repeated run 1 after the bench stopped judging
+``scan_out`` in functional mode and the tile's port budgets were entered in
+its configuration. It passed 24 checks where run 1 passed 20.

@@ -83,7 +83,8 @@ proc geometry::compute { } {
   # Across
   set core_x [up $margin $site_width]
   set west [up $west_strip $site_width]
-  set gap [up $channel $site_width]
+  # The channels between tiles may be 30 um at most, so they round down to whole sites
+  set gap [expr { floor($channel / $site_width) * $site_width }]
   set east [up $east_strip $site_width]
   set tile_pitch [expr { $tile_width + $gap }]
   set tiles_x [expr { $core_x + $west }]

@@ -15,11 +15,59 @@ full scan.
 
 ## Status
 
-Not signed off. STATUS_TABLE
+Not signed off. The design is the trial netlist at full size: both levels
+are placed, the tile has been taken to GDS and through a first full
+`signoff run`, and the top has reached global routing. The figures below
+come from commit `144a4fb` and the runs named in each row; the run table
+and its records are in `runs/`. What is open is listed, with its figure, in
+`signoff/pending` and below.
+
+Closed:
+
+- specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
+  design review table with the second review's cases (`doc/design_review.rst`);
+- reference model with its tests and the bench's generated cases;
+- RTL of both levels, built with two lanes a tile as the first synthesis
+  decided;
+- self-checking bench, 11 runs in 12 s, mutants 27 of 30 and 16 of 20 at the
+  top, lines 98.7% and branches 96.8%;
+- placement of both levels within 5% of the period; the tile routed with no
+  violation, DRC and LVS clean, gate simulation, power and drop passing;
+- the landing check `make check` with the floorplan and scan check, and the
+  own checks for reset X and the scan flush.
+
+Open:
+
+- the row time: 1,040 cycles against 528, because the count rule chose two
+  lanes (this goal stays missed in the two-lane design);
+- the tile's sign-off: 9 ps of setup behind `col_valid`, the ring output's
+  hold in shift (the ring tree is not yet built to the core tree's arrival),
+  unbuffered scan ports, 23 of 30 mutants of the tile's own draw;
+- the top: detailed routing, GDS and sign-off (hold repair at global route
+  stopped at -2.27 ns in the ring domain);
+- the own checks of flat timing, the tile model against flat timing,
+  insertion and skew, channels, hold-buffer area and TopMetal2 spacing;
+- RTL freeze, which is not declared.
 
 ## Targets and results
 
-RESULTS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile -0.009 ns; top +0.02 ns placed (estimate) | tile sign-off run 2; top placement |
+| Hold, slow and fast | at least 0 | tile +0.044 ns in func, -0.339 ns in shift | tile sign-off run 2 |
+| Placed setup in the trial | -0.357 ns or better | tile +0.25 ns, top +0.02 ns | tile and top placement at two lanes |
+| Row time | at most 528 cycles | 1,040 (two lanes) | bench workload, CI run of `144a4fb` |
+| Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
+| Tile utilization at start | 62% | 61.8% | tile floorplan |
+| Clock insertion in the tile | at most 1.6 ns | 0.94 to 1.26 ns | tile flow, final layout |
+| Skew in the tile | at most 0.5 ns | 0.32 ns among `clk` registers | tile flow, final layout |
+| Static drop in the tile | 1% | 0.11% | tile sign-off run 2 |
+| Tile power, workload at 140 MHz | none | 28.1 mW (typical) | tile sign-off run 2 |
+| Channels between tiles | at most 30 um | 29.76 um in the flow as committed (30.24 in the placed top) | top floorplan |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,159 synthesized | tile sign-off run 2; first synthesis |
+
+Figures from placement use ideal clocks and placement parasitics and are
+estimates. The SRAM and tile timing at the top rests on their Liberty views.
 
 ## Building and testing
 

@@ -10,8 +10,9 @@ tile's results folder. The stage targets and stamps are those of the frame
 ## Floorplan
 
 `geometry.tcl` derives the die from the tile's and the SRAM's LEF. Across, a
-100 um west strip, four tiles of 900.48 um with 30.72 um channels and a 30 um
-east strip give 3,858.72 um with the margins. Up, the strips stack as follows.
+100 um west strip, four tiles of 900.48 um with 29.76 um channels (30 um at most, so
+they round down to whole sites) and a 30 um
+east strip give 3,857.28 um with the margins. Up, the strips stack as follows.
 
 | Strip | From um | Height um |
 |---|---|---|

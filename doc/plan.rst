@@ -430,7 +430,11 @@ registers by the tile's insertion (about 1.1 ns at the slow corner), so that
 top and tile registers line up. The SRAM clock pins are balanced with the
 tiles' clock pins. Insertion is at most 1.6 ns from the tile's clock pin and
 5.1 ns from the block's clock port, and skew is at most 0.5 ns in a tile and
-0.7 ns over all core registers.
+0.7 ns over all core registers. The ``ring_clk`` tree, in the tile and in the
+top, is built to the same mean arrival as the core registers, within
+0.5 ns, because in shift both share ``ring_clk`` and the ring's port
+registers must sit near the mean arrival. Hold buffers must stay under 8%
+of the tile's cell area, and the channels between tiles at most 30 um wide.
 
 Verification
 ------------

@@ -22,7 +22,8 @@
 //                        flag events swept across the arrival of a clear
 //   +test=ring_errors    failing and cut frames, other ops, the reference frame cases
 //   +test=saturation     accumulator, gain and pixel saturation, rounding ties, the row
-//                        count of the first row after a core reset
+//                        count of the first row after a core reset, an idle cycle between
+//                        reset and signal sample, the carry of q's lowest bits into rounding
 //
 // Every run toggles scan_in in functional mode, which must change nothing. scan_out
 // is not checked there, since the stitched netlist shows its last chain flop on it.
@@ -2566,6 +2567,36 @@ module cadc_tb;
     // Digital gain 0xAAA has the Booth digit pattern 101 at every position
     commit_set(16'h0000, 12'hAAA, 1'b1);
     wait_core_ready();
+    drive_row(SCENE_CRAFT, MIN_LEAD, 64, 1'b0);
+    drive_idle(20);
+    drain(10);
+
+    // Idle cycle between reset and signal sample
+    // Words 1 and 2 hold very different gains here. In the idle cycle the
+    // lane already sees word 2 at the queue head, which must not disturb the
+    // reset value that group 1 keeps for its signal sample (and likewise for
+    // group 2 against word 3).
+    commit_set(16'h0000, 12'h400, 1'b0);
+    wait_core_ready();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int group = 1; group < 3; group++) begin
+        craft_sample[0][lane][group] = {1'(lane), 9'(60 + lane), 7'(3 + lane % 4)};
+        craft_sample[1][lane][group] = {1'(group), 9'(90 + 3 * lane), 7'(4 + lane % 4)};
+      end
+    drive_row(SCENE_CRAFT, MIN_LEAD, 6, 1'b0, 3, 5);
+    drive_idle(20);
+
+    // Carry into bit 14 of q from its lowest bits
+    // BLACK -8191 and equal reset and signal samples give p = 8191, and with
+    // DGAIN 2 q = 16382 sits 2 below the rounding step to pixel 1. Odd
+    // groups move p by a few residue LSBs on either side.
+    commit_set(16'hE001, 12'h002, 1'b0);
+    wait_core_ready();
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int group = 0; group < 32; group++) begin
+        craft_sample[0][lane][group] = {1'(group + lane), 9'(200 + 5 * lane), 7'd0};
+        craft_sample[1][lane][group] = {1'(group + lane), 9'(200 + 5 * lane + (group % 2) * (lane - 8)), 7'd0};
+      end
     drive_row(SCENE_CRAFT, MIN_LEAD, 64, 1'b0);
     drive_idle(20);
     drain(10);

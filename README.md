@@ -34,7 +34,8 @@ Closed:
 - placement of both levels within 5% of the period; the tile routed with no
   violation, DRC and LVS clean, gate simulation, power and drop passing;
 - the landing check `make check` with the floorplan and scan check, and the
-  own checks for reset X and the scan flush.
+  own checks for reset X, the scan flush, channels, the tile's clock tree,
+  hold-buffer area and TopMetal2 spacing (`checks/`).
 
 Open:
 
@@ -45,8 +46,10 @@ Open:
   unbuffered scan ports, 23 of 30 mutants of the tile's own draw;
 - the top: detailed routing, GDS and sign-off (hold repair at global route
   stopped at -2.27 ns in the ring domain);
-- the own checks of flat timing, the tile model against flat timing,
-  insertion and skew, channels, hold-buffer area and TopMetal2 spacing;
+- the own checks of flat timing and of the tile model against flat timing,
+  and two misses of the own layout checks: the placed top's channels
+  (30.24 um, the floorplan now gives 29.76) and the tile's ring registers
+  0.98 ns ahead of the core's mean arrival;
 - RTL freeze, which is not declared.
 
 ## Targets and results
@@ -59,11 +62,13 @@ Open:
 | Row time | at most 528 cycles | 1,040 (two lanes) | bench workload, CI run of `144a4fb` |
 | Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
 | Tile utilization at start | 62% | 61.8% | tile floorplan |
-| Clock insertion in the tile | at most 1.6 ns | 0.94 to 1.26 ns | tile flow, final layout |
-| Skew in the tile | at most 0.5 ns | 0.32 ns among `clk` registers | tile flow, final layout |
+| Clock insertion in the tile | at most 1.6 ns | 1.26 ns | `make clock-check-tile` on the tile's final layout |
+| Skew in the tile | at most 0.5 ns | 0.22 ns among `clk` registers | `make clock-check-tile` |
+| Hold buffers | under 8% of tile cell area | 0.02% (4 buffers) | `make hold-buffer-check` |
+| TopMetal2 spacing (TM2.bR) | 5 um where a line is over 5 um wide | no line over 4.5 um | `make tm2-check` on the top's clock-tree layout |
 | Static drop in the tile | 1% | 0.11% | tile sign-off run 2 |
 | Tile power, workload at 140 MHz | none | 28.1 mW (typical) | tile sign-off run 2 |
-| Channels between tiles | at most 30 um | 29.76 um in the flow as committed (30.24 in the placed top) | top floorplan |
+| Channels between tiles | at most 30 um | 30.24 um in the placed top (fails); the floorplan now gives 29.76 | `make channel-check` |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,159 synthesized | tile sign-off run 2; first synthesis |
 
 Figures from placement use ideal clocks and placement parasitics and are
@@ -83,7 +88,7 @@ placed tile and on the top's synthesized netlist.
 | `make count` | the first-synthesis cell count at four and two lanes |
 | `make cadc_tile-place`, `make cadc_top-place` | a level to placement (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top |
-| `make reset-check`, `make scan-check-tile`, `make scan-check-top` | the four-state reset simulation and the scan flush through every chain |
+| `make checks`, `make layout-checks` | the own checks: reset X, scan flush, channels, tile clock tree, hold buffers, TopMetal2 spacing |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
 The tools are those installed on the build machine: the `signoff` command,

@@ -77,14 +77,16 @@ estimates. The SRAM and tile timing at the top rests on their Liberty views.
 ## Building and testing
 
 The test command is `make check`. CI runs it through `.ci/run` on a clean
-clone. It runs the model's tests, the bench and its mutants through
-`signoff` at both levels, the tile's flow to global placement with its
-constraint, supply and floorplan checks, and `signoff run --early` on the
-placed tile and on the top's synthesized netlist.
+clone. It runs the model's tests, the reset check and its failing case,
+the bench and its mutants through `signoff` at both levels, the tile's flow
+to global placement with its constraint, supply and floorplan checks, and
+`signoff run --early` on the placed tile and on the top's synthesized
+netlist. `make signoff`, which would rebuild both levels to GDS and run
+every check, is not written yet.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, about 15 minutes on 8 cores |
+| `make check` | the landing check above, 7.8 minutes on a clean clone of `144a4fb` here |
 | `make count` | the first-synthesis cell count at four and two lanes |
 | `make cadc_tile-place`, `make cadc_top-place` | a level to placement (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top |

@@ -91,6 +91,15 @@ The record beside a row gives the cause and the fix.
      - 0
      -
      - 3,858.72 x 963.90 um, 33% of the free area placed
+   * - Top placed again, 29.76 um channels
+     - top
+     - placement
+     - +0.07
+     - 0
+     -
+     -
+     -
+     - 3,857.28 x 963.90 um
 
 Records
 -------

@@ -47,18 +47,17 @@ Open:
 - the top: detailed routing, GDS and sign-off (hold repair at global route
   stopped at -2.27 ns in the ring domain);
 - the own checks of flat timing and of the tile model against flat timing,
-  and two misses of the own layout checks: the placed top's channels
-  (30.24 um, the floorplan now gives 29.76) and the tile's ring registers
-  0.98 ns ahead of the core's mean arrival;
+  and a miss of the own clock check: the tile's ring registers arrive
+  0.98 ns ahead of the core's mean;
 - RTL freeze, which is not declared.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile -0.009 ns; top +0.02 ns placed (estimate) | tile sign-off run 2; top placement |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile -0.009 ns; top +0.07 ns placed (estimate) | tile sign-off run 2; top placement |
 | Hold, slow and fast | at least 0 | tile +0.044 ns in func, -0.339 ns in shift | tile sign-off run 2 |
-| Placed setup in the trial | -0.357 ns or better | tile +0.25 ns, top +0.02 ns | tile and top placement at two lanes |
+| Placed setup in the trial | -0.357 ns or better | tile +0.25 ns, top +0.07 ns | tile and top placement at two lanes |
 | Row time | at most 528 cycles | 1,040 (two lanes) | bench workload, CI run of `144a4fb` |
 | Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
 | Tile utilization at start | 62% | 61.8% | tile floorplan |
@@ -68,7 +67,7 @@ Open:
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is over 5 um wide | no line over 4.5 um | `make tm2-check` on the top's clock-tree layout |
 | Static drop in the tile | 1% | 0.11% | tile sign-off run 2 |
 | Tile power, workload at 140 MHz | none | 28.1 mW (typical) | tile sign-off run 2 |
-| Channels between tiles | at most 30 um | 30.24 um in the placed top (fails); the floorplan now gives 29.76 | `make channel-check` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` on the top placed again at 13:38 |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,159 synthesized | tile sign-off run 2; first synthesis |
 
 Figures from placement use ideal clocks and placement parasitics and are

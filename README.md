@@ -43,7 +43,7 @@ Open:
   lanes (this goal stays missed in the two-lane design);
 - the tile's sign-off: 9 ps of setup behind `col_valid`, the ring output's
   hold in shift (the ring tree is not yet built to the core tree's arrival),
-  unbuffered scan ports, 23 of 30 mutants of the tile's own draw;
+  unbuffered scan ports, 25 of 30 mutants of the tile's own draw;
 - the top: detailed routing, GDS and sign-off (hold repair at global route
   stopped at -2.27 ns in the ring domain);
 - the own checks of flat timing and of the tile model against flat timing,

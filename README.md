@@ -24,8 +24,9 @@ and its records are in `runs/`. What is open is listed, with its figure, in
 
 Closed:
 
-- specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the
-  design review table with the second review's cases (`doc/design_review.rst`);
+- the plan, which is the specification with its floorplan and clocking,
+  the interface, and the design review table with the second review's
+  cases (all in `doc/`);
 - reference model with its tests and the bench's generated cases;
 - RTL of both levels, built with two lanes a tile as the first synthesis
   decided;

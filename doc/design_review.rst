@@ -7,7 +7,10 @@ against the floorplan, timing budgets across the tile boundary and the
 corners, the clock and power plans, and the design's own hazards. Each row
 below is a fault that was shown with a failing case. The plan carries every
 fix. A second reading of the revised plan found five more cases (S1 to S5),
-which were fixed in the specification before the RTL was written.
+which were fixed in the specification before the RTL was written. A third
+reading covered the sections that changed while the design was built
+(calibration, pipeline, two-lane form, floorplan, tile budgets), against
+the requirements alone, with a behavioural model of the calibration rule.
 
 Bench runs are named by their ``+test=`` argument. "Sign-off" means
 ``signoff run`` on the level named.
@@ -164,3 +167,66 @@ Second review
      - Prefetch starts only after ``row_sync``, and a bank that holds no
        word of the current row serves an access at any time.
      - ``access`` (write and read while rows are stopped)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - With 3 LSB rms column offsets of the reset level, the clamp of 127
+       counts sits only 2.6 sigma out, so about 5% of the columns were
+       still more than 12 LSB off after 6,400 rows in a model of one lane
+       (worst 33 LSB, 131 pixel LSB at full coarse range).
+     - high
+     - Open. A wider term (clamp to 511 and add ``e >> 2``) keeps 64 terms
+       inside 14 bits and is the planned fix, in the model, RTL and bench
+       together.
+     - Model convergence test, worst column (to be tightened)
+   * - T2
+     - One column whose reset level sits a coarse step above its
+       neighbours pulls ``m`` by 256 counts, and the next ten or so columns
+       in lane order then see clipped deviations and stay 9 to 60 LSB off.
+     - medium
+     - Open. Move ``m`` by the clamped deviation (``m + (e >> 4)``) so one
+       column shifts it by 7 counts at most.
+     - Model test with one outlier column (to be written)
+   * - T3
+     - With the word update at S4, the last write-back of a row leaves the
+       tile at R+3 when the last signal sample is at R-1, and a drain that
+       looked only at ``coef_busy`` at R+4 could let a pending access to
+       the same word go first.
+     - medium
+     - The RTL already holds ``coef_busy`` through the ``wb_valid`` cycle
+       and the feeder's drain also waits for ``wb_valid``; the plan now
+       says so.
+     - ``access`` (word 255 at minimum blanking)
+   * - T4
+     - A ``row_first`` restarts the row count, so across a frame boundary
+       up to 120 terms add up before a step, and a column 7% off can
+       saturate the accumulator without any host write.
+     - low
+     - The plan now states it. Saturation is handled, so no design change.
+     - ``saturation``
+   * - T5
+     - The dither term uses ``G >> 2``, so the loop cannot tell ``G`` values
+       apart in their two low bits and settles within four LSB of ``S``.
+     - low
+     - The plan now states the resolution. A full-precision dither term is
+       a possible later change.
+     - Model convergence tests
+   * - T6
+     - The hop budgets (row 3.5 and 3.6 ns, ring 25 and 25 ns) leave no room
+       for the offset between two tiles' mean clock arrivals, up to 0.2 ns
+       in the core tree and 1.0 ns in the ring tree.
+     - low
+     - Open. Subtract the allowed tile-to-tile offset when the budgets are
+       derived, or bound the spread at the tiles' clock pins.
+     - Top sign-off (not run yet)

@@ -105,10 +105,17 @@ The column's word is then updated, when the row's calibration enable is set:
    else:         G' = G;  a' = a1
 
 With the enable clear the word is written back unchanged and ``m`` still
-follows the reset values. ``sign(0)`` is 0. Over 64 rows the accumulator
-gathers at most 64 terms of 127, so it stays below 8,191 in normal operation.
-It saturates only when a host writes a word near the limit through the bank
-access, and the bench does that.
+follows the reset values. ``sign(0)`` is 0. Between two steps the
+accumulator gathers one term a row, at most 127 each. That is 64 terms
+while frames run without ``row_first``, but a ``row_first`` restarts the
+count, so across a frame boundary up to 63 more rows can add up before the
+next step (120 rows in a frame of 3,000 rows). A column more than about 7%
+off can then reach the limit, and the accumulator saturates, as it also
+does when a host writes a word near the limit through the bank access.
+
+The lane removes the dither with ``G >> 2``, so ``G`` values that differ
+only in their two low bits leave the same dither error, and the loop
+resolves ``G`` to a window of four LSB around ``S``, not to one.
 
 The top counts rows: at each ``row_sync`` the row index ``n`` becomes 0 when
 ``row_first`` is high and ``(n + 1) mod 64`` otherwise, starting from 0 at
@@ -242,9 +249,12 @@ R+t+3. Pushes at that edge are lost.
    in flight, so no word read for the old row reaches a queue after its
    flush.
 2. Drain. The feeder of tile ``t`` waits until edge R+t+4 and then until
-   ``coef_busy`` is low and its own write path is empty. ``coef_busy`` is
-   high while the slot's queue holds a word or the lane holds a word whose
-   write-back has not left.
+   ``coef_busy`` is low, no ``wb_valid`` is on the tile's pins and its own
+   write path is empty. ``coef_busy`` is high while the slot's queue holds a
+   word or the lane holds a word whose write-back has not left, and it
+   stays high through the cycle of that ``wb_valid``. So the last
+   write-back of a row is always captured, and goes to the bank ahead of a
+   pending access to the same word.
 3. Access. A pending bank access for this bank is performed in the next
    slot of its kind.
 4. Prefetch. Credits are set to four and word 0 is read in the next read

@@ -50,6 +50,10 @@ Open:
 - the own checks of flat timing and of the tile model against flat timing,
   and a miss of the own clock check: the tile's ring registers arrive
   0.98 ns ahead of the core's mean;
+- three findings of the third design review: columns with reset offsets
+  near the calibration clamp converge slowly, one far column disturbs its
+  neighbours through the lane reference, and the hop budgets leave no room
+  for tile-to-tile clock offset;
 - RTL freeze, which is not declared.
 
 ## Targets and results

@@ -18,7 +18,7 @@ full scan.
 Not signed off. The design is the trial netlist at full size: both levels
 are placed, the tile has been taken to GDS and through a first full
 `signoff run`, and the top has reached global routing. The figures below
-come from commit `144a4fb` and the runs named in each row; the run table
+come from commits `144a4fb` to `b5a7964` and the runs named in each row; the run table
 and its records are in `runs/`. What is open is listed, with its figure, in
 `signoff/pending` and below.
 

@@ -107,7 +107,7 @@ its files are in this repository. `build/` holds every generated file.
 
 | Folder | Content |
 |---|---|
-| `doc/` | the plan (specification with floorplan and clocking), the interface, the design review |
+| `doc/` | the plan (specification with floorplan and clocking), the interface, the design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, its tests and the case generator |

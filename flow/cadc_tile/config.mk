@@ -62,6 +62,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export CADC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
+# The first routed tile missed setup by 9 ps behind col_valid at sign-off.
+export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route.tcl

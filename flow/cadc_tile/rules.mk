@@ -6,7 +6,7 @@ $(eval $(call level,cadc_tile))
 cadc_tile_synth_FILES = constraints/cadc_tile.func.sdc
 cadc_tile_floorplan_FILES = flow/common/scan.tcl
 cadc_tile_gp_FILES = flow/common/scan.tcl flow/common/supplies.tcl
-cadc_tile_cts_FILES = constraints/cadc_tile.func.sdc flow/common/supplies.tcl
+cadc_tile_cts_FILES = constraints/cadc_tile.func.sdc flow/common/supplies.tcl flow/common/clock_delay.tcl
 cadc_tile_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl
 
 cadc_tile_ASSIGN = CADC_CORE_WIDTH=floorplan CADC_UTILIZATION=floorplan CADC_SDC=cts

@@ -17,6 +17,13 @@ set sync_rules {{*release_stage1* {release_stage1 release_stage2}}}
 # Each band is walked up and down in columns of 20 um.
 scan::stitch $chains scan_en $sync_rules 20.0
 
+foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]} {
+  scan::buffer_input [ord::get_db_block] $port sg13g2_buf_4
+}
+foreach port {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]} {
+  scan::buffer_output [ord::get_db_block] $port sg13g2_buf_4
+}
+
 set traced [scan::trace {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 scan::write_chains $traced $::env(REPORTS_DIR)/scan_chains.txt

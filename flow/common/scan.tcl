@@ -291,6 +291,65 @@ proc scan::connect_chain { block flops in_port out_port enable_net } {
   }
 }
 
+# Port buffers
+# Placement buffers the ports before the chains exist, so a port that the RTL
+# left open or tied gets its buffer only here. The buffer sits at the pin and
+# the detailed placer legalizes it.
+proc scan::place_at_port { inst bterm } {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 20000) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Buffer and net names keep no brackets, which would not survive the netlist and SPEF.
+proc scan::plain_name { name } {
+  return [regsub -all {[][]} $name _]
+}
+
+proc scan::buffer_input { block name master } {
+  variable buffer_masters
+  set net [scan::port_net $block $name]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1
+       && [scan::matches [[[[lindex $loads 0] getInst] getMaster] getName] $buffer_masters] } {
+    return
+  }
+  set plain [scan::plain_name $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${plain}buffer"]
+  set inner [odb::dbNet_create $block "${plain}buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $inner
+  scan::place_at_port $inst [$block findBTerm $name]
+  utl::info FLW 912 "Buffered scan input $name."
+}
+
+proc scan::buffer_output { block name master } {
+  variable buffer_masters
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set driver [scan::driver $net]
+  if { $driver ne "NULL" && [llength [$net getITerms]] == 1
+       && [scan::matches [[[$driver getInst] getMaster] getName] $buffer_masters] } {
+    return
+  }
+  set plain [scan::plain_name $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${plain}buffer"]
+  set outer [odb::dbNet_create $block "${plain}port"]
+  $bterm disconnect
+  $bterm connect $outer
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $outer
+  scan::place_at_port $inst $bterm
+  utl::info FLW 913 "Buffered scan output $name."
+}
+
 # chains: list of dicts with keys clock, in, out. Chains of one clock share its flops.
 proc scan::stitch { chains enable sync_rules column_width } {
   set block [ord::get_db_block]

@@ -1,116 +1,79 @@
-# After the tree: SRAM clocks, the ring delay, then the constraints again and repair
+# After the tree: each group delayed to its arrival, then the constraints again and repair
 
-source $::env(CADC_HOME)/flow/cadc_top/geometry.tcl
+source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
+source $::env(CADC_HOME)/flow/common/clock_delay.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set plan [geometry::compute]
 
-proc place_near { inst x y } {
-  set dbu [[ord::get_db_block] getDefUnits]
-  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
-  $inst setPlacementStatus PLACED
+# Clock latency of a tile pin in its slow view, the mean of the shortest and
+# longest path to its registers
+proc tile_latency { pin } {
+  set lib ""
+  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
+    if { [string match *cadc_tile_slow.lib $path] } {
+      set lib $path
+    }
+  }
+  if { $lib eq "" } {
+    utl::error FLW 975 "The tile's slow view is not among ADDITIONAL_SLOW_LIBS."
+  }
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr { $start + 4 }]]
+  set values [regexp -all -inline \
+    {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+    [string range $text $start $end]]
+  if { $start < 0 || [llength $values] != 4 } {
+    utl::error FLW 976 "No clock tree paths for $pin in $lib."
+  }
+  return [expr { ([lindex $values 1] + [lindex $values 3]) / 2.0 }]
 }
 
-# Clock pins of the registers of each domain, macros left out. all_registers
-# follows ring_clk through the clock mux whatever scan_mode holds, so the ring
-# domain is what ring_clk reaches and clk does not.
-proc register_clock_pins { clock } {
+proc group_pins { net_name } {
   set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-      lappend pins $pin
+  foreach name [dict get $::cadc_clock_sinks $net_name] {
+    set pin [sta::find_pin $name]
+    if { $pin eq "" || $pin eq "NULL" } {
+      utl::error FLW 977 "Clock sink $name is not in the timing graph."
     }
+    lappend pins $pin
   }
   return $pins
 }
 
-# Mean clock arrival at slow over a list of pins
-proc mean_arrival { pins } {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-  }
-  return [expr { $total / [llength $pins] }]
-}
-
-# SRAM clocks
-# Each tile's four banks hang on the net of that tile's clock pin, through one
-# buffer in strip A above the middle channel. They see the clock 0.3 to 0.6 ns
-# after the tile's pin at slow, still ahead of the registers.
-lassign [dict get $plan tile_size] tile_width tile_height
-lassign [dict get $plan strip_a] strip_bottom strip_top
-foreach entry $::cadc_sram_clock_pins {
-  lassign $entry name -
-  regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
-  dict lappend banks_of_tile [expr { $bank / 4 }] $name
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-dict for {tile names} $banks_of_tile {
-  set tile_net [[[$block findInst u_tile$tile] findITerm clk] getNet]
-  set net [odb::dbNet_create $block sram_clock_$tile]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$tile]
-  [$buffer findITerm A] connect $tile_net
-  [$buffer findITerm X] connect $net
-  lassign [lindex [dict get $plan tiles] $tile] tile_x -
-  place_near $buffer [expr { $tile_x + $tile_width / 2 }] [expr { ($strip_bottom + $strip_top) / 2 }]
-  foreach name $names {
-    [[$block findInst $name] findITerm A_CLK] connect $net
-  }
-}
-source $::env(CADC_HOME)/flow/common/supplies.tcl
-
-# Ring delay
-# In shift the core tree runs from ring_clk through the mux, so the ring
-# registers must see ring_clk at the core registers' arrival, or the crossings
-# fail hold. Delay cells go ahead of ring_clock_root until the ring registers'
-# mean arrival at slow is within half a cell of the core registers'.
+# Targets
+# Registers, top and tile alike, meet at one arrival. A tile's pins come early by
+# the tile's own latency, and the SRAMs' clock pins are level with the tiles'.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set root [$block findInst ring_clock_root]
-set root_box [$root getBBox]
-set core_pins [register_clock_pins clk]
-set core_set {}
-foreach pin $core_pins {
-  dict set core_set $pin 1
+report_worst_slack -max
+
+set offsets [dict create tiles [tile_latency clk] sram_a [tile_latency clk] \
+  sram_b [tile_latency clk] ring_tiles [tile_latency ring_clk]]
+set target 0.0
+foreach entry $::cadc_clock_roots {
+  lassign $entry domain group root net_name
+  set offset [expr { [dict exists $offsets $group] ? [dict get $offsets $group] : 0.0 }]
+  set arrival [clock_delay::mean_arrival [group_pins $net_name]]
+  utl::info FLW 978 [format "%s: mean arrival %.3f ns at slow, %.3f ns at its registers." \
+    $net_name $arrival [expr { $arrival + $offset }]]
+  set target [expr { max($target, $arrival + $offset) }]
 }
-set ring_pins {}
-foreach pin [register_clock_pins ring_clk] {
-  if { ![dict exists $core_set $pin] } {
-    lappend ring_pins $pin
-  }
+
+# Delay cells go ahead of each group's root, next to it in the west strip.
+foreach entry $::cadc_clock_roots {
+  lassign $entry domain group root net_name
+  set offset [expr { [dict exists $offsets $group] ? [dict get $offsets $group] : 0.0 }]
+  set root_inst [$block findInst $root]
+  set input [$root_inst findITerm A]
+  lassign [$root_inst getLocation] x y
+  clock_delay::insert [$input getNet] [list $input] [group_pins $net_name] \
+    [expr { $target - $offset }] ${root}_delay [expr { $x / double($dbu) - 30.0 }] [expr { $y / double($dbu) }]
 }
-set core_arrival [mean_arrival $core_pins]
-set ring_arrival [mean_arrival $ring_pins]
-utl::info FLW 972 [format "Mean arrival at slow: core %.3f ns, ring %.3f ns." $core_arrival $ring_arrival]
-# The first step is an estimate of one delay cell at slow, later ones are measured.
-set added 0
-set step 0.64
-while { $added < 12 } {
-  set gap [expr { $core_arrival - $ring_arrival }]
-  if { $gap <= $step / 2 } {
-    break
-  }
-  set input [$root findITerm A]
-  set upstream [$input getNet]
-  set net [odb::dbNet_create $block ring_clock_delay_$added]
-  $net setSigType CLOCK
-  set cell [odb::dbInst_create $block $delay_master ring_clock_delay_cell_$added]
-  $input disconnect
-  [$cell findITerm A] connect $upstream
-  [$cell findITerm X] connect $net
-  $input connect $net
-  $cell setLocation [expr { [$root_box xMax] + $added * 3 * 480 }] [$root_box yMin]
-  $cell setPlacementStatus PLACED
-  incr added
-  estimate_parasitics -placement
-  set before $ring_arrival
-  set ring_arrival [mean_arrival $ring_pins]
-  set step [expr { $ring_arrival - $before }]
-}
-utl::info FLW 973 [format "Delay cells ahead of the ring tree: %d, ring mean arrival %.3f ns against %.3f ns." \
-  $added $ring_arrival $core_arrival]
 source $::env(CADC_HOME)/flow/common/supplies.tcl
 detailed_placement
 

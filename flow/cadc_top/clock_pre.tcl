@@ -1,44 +1,53 @@
-# Before the tree: SRAM clock pins off the core tree, ring sinks behind a root of their own
+# Before the tree: clock sinks in groups by strip, each behind a root buffer in the west strip
+
+source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set plan [geometry::compute]
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
 
-# SRAM clock pins
-# The SRAMs are clocked as early as the tiles' clock pins, not at the registers'
-# arrival, so the tree is built without them and they go onto the tiles'
-# branches afterwards (clock.tcl).
-set ::cadc_sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist" } {
-    continue
-  }
-  set iterm [$inst findITerm A_CLK]
-  lappend ::cadc_sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
-}
-utl::info FLW 970 "SRAM clock pins held off the tree: [llength $::cadc_sram_clock_pins]."
-
-# Ring sinks
-# ring_clk feeds the ring registers, the tiles' ring_clk pins and the clock mux.
-# The ring sinks move behind a buffer of their own, so that a delay can go ahead
-# of it once the core tree's arrival is known. The mux input stays on the port.
-set ring_net [[$block findBTerm ring_clk] getNet]
+# Core sinks hang on the clock mux's output, ring sinks on the ring_clk port.
+# The mux's ring_clk input stays on the port.
 set mux [$block findInst u_clock_mux.u_mux]
-set tree_net [odb::dbNet_create $block ring_clock_tree]
-$tree_net setSigType CLOCK
-set moved 0
-foreach iterm [$ring_net getITerms] {
-  if { [$iterm getInst] eq $mux } {
-    continue
+set core_net [[$mux findITerm X] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+set ::cadc_clock_roots {}
+set ::cadc_clock_sinks {}
+foreach {domain net prefix} [list core $core_net clock ring $ring_net ring_clock] {
+  set members {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [$iterm getInst] eq $mux } {
+      continue
+    }
+    dict lappend members [clock_groups::of_inst [$iterm getInst] $domain $plan] $iterm
   }
-  $iterm disconnect
-  $iterm connect $tree_net
-  incr moved
+  dict for {group iterms} $members {
+    set group_net [odb::dbNet_create $block ${prefix}_$group]
+    $group_net setSigType CLOCK
+    foreach iterm $iterms {
+      dict lappend ::cadc_clock_sinks ${prefix}_$group "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    set root [odb::dbInst_create $block $root_master ${prefix}_root_$group]
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $group_net
+    lassign [clock_groups::root_location $group $plan] x y
+    $root setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $root setPlacementStatus PLACED
+    lappend ::cadc_clock_roots [list $domain $group ${prefix}_root_$group ${prefix}_$group]
+    utl::info FLW 970 "Clock group ${prefix}_$group: [llength $iterms] sinks."
+  }
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ring_clock_root]
-[$root findITerm A] connect $ring_net
-[$root findITerm X] connect $tree_net
-set mux_box [$mux getBBox]
-$root setLocation [$mux_box xMax] [$mux_box yMin]
-$root setPlacementStatus PLACED
 source $::env(CADC_HOME)/flow/common/supplies.tcl
-utl::info FLW 971 "Ring sinks behind ring_clock_root: $moved."
+detailed_placement
+
+# The tree is built below the group roots only, so the nets from the mux and
+# the port to the roots stay as they are.
+set group_nets {}
+foreach entry $::cadc_clock_roots {
+  lappend group_nets [lindex $entry 3]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $group_nets]]

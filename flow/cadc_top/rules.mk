@@ -5,8 +5,8 @@ $(eval $(call level,cadc_top))
 # Files that the hooks source, by the stage that reads them
 cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
-cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl
-cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/common/supplies.tcl
+cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
+cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/common/clock_delay.tcl flow/common/supplies.tcl
 cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl
 
 cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts

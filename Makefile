@@ -22,6 +22,7 @@ help:
 	@echo "make LEVEL-timing-cts, LEVEL-timing-final   timing after the tree and on the final layout"
 	@echo "make cadc_tile-abstract   the tile's LEF and Liberty views for the top, from its final layout"
 	@echo "make count         cell counts of the tile at 4 and 2 lanes and of the top"
+	@echo "make signoff       every level rebuilt to GDS, its sign-off run and the own checks (hours)"
 
 # CI: the tile to global placement with its checks. A level adds its own as
 # a further prerequisite of ci.
@@ -45,7 +46,7 @@ count:
 	cat $(COUNT_REPORT)
 
 # Landing check, the README's test command: model tests, the bench with its
-# mutants at both levels, the tile's flow to global placement with its checks,
+# coverage at both levels and mutants at the top, the tile's flow to global placement with its checks,
 # and the early sign-off runs on the placed tile and the synthesized top.
 SIGNOFF_OUT = build/signoff
 
@@ -57,8 +58,8 @@ model-test:
 	find model -name __pycache__ -prune -exec rm -rf {} +
 
 function-check:
-	signoff run signoff/cadc_top.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/cadc_tile.toml -j 8 --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/cadc_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/cadc_tile.toml -j 8 --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_tile_function
 
 # Both levels run even when the first fails, so one landing shows every failing item.
 early-check: cadc_tile-gp cadc_top-netlist
@@ -66,3 +67,25 @@ early-check: cadc_tile-gp cadc_top-netlist
 	signoff run signoff/cadc_tile.toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early || status=1; \
 	signoff run signoff/cadc_top.toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early || status=1; \
 	exit $$status
+
+# Full sign-off, outside CI: every level rebuilt to GDS from this checkout, the
+# tile's hand-off views, sign-off of the tile and then the top, and the project's
+# own checks. Every step runs even when one before it fails, so that one run
+# shows every miss. It takes a few hours on 8 cores.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS = reset-check reset-check-bad \
+	scan-check-tile scan-check-tile-bad scan-check-top scan-check-top-bad \
+	cadc_tile-check-floorplan cadc_tile-check-floorplan-bad \
+	cadc_top-check-floorplan cadc_top-check-floorplan-bad layout-checks
+
+.PHONY: signoff own-checks
+signoff:
+	@status=0; \
+	$(MAKE) cadc_tile-abstract || status=1; \
+	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_tile || status=1; \
+	$(MAKE) cadc_top-finish || status=1; \
+	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

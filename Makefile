@@ -76,7 +76,7 @@ SIGNOFF_JOBS ?= 8
 OWN_CHECKS = reset-check reset-check-bad \
 	scan-check-tile scan-check-tile-bad scan-check-top scan-check-top-bad \
 	cadc_tile-check-floorplan cadc_tile-check-floorplan-bad \
-	cadc_top-check-floorplan cadc_top-check-floorplan-bad layout-checks
+	cadc_top-check-floorplan cadc_top-check-floorplan-bad layout-checks flat-checks
 
 .PHONY: signoff own-checks
 signoff:

@@ -142,3 +142,78 @@ tm2-check-bad:
 	@grep -q "^  4.00 um apart over 180.00 um: VDD .* and VSS " $(LAYOUT_CHECKS_OUT)/tm2_bad/tm2-check.log
 	@grep -q "^FAIL tm2-check: .* 1 pair too close" $(LAYOUT_CHECKS_OUT)/tm2_bad/tm2-check.log
 	@echo "the TopMetal2 check failed the stripes 4 um apart, as it must"
+
+# Flat timing of the top with its tiles expanded, the tile's Liberty view
+# against it, and the top's clock trees
+# The three checks share their sessions under FLAT_OUT. Each level's SPEF is
+# extracted from its database, unless FLAT_TOP_SPEF or FLAT_TILE_SPEF names one.
+FLAT_OUT ?= build/flat
+FLAT_TOP_DB ?= $(cadc_top_RESULTS)/6_final.odb
+FLAT_TOP_V ?= $(cadc_top_RESULTS)/6_final.v
+FLAT_TILE_DB ?= $(cadc_tile_RESULTS)/6_final.odb
+FLAT_TILE_V ?= $(cadc_tile_RESULTS)/6_final.v
+FLAT_TILE_VIEWS ?= $(cadc_tile_RESULTS)
+FLAT_TOP_SPEF ?=
+FLAT_TILE_SPEF ?=
+FLAT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLAT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+
+flat_check = checks/flat_check.sh
+flat_inputs = top_v=$(FLAT_TOP_V) tile_v=$(FLAT_TILE_V) \
+	$(if $(FLAT_TOP_SPEF),top_spef=$(FLAT_TOP_SPEF),top_db=$(FLAT_TOP_DB)) \
+	$(if $(FLAT_TILE_SPEF),tile_spef=$(FLAT_TILE_SPEF),tile_db=$(FLAT_TILE_DB)) \
+	rules=$(FLAT_PLATFORM)/rcx_patterns.rules \
+	cells_slow=$(FLAT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	cells_fast=$(FLAT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	sram_slow=$(FLAT_SRAM)_slow_1p08V_125C.lib sram_fast=$(FLAT_SRAM)_fast_1p32V_m55C.lib \
+	model_slow=$(FLAT_TILE_VIEWS)/cadc_tile_slow.lib model_fast=$(FLAT_TILE_VIEWS)/cadc_tile_fast.lib \
+	sdc_func=constraints/cadc_top.func.sdc sdc_shift=constraints/cadc_top.shift.sdc
+
+.PHONY: flat-checks
+flat-checks: flat-timing flat-timing-bad model-check model-check-bad clock-check-top clock-check-top-bad
+
+# Setup at slow and hold at both corners, in func and shift
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@$(flat_check) flat-timing $(FLAT_OUT) $(flat_inputs)
+
+# The check must fail setup in func at slow once clk runs at twice its rate.
+flat-timing-bad:
+	@rc=0; $(flat_check) flat-timing $(FLAT_OUT)/bad/flat_timing tests/cases/flat_timing_bad.tcl \
+		$(flat_inputs) scenes=func:slow || rc=$$?; \
+	if [ $$rc -ne 1 ]; then echo "flat timing did not fail the fast clock (exit $$rc)"; exit 1; fi
+	@grep -q "^  fault: clk period 3.571 ns" $(FLAT_OUT)/bad/flat_timing/scenes/flat-func-slow/session.log
+	@grep -q "^FAIL flat-timing: .*negative slack in: setup func slow" $(FLAT_OUT)/bad/flat_timing/flat-timing.log
+	@echo "flat timing failed setup with clk at twice its rate, as it must"
+
+# The tile's Liberty view against flat timing, pin by pin
+.PHONY: model-check model-check-bad
+model-check:
+	@$(flat_check) model-check $(FLAT_OUT) $(flat_inputs)
+
+# The check must find u_tile2/coef_word[40] off by the 1 ns that the fault
+# puts on its net in the flat view alone, for setup and for hold.
+model-check-bad:
+	@rc=0; $(flat_check) model-check $(FLAT_OUT)/bad/model_check tests/cases/model_check_bad.tcl \
+		$(flat_inputs) "scenes=func:slow func:fast" || rc=$$?; \
+	if [ $$rc -ne 1 ]; then echo "the model check did not fail the delayed net (exit $$rc)"; exit 1; fi
+	@grep -q '^  u_tile2/coef_word\[40\] *setup func slow .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q '^  u_tile2/coef_word\[40\] *hold func fast .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q "^FAIL model-check: " $(FLAT_OUT)/bad/model_check/model-check.log
+	@echo "the model check failed the delayed net into u_tile2, as it must"
+
+# Insertion, skew, SRAM clocks and the ring tree of the flat top at slow
+.PHONY: clock-check-top clock-check-top-bad
+clock-check-top:
+	@$(flat_check) clock-check-top $(FLAT_OUT) $(flat_inputs)
+
+# The check must find insertion and skew over their limits, with the latest
+# register behind the leaf buffer that the fault weakens.
+clock-check-top-bad:
+	@rc=0; $(flat_check) clock-check-top $(FLAT_OUT)/bad/clock_check tests/cases/clock_check_top_bad.tcl \
+		$(flat_inputs) || rc=$$?; \
+	if [ $$rc -ne 1 ]; then echo "the top's clock check did not fail the slow leaf (exit $$rc)"; exit 1; fi
+	@leaf=$$(sed -n 's/^  fault: sg13g2_buf_1 and 0.5 pF on //p' $(FLAT_OUT)/bad/clock_check/scenes/flat-func-slow/session.log); \
+	[ -n "$$leaf" ] && grep "^  latest core register: " $(FLAT_OUT)/bad/clock_check/clock-check-top.log | grep -qF "clock from $$leaf"
+	@grep -q "^FAIL clock-check-top: .*over the limit: clk insertion, core skew" $(FLAT_OUT)/bad/clock_check/clock-check-top.log
+	@echo "the top's clock check failed insertion and skew behind the slow leaf, as it must"

@@ -207,6 +207,199 @@ Supply pins and the shapes inside the tiles and SRAMs are not read. The
 tile's and the SRAM's LEF stop at Metal5 and Metal4, so neither holds
 TopMetal2.
 
+## Flat timing and the tile model
+
+The top's timing sees each tile through its Liberty view
+(`cadc_tile_slow.lib`, `cadc_tile_fast.lib`), which is only as good as the
+abstract it was written from. Three checks time the top with the four tiles
+expanded from the tile's own netlist instead. `flat-timing` judges that flat
+timing itself, `model-check` compares the Liberty view with it pin by pin,
+and `clock-check-top` measures the clock trees of both levels together.
+They are started by `flat_check.sh` and share their sessions.
+
+### Sessions
+
+A session times one view in one mode at one corner, in the standalone `sta`
+with four threads. OpenROAD's database keeps no hierarchy, and the flat view
+needs it to read the tile's SPEF under each instance. Each session holds one
+corner, because with several corners loaded the latencies of generated clocks
+mix. Sessions run one after the other.
+
+| View | Netlists | Liberty | Parasitics |
+|---|---|---|---|
+| flat | top and tile `6_final.v`, the four `u_tile` instances expanded | cells and SRAM of the corner | top SPEF, and the tile's SPEF once for each instance (`read_spef -path u_tileN`) |
+| model | top `6_final.v` | cells, SRAM and the tile's view of the corner | top SPEF |
+
+Both views read `constraints/cadc_top.func.sdc` or `cadc_top.shift.sdc` with
+`clock_tree_built` set, so the port budgets count from the built trees, and
+then propagate every clock. The slow corner is `sg13g2_stdcell_slow_1p08V_125C`
+with the SRAM's `slow_1p08V_125C`, the fast corner
+`sg13g2_stdcell_fast_1p32V_m40C` with the SRAM's `fast_1p32V_m55C`.
+
+Each level's SPEF is extracted from its `6_final.odb` by OpenRCX
+(`flat_extract.tcl`) with the platform's `rcx_patterns.rules`, as the flow's
+final report does. Those rules hold a single model, with no corners, so one
+SPEF per level serves both corners and the corner lies in the cells alone.
+On the tile the extraction gives the flow's `6_final.spef` line for line,
+apart from the date. A database without detailed routing stops the check.
+`FLAT_TOP_SPEF` and `FLAT_TILE_SPEF` name a SPEF to use in place of the
+extraction.
+
+The flow writes `6_final.v` without the antenna diodes, so each read of the
+tile's SPEF gives over a thousand warnings on diode names that the netlist
+does not have, and the diodes' few femtofarads are lost. On a few nets (21
+in the tile's present layout) a diode sits between the pin and its load,
+and the load loses its wire as well (`sta` reports those drivers as partly
+annotated). The drivers without parasitics are the clock tree's dummy loads
+(`clkload*`), which drive nothing. These figures are printed with every
+flat-timing verdict.
+
+The inputs are copied into `build/flat/inputs/` first, because the flow may
+rewrite a level's results while we work. A session is kept, and not run
+again, while the content of its inputs, its scripts and its fault stay the
+same. Its files are in `build/flat/scenes/VIEW-MODE-CORNER/`:
+
+| File | Content |
+|---|---|
+| `session.log` | the `sta` log |
+| `summary.txt` | WNS, TNS and failing endpoints for setup and hold, annotation counts |
+| `timing.rpt` | the worst paths, and the worst paths through a tile pin in full |
+| `boundary.tsv` | the five worst paths through a tile pin in each path group |
+| `pins.tsv` | worst setup and hold slack through every tile pin (model-check) |
+| `registers.tsv`, `tiles.tsv` | clock arrivals, slow corner only (clock-check-top) |
+
+### Flat timing
+
+`flat-timing` runs the flat view in func and shift at both corners. Setup
+counts at slow, hold at slow and fast. The log gives WNS, TNS and the number
+of failing endpoints for each, and the three worst paths through a tile pin.
+Any negative WNS fails the check, as it does on the globally routed top:
+
+    FAIL flat-timing: worst setup -5.662 ns (func slow), worst hold -6.701 ns (shift slow), negative slack in: setup func slow, hold func slow, ...
+
+### Model check
+
+`model-check` takes the worst slack through each pin of each tile instance in
+both views, setup at slow and hold at fast, in func and in shift, and
+requires them to agree within 0.1 ns. The difference is written as model less
+flat, so a positive figure means the Liberty view is optimistic. The clock
+pins and the view's `VDD` and `VSS` pins are left out.
+
+In the model view a tile pin is a pin of a cell, and `sta` gives its slack
+directly. In the flat view it is a hierarchical pin with no timing node, so
+we take the worst slack of the leaf pins on the far side of it: the loads
+inside the tile for an input, and the loads outside it for an output. Every
+path through the pin passes one of those, and no other path does. A path
+from one tile to the next counts at both pins.
+
+Paths from the die's input ports and to its output ports are cut in both
+views before the pins are read. Their budgets count from the mean clock
+arrival of the registers (`at_mean_arrival`), and the model view does not see
+the tiles' 6,564 registers, so its reference is earlier and every port path
+differs by that offset (0.21 ns on the globally routed top) whatever the
+model does. What is compared is therefore the boundary path proper, from a
+top register or SRAM through the pin to the first tile register, and from
+the last tile register through the pin to a top register. A pin that no
+such path reaches in either view, such as `col_data`, is counted as untimed
+and not compared. A pin that is timed in one view only, or found in one view
+only, cannot be matched and fails the check.
+
+The log gives the spread of the differences per mode and check, then every
+pin over the limit with its two slacks:
+
+    u_tile1/coef_word[36]            setup func slow     -5.662   -4.095   +1.567
+
+On the globally routed top with the tile's final layout the check fails. Of
+the 1,588 pins compared for setup in func, 670 agree within the limit, 691
+are 0.1 to 0.3 ns optimistic in the view, 116 more optimistic than that and
+111 pessimistic. A large part of the optimism is the clock edge. The view's
+arcs are single values, written with an ideal edge at `clk`, while the top
+delivers a slow one there (0.72 ns at `u_tile0`), and the tile's first clock
+buffer turns that into about 0.2 ns of extra insertion. The largest
+differences are at `coef_word` pins whose top nets have not been repaired
+yet. For hold at fast, 945 pins agree and 588 are pessimistic in the view by
+up to 0.37 ns, for a reason not yet traced.
+
+### Top clock check
+
+`clock-check-top` reads the clock arrivals of the flat sessions at slow. The
+figure for a pin is its late rising arrival, as `clock-check-tile` takes it,
+so it holds the driver model on the port (0.32 ns of `sg13g2_buf_8` on `clk`)
+and the late derate of 1.05. The core registers are those that `clk` reaches
+in func, in the top and in all four tiles. The ring registers are those that
+only `ring_clk` reaches, since `all_registers` follows `ring_clk` through the
+clock mux whatever `scan_mode` holds. The SRAMs are not counted as registers.
+
+| Item | Figure | Limit |
+|---|---|---|
+| clk insertion | latest arrival at a core register, func | 5.1 ns |
+| core skew | latest less earliest arrival over the core registers, func | 0.7 ns |
+| ring tree | mean arrival of the ring registers less that of the core registers, shift, either sign | 0.5 ns |
+
+Each SRAM's `A_CLK` arrival is also printed against its tile's `clk` pin
+(banks 4N to 4N+3 with `u_tileN`), with the spread over all sixteen. The plan
+wants them level but gives no tolerance, so this figure is not judged. A
+tile's pin has no timing node, and its arrival is taken as the earliest at
+the leaf pins behind it. The log names the latest and the earliest core
+register with the buffer that drives its clock.
+
+On the globally routed top every item fails. The latest core register
+(`pix_relay_data[91]`) sees `clk` at 9.17 ns and the earliest at 4.24 ns,
+while the tiles' registers lie between 4.63 and 5.18 ns. In shift the core
+registers' mean arrival is 3.41 ns later than the ring registers', because
+`ring_clk` passes 29 delay buffers of the tree (`delaybuf_34_ring_clk` on)
+before it reaches the clock mux. The SRAMs see their clock 0.24 to 0.65 ns
+after their tile's pin.
+
+### Faults
+
+Each fault is a Tcl file that the flat sessions source once the constraints
+are read. The model view never sees it. Each twin target writes under
+`build/flat/bad/` and passes only when its check fails on that fault.
+
+| Fault | Target | Expected result |
+|---|---|---|
+| `tests/cases/flat_timing_bad.tcl` sets the `clk` period to 3.571 ns, twice the rate, in func at slow alone | `flat-timing-bad` | `setup func slow` among the failing items |
+| `tests/cases/model_check_bad.tcl` sets a net delay of 1 ns from the top's driver into `u_tile2/coef_word[40]`, in func at both corners | `model-check-bad` | the pin listed over the limit with a positive setup and a negative hold difference |
+| `tests/cases/clock_check_top_bad.tcl` makes the first buffer (by register name) that drives top `clk` registers a `sg13g2_buf_1` and loads its net with 0.5 pF, in func | `clock-check-top-bad` | insertion and skew over the limit, and the latest core register behind that buffer |
+
+### Running the flat checks
+
+| Target | Time |
+|---|---|
+| `flat-timing` | about 4 minutes, four flat sessions of about a minute each |
+| `model-check` | four model sessions of about 10 s once the flat ones are kept |
+| `clock-check-top` | seconds once the slow flat sessions are kept, 2 minutes alone |
+| `flat-timing-bad`, `model-check-bad`, `clock-check-top-bad` | 1 to 2.5 minutes each |
+| `flat-checks` | all six |
+
+The databases and netlists default to each level's `6_final` and the views
+to the tile's results folder. `FLAT_TOP_DB`, `FLAT_TOP_V`, `FLAT_TILE_DB`,
+`FLAT_TILE_V`, `FLAT_TILE_VIEWS` and `FLAT_OUT` override them. For example,
+the top's globally routed database can be timed with a netlist and a SPEF
+written from it by `write_verilog` and `estimate_parasitics -global_routing
+-spef_file`:
+
+    make flat-timing FLAT_TOP_V=top_grt.v FLAT_TOP_SPEF=top_grt.spef
+
+The exit codes are those of the other checks (0 pass, 1 fail, 2 cannot run).
+A missing input, an extraction or session that stops, a file of a session
+that is missing or that cannot be read, and a log without exactly one verdict
+line all end in 2.
+
+### Limits of the flat checks
+
+- The parasitics are typical at both corners, for both levels.
+- Pins that only die ports reach (272 `col_data` pins and 60 others on the
+  globally routed top) get no comparison. The top's own sign-off times those
+  paths with the tile's view.
+- The tile's view is written from the flow's constraints
+  (`cadc_tile.flow.sdc`), with `scan_en` free. In shift it is compared all
+  the same, since the top's sign-off uses it in both modes.
+- The SRAM clocks are reported and not judged.
+- No crosstalk is computed. Coupling capacitance is grounded, as `sta`
+  reads it by default.
+
 ## Running
 
 The Makefile includes `rules.mk`. The scan targets need the levels taken at

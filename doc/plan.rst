@@ -446,6 +446,26 @@ top, is built to the same mean arrival as the core registers, within
 registers must sit near the mean arrival. Hold buffers must stay under 8%
 of the tile's cell area, and the channels between tiles at most 30 um wide.
 
+The top builds this by strip. Every clock sink goes into a group by the
+strip it sits in: the west strip, strip A, strip B and the north strip for
+registers, the tiles' clock pins, the lower and the upper SRAM row, and for
+``ring_clk`` the ring registers west and east of the middle and the tiles'
+ring pins. Each group gets a root buffer and a tree of its own, so that no
+branch has to cross an SRAM row. A tree over all sinks at once crossed the
+rows, and global routing detoured its branches by up to 6 mm (run record
+"Top clock trees by strip"). Once the trees exist, delay cells go ahead of
+each root until its group's mean arrival at slow meets the latest group's.
+Register groups meet that arrival, the tile pins and both SRAM rows meet it
+less the tile's clock latency from its slow view, and the ring groups meet
+the core's. The tile does the same for its own ring stage, with delay cells
+at its ``ring_clk`` pin.
+
+The registers that drive an SRAM's inputs or take its outputs are placed by
+script in six rows under the SRAM's keep-out, in the order of their pins,
+before global placement, and stay there. Left to the placer, the lower
+banks' feeders of one tile ended up above their SRAM, on the far side from
+its pins.
+
 Verification
 ------------
 

@@ -100,6 +100,24 @@ The record beside a row gives the cause and the fix.
      -
      -
      - 3,857.28 x 963.90 um
+   * - Tile second pass (flow and sign-off run 3)
+     - tile
+     - sign-off
+     - +0.151
+     - 0
+     - +0.027 (shift, fast)
+     - 0
+     - 0
+     - 261,470 um2 of cells, 72.6%
+   * - Top, clock trees by strip
+     - top
+     - global route
+     - +0.043 after repair (-0.66 before)
+     - 0
+     - -0.085 after repair
+     - 0
+     -
+     - 2,678 mm of wire
 
 Records
 -------
@@ -109,6 +127,8 @@ Records
 * Top placement on the four-lane tile
 * First full pass of the tile (both sign-off runs)
 * Top at two lanes: clock tree and global route
+* Second full pass of the tile
+* Top clock trees by strip
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

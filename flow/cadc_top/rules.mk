@@ -111,3 +111,29 @@ cadc_top-scan-check-bad: cadc_top-gp
 	  openroad -no_init -no_splash -exit $(CADC_HOME)/flow/cadc_top/scan_check_bad.tcl > $(cadc_top_LOGS)/scan_check_bad.log 2>&1; then \
 	  echo "the chain report passed a broken chain"; false; \
 	else grep -E 'FLW-09(45|46|47|48|49)' $(cadc_top_LOGS)/scan_check_bad.log && echo "the chain report failed the broken chain, as it must"; fi
+
+# ECO stage: the last timing misses repaired on the base run's final layout, in
+# a run of its own (variant eco), which then makes its own report and GDS.
+cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/eco
+cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/eco/eco.sha256
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/common/supplies.tcl
+eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
+	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
+	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) FLOW_VARIANT=eco \
+	NUM_CORES=$(NUM_CORES) CADC_HOME=$(CADC_HOME)
+
+.PHONY: cadc_top-eco
+cadc_top-eco: cadc_top-finish
+	@mkdir -p $(dir $(cadc_top_ECO_STAMP)) $(cadc_top_ECO_RESULTS)
+	@rc=0; $(call eco_stamp,check) || rc=$$?; \
+	if [ $$rc -eq 10 ]; then \
+	  start=$$(date +%s); \
+	  cp $(cadc_top_RESULTS)/6_final.odb $(cadc_top_ECO_RESULTS)/5_eco_in.odb && \
+	  cp $(cadc_top_RESULTS)/6_final.sdc $(cadc_top_ECO_RESULTS)/5_eco_in.sdc && \
+	  $(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
+	  $(orfs_eco) do-6_final.sdc do-6_report do-gds && \
+	  $(call eco_stamp,commit) && \
+	  echo "cadc_top eco: done in $$(( $$(date +%s) - start )) s"; \
+	else exit $$rc; fi

@@ -100,9 +100,9 @@ def check_core(checker, report, targets, settings):
 def check_keepouts(checker, report, targets):
     keepouts = targets["keepouts"]
     if "blockages" in keepouts:
-        count = len(report["blockages"])
+        count = sum(1 for blockage in report["blockages"] if not blockage["soft"])
         checker.check("keepouts.blockages", count == keepouts["blockages"],
-                      f"{count} placement blockages, {keepouts['blockages']} expected")
+                      f"{count} hard placement blockages, {keepouts['blockages']} expected")
     checker.check("keepouts.cells", report["cells_in_keepouts"] == 0,
                   f"{report['cells_in_keepouts']} cells in a blockage or macro halo")
     if "cells_outside_core" in keepouts:

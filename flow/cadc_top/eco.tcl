@@ -45,9 +45,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The margins are those of the flow's own repair, unless CADC_ECO_MARGIN sets both.
+set margin [expr { [info exists ::env(CADC_ECO_MARGIN)] ? $::env(CADC_ECO_MARGIN) : 0.02 }]
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -setup -setup_margin $margin -verbose
+repair_timing -hold -hold_margin $margin -verbose
 
 # New and resized cells are the only ones the detailed placer may move.
 set touched {}
@@ -90,12 +93,10 @@ foreach net [dict values $nets] {
 utl::info FLW 991 "ECO: [dict size $nets] nets to route again."
 source $::env(CADC_HOME)/flow/common/supplies.tcl
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if { [check_antennas] } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer Metal2 \
-    -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)

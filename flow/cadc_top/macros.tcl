@@ -51,6 +51,31 @@ dict for {b corner} [dict get $plan banks] {
   create_blockage -region [list $x [expr { $y - $keepout }] [expr { $x + $sram_width }] $y]
 }
 
+# Soft blockages over the channels beside the SRAMs
+# These channels carry the coefficient and pixel buses north. Left open, they
+# took the ring controller and feeder logic, and detailed routing then stalled
+# on Metal2 shorts in the channel above tile 0. Repair may still put buffers there.
+lassign [dict get $plan tile_size] tile_width -
+set row_ys {}
+foreach corner [dict values [dict get $plan banks]] {
+  lappend row_ys [lindex $corner 1]
+}
+set row_ys [lsort -unique -real $row_ys]
+set tile_xs {}
+foreach corner [dict get $plan tiles] {
+  lappend tile_xs [lindex $corner 0]
+}
+foreach row_y $row_ys {
+  set top [expr { $row_y + $sram_height }]
+  foreach tile_x $tile_xs {
+    create_blockage -soft -region [list [expr { $tile_x + $sram_width }] $row_y \
+      [expr { $tile_x + $tile_width - $sram_width }] $top]
+  }
+  foreach west [lrange $tile_xs 0 end-1] east [lrange $tile_xs 1 end] {
+    create_blockage -soft -region [list [expr { $west + $tile_width }] $row_y $east $top]
+  }
+}
+
 foreach inst [concat $tiles $banks] {
   set box [$inst getBBox]
   utl::info FLW 938 [format "%-32s %9.2f %8.2f" [$inst getName] \

@@ -1,6 +1,17 @@
 # cadc_top constraints for the implementation flow
 
+set ::env(CADC_SCAN_HOLD) 1
 source $::env(CADC_HOME)/constraints/cadc_top.func.sdc
+
+# Scan ports
+# Sign-off's shift mode times them against ring_clk at the registers' mean arrival, which the
+# trees make the same as clk's. Here they get that hold budget against both clocks and no setup
+# budget, so that repair pads the paths from scan_in to the first flop of each chain and from
+# the last flop to scan_out.
+foreach clock {clk ring_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports {scan_in[*]}]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports {scan_out[*]}]
+}
 
 # scan_en is free in the flow, so the shift paths between scan flops get their hold
 # repair at the functional clock. It reaches every scan flop and all four tiles, up to

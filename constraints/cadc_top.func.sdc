@@ -53,10 +53,18 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Scan ports
 # With scan_en low the scan inputs reach only deselected scan data pins and the scan outputs carry no
 # data. The tester holds them, so here they get a bound of one core cycle in place of the shift budget.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The flow's own constraints give them the shift mode's hold budget instead (CADC_SCAN_HOLD), so
+# that repair pads their short paths.
+if { ![info exists ::env(CADC_SCAN_HOLD)] } {
+  # One core cycle bounds the scan inputs' paths.
+  set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # The tester holds the scan inputs, so they have no hold check.
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # One core cycle bounds the paths to the scan outputs.
+  set_max_delay 7.142 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  # Nothing samples the scan outputs in func, so they have no hold check.
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # Clock domain crossings
 # The set, access and clear handshakes carry held data behind a request that the core synchronizes.

@@ -25,6 +25,15 @@ name = "shift"
 sdc = ["constraints/cadc_top.shift.sdc"]
 
 # Resets
+# The tiles take the raw resets and synchronize them themselves, which the tile's
+# own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_tile0.rst_n", "u_tile1.rst_n", "u_tile2.rst_n", "u_tile3.rst_n", "u_tile0.ring_rst_n", "u_tile1.ring_rst_n", "u_tile2.ring_rst_n", "u_tile3.ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into the tiles, each released through the tile's own two-stage synchronizers"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -85,3 +94,21 @@ name = "pix_*"
 modes = ["shift"]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_init", "u_ring_core.acc_ack", "u_ring_core.cfg_ack", "u_ring_core.cfg_need", "u_ring_core.clr_ack", "u_ring_ctrl.acc_req", "u_ring_ctrl.cfg_req", "u_ring_ctrl.clr_req", "u_row_ctrl.core_ready", "u_row_ctrl.early_sample", "u_row_ctrl.long_row", "u_row_ctrl.short_row"]
+reason = "handshake requests and acknowledges, and status levels, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.cfg_data", "u_ring_ctrl.acc_write", "u_ring_ctrl.acc_wdata", "u_ring_ctrl.acc_addr", "u_ring_ctrl.clr_flags", "u_ring_core.acc_rdata"]
+reason = "held data of the configuration, access and flag-clear handshakes, captured only while the synchronized request is high and the acknowledge low, and for read data while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs, held by the tester while scan_en is low; they reach only deselected scan data pins"
+

@@ -18,7 +18,8 @@ TILE_SLOW_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_slow.lib)
 TILE_FAST_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_fast.lib)
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(TILE_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+TILE_GDS = $(wildcard $(CADC_TILE_VIEWS)/6_final.gds)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_FAST_LIB)
 # Synthesis reads the typical libraries, so the tile's typical view stays out of
@@ -77,6 +78,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export CADC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
+# Detailed routing and its antenna diodes left 101 pins over the slew limit and 14
+# over the capacitance limit on nets that cross the die, so repair aims lower.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl

@@ -102,6 +102,12 @@ $port_input disconnect
 $port_input connect $net
 utl::info FLW 944 "Chain 7: [llength $ring_order] top flops after u_tile3."
 
+# Every scan port that placement left without a buffer gets one at its pin.
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  scan::buffer_input $block "scan_in\[$chain\]" sg13g2_buf_4
+  scan::buffer_output $block "scan_out\[$chain\]" sg13g2_buf_4
+}
+
 # Chain lists and hops through the tiles
 source $::env(CADC_HOME)/flow/cadc_top/scan_report.tcl
 

@@ -1,8 +1,28 @@
 # Own checks
 
 Sign-off proves timing, crossings and layout, but it neither starts the RTL
-from an unknown state nor shifts the scan chains. These two simulations do
-that. Each one prints PASS or FAIL per item and ends with a verdict line, and
+from an unknown state nor shifts the scan chains, and it times the top
+through the tile's Liberty view. The checks here cover the rest:
+
+| Target | What it measures |
+|---|---|
+| `reset-check` | no control output unknown after reset, four-state RTL simulation |
+| `scan-check-tile`, `scan-check-top` | a flush through every scan chain of the stitched netlists |
+| `cadc_tile-check-floorplan`, `cadc_top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `channel-check` | channels between the tiles at most 30 um |
+| `clock-check-tile` | the tile's insertion, skew and ring tree against its core tree |
+| `clock-check-top` | insertion and skew over the core registers of both levels, the ring tree in shift |
+| `hold-buffer-check` | hold buffers under 8% of the tile's cell area |
+| `tm2-check` | TopMetal2 spacing (the kit's TM2.bR) |
+| `flat-timing` | setup and hold with the tiles expanded from their netlist and parasitics |
+| `model-check` | the tile's Liberty view against flat timing, 100 ps at each pin |
+
+No check of clock-tree slew is written: the constraints set no slew limit on
+clock paths, and sign-off's clock check holds every clock pin to 150 ps at
+typical. Latency and row time are the bench's figures, which sign-off judges
+against the specification's goals.
+
+The two simulations come first. Each one prints PASS or FAIL per item and ends with a verdict line, and
 each has a twin target that feeds it a deliberate fault and passes only when
 the check fails on exactly that fault.
 

@@ -10,15 +10,15 @@ what is not yet delivered.
 Views
 -----
 
-=====================  ===========================  ==========================
+=====================  ===========================  ============================
 View                   Made by                      State
-=====================  ===========================  ==========================
+=====================  ===========================  ============================
 tile GDS               ``make cadc_tile-finish``    routed, DRC and LVS clean
 tile LEF and Liberty   ``make cadc_tile-abstract``  from the routed tile, one
 (slow, typical, fast)                               corner a session
-top netlist and SDC    ``make cadc_top-place``      placed, not routed
-top GDS, SPEF          not yet                      the top is not routed
-=====================  ===========================  ==========================
+top GDS, netlist,      ``make cadc_top-finish``     routed, LVS clean, timing
+SPEF and SDC                                        not met (below)
+=====================  ===========================  ============================
 
 The views are written under ``build/``. None are committed, and every one
 is rebuilt from the repository by make.
@@ -46,9 +46,9 @@ Clocks and modes
 (``scan_mode`` high) ``ring_clk`` clocks the whole block through the clock
 mux in the top, so the chip must keep ``ring_clk`` running for scan. The
 port budgets count from the mean clock arrival at the block's registers.
-The top's clock insertion is about 4.4 ns at the slow corner, within the
-limit of 5.1 ns (an estimate after the clock tree, with placement
-parasitics).
+The top's clock trees are built by strip, and the registers of both levels
+meet one mean arrival of about 4.2 ns at the slow corner after the tree
+(plan, "Timing budgets"). The limit from the clock port is 5.1 ns.
 
 Rows and throughput
 -------------------
@@ -73,8 +73,14 @@ calibration state of every column back to a gain of 256.0.
 Open for integration
 --------------------
 
-* The top has no routed layout, GDS, SPEF or sign-off run yet.
-* The tile's ring output misses hold in shift by 0.34 ns, because its ring
-  tree is not yet built to the core tree's arrival.
-* Flat timing across the tiles and the comparison of the tile's Liberty
-  with flat timing have not been run.
+* The top misses setup at slow by 1.08 ns inside the block, at the ring
+  core's read-data register. It affects only ring reads of the banks, but
+  the block is not signed off until it is fixed.
+* The top misses hold by 0.10 ns on the column-bus inputs against the
+  specification's minimum input delay of 0 ns, and by 0.46 ns in shift on
+  six paths into the ring's synchronizers.
+* Skew over all core registers is 1.13 ns against 0.7 ns, and the tile's
+  Liberty view reads up to 0.29 ns off flat timing, so the top-level timing
+  of the tiles' pins should be taken from flat timing (``make flat-timing``)
+  until this is fixed.
+* The full list, with figures, is in ``signoff/pending`` and the README.

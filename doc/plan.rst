@@ -473,3 +473,16 @@ The reference model (``model/``) is bit-exact to this plan and generates the
 bench's cases. The testbench is self-checking at the top and tests the tile
 where it stands. Its runs are listed in the bench's header table and in the
 design review page.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit ``bb78d2b``, the last that changed
+``rtl/``. Both levels were taken to GDS and through sign-off on it. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, and it gets the same review as the plan. Two such reasons are open.
+The top's sign-off misses setup by 1.08 ns at the ring core's read-data
+register, behind the 16-to-1 select of the bank read data, which a register
+stage in front of the select would cut (run record "Second full pass of the
+top"). The third review's findings T1, T2 and T6 (design review table) are
+the other.

@@ -118,6 +118,24 @@ The record beside a row gives the cause and the fix.
      - 0
      -
      - 2,678 mm of wire
+   * - Top first full pass (sign-off run 1)
+     - top
+     - sign-off
+     - -1.068
+     - -9.097
+     - -0.588 (shift)
+     - 0
+     - not finished
+     - 18,440 cells placed, 33.4%
+   * - Top second full pass (sign-off run 2)
+     - top
+     - sign-off
+     - -1.082
+     - -10.23
+     - -0.463 (shift)
+     - 0
+     - @DRC2@
+     - 2,849 mm of wire at global route
 
 Records
 -------
@@ -129,6 +147,8 @@ Records
 * Top at two lanes: clock tree and global route
 * Second full pass of the tile
 * Top clock trees by strip
+* First full pass of the top
+* Second full pass of the top
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

@@ -11,97 +11,123 @@ copies of one calibration tile (`cadc_tile`) under a top level (`cadc_top`)
 with sixteen 256x32 SRAM banks, a configuration ring with CRC-8 frames, and
 full scan.
 
-![Placed top level: four tiles along the south edge, two SRAM rows above](runs/cadc_top_placed.png)
+![Routed top level: four tiles along the south edge, two SRAM rows above](runs/cadc_top_routed.png)
 
 ## Status
 
-Not signed off. The design is the trial netlist at full size: both levels
-are placed, the tile has been taken to GDS and through a first full
-`signoff run`, and the top has reached global routing. The figures below
-come from commits `144a4fb` to `b5a7964` and the runs named in each row; the run table
-and its records are in `runs/`. What is open is listed, with its figure, in
-`signoff/pending` and below.
+Not signed off. Both levels are routed to GDS and have been through a full
+`signoff run`, and the RTL is frozen (plan, "RTL freeze"). The tile passes
+every check of its sign-off but its own mutant draw (25 of 30 against a bar
+of 26) and the record of its figures. The top misses are listed below and
+in `signoff/pending`, each with its figure. The figures come from commit
+@COMMIT@ and the runs named in the table; the run table and its records are
+in `runs/`.
 
 Closed:
 
 - the plan, which is the specification with its floorplan and clocking,
-  the interface, and the design review table with the second review's
-  cases (all in `doc/`);
+  the interface, the design review table and the integration notes (all in
+  `doc/`);
 - reference model with its tests and the bench's generated cases;
 - RTL of both levels, built with two lanes a tile as the first synthesis
-  decided;
-- self-checking bench, 11 runs in 12 s, mutants 27 of 30 and 16 of 20 at the
-  top, lines 98.7% and branches 96.8%;
-- placement of both levels within 5% of the period; the tile routed with no
-  violation, DRC and LVS clean, gate simulation, power and drop passing;
-- the landing check `make check` with the floorplan and scan check, and the
-  own checks for reset X, the scan flush, channels, the tile's clock tree,
-  hold-buffer area and TopMetal2 spacing (`checks/`).
+  decided, frozen at `bb78d2b`;
+- self-checking bench, 11 runs, mutants 27 of 30 and 16 of 20 at the top,
+  lines 98.7% and branches 96.8% at the top (97.8% and 92.2% at the tile),
+  with coverage in the landing check;
+- the tile: routed with no violation, DRC and LVS clean, timing met in both
+  modes at every corner, power 28.1 mW, drop 0.11%; its LEF and Liberty at
+  slow, typical and fast, one corner a session;
+- the top: clock trees by strip balanced to one arrival, SRAM interface
+  registers placed under their pins, routed with no violation, GDS, LVS
+  clean;
+- the own checks (reset X, scan flush, floorplan, channels, clock trees of
+  both levels, hold buffers, TopMetal2 spacing, flat timing, the tile model
+  against flat timing), each seen to fail on a bad input, and `make signoff`.
 
 Open:
 
 - the row time: 1,040 cycles against 528, because the count rule chose two
   lanes (this goal stays missed in the two-lane design);
-- the tile's sign-off: 9 ps of setup behind `col_valid`, the ring output's
-  hold in shift (the ring tree is not yet built to the core tree's arrival),
-  unbuffered scan ports, 25 of 30 mutants of the tile's own draw;
-- the top: detailed routing, GDS and sign-off (hold repair at global route
-  stopped at -2.27 ns in the ring domain);
-- the own checks of flat timing and of the tile model against flat timing,
-  and a miss of the own clock check: the tile's ring registers arrive
-  0.98 ns ahead of the core's mean;
-- three findings of the third design review: columns with reset offsets
-  near the calibration clamp converge slowly, one far column disturbs its
-  neighbours through the lane reference, and the hop budgets leave no room
-  for tile-to-tile clock offset;
-- RTL freeze, which is not declared.
+- the top's setup at slow: -1.082 ns on 34 endpoints, all into the ring
+  core's read-data register through the 16-to-1 bank read-data select,
+  which crosses the die on weak gates (global routing showed it met, and
+  no repair runs after detailed routing);
+- the top's hold: -0.102 ns on the column-bus inputs in func and
+  -0.463 ns on six paths into the ring's synchronizers in shift;
+- the top's electrical limits: 25 pins over the slew limit (antenna diodes
+  on die-crossing nets) and 7 over the capacitance limit;
+- the top's port skew: two row-bus registers 0.76 ns after the mean,
+  against 0.5 ns;
+- the top's DRC deck: @DRC@;
+- the top's clock skew over all core registers: 1.13 ns against 0.7 ns,
+  because the tiles' latency behind the slow edge at their pins is about
+  0.26 ns more than their view gives, and the groups were balanced before
+  routing; for the same reason the tile's Liberty view misses flat timing by
+  up to 0.29 ns (2,804 of 6,352 pin checks over 100 ps), and flat timing
+  itself misses (setup -0.497 ns, hold -0.524 ns);
+- the ECO stage: its script repairs a copy of the routed tile, but the
+  router then stops on wires of the routed database that it cannot read, so
+  no ECO has been applied;
+- the tile's own mutant draw: 25 of 30 against a bar of 26; the five
+  survivors change no output under any input the interface allows;
+- the sign-off records of both levels (`runs/signoff.csv`) and the three
+  findings of the third design review (T1, T2, T6), which stay open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile -0.009 ns; top +0.07 ns placed (estimate) | tile sign-off run 2; top placement |
-| Hold, slow and fast | at least 0 | tile +0.044 ns in func, -0.339 ns in shift | tile sign-off run 2 |
-| Placed setup in the trial | -0.357 ns or better | tile +0.25 ns, top +0.07 ns | tile and top placement at two lanes |
-| Row time | at most 528 cycles | 1,040 (two lanes) | bench workload, CI run of `144a4fb` |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.151 ns; top -1.082 ns | tile sign-off run 3; top sign-off run 2 |
+| Hold, slow and fast, both modes | at least 0 | tile +0.027 ns; top -0.102 ns in func, -0.463 ns in shift | as above |
+| Row time | at most 528 cycles | 1,040 (two lanes) | bench workload, every sign-off run |
 | Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
 | Tile utilization at start | 62% | 61.8% | tile floorplan |
-| Clock insertion in the tile | at most 1.6 ns | 1.26 ns | `make clock-check-tile` on the tile's final layout |
-| Skew in the tile | at most 0.5 ns | 0.22 ns among `clk` registers | `make clock-check-tile` |
-| Hold buffers | under 8% of tile cell area | 0.02% (4 buffers) | `make hold-buffer-check` |
-| TopMetal2 spacing (TM2.bR) | 5 um where a line is over 5 um wide | no line over 4.5 um | `make tm2-check` on the top's clock-tree layout |
-| Static drop in the tile | 1% | 0.11% | tile sign-off run 2 |
-| Tile power, workload at 140 MHz | none | 28.1 mW (typical) | tile sign-off run 2 |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` on the top placed again at 13:38 |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,159 synthesized | tile sign-off run 2; first synthesis |
+| Clock insertion in the tile | at most 1.6 ns | 1.27 ns | `make clock-check-tile`, tile second pass |
+| Clock insertion from the clock port | at most 5.1 ns | 4.31 ns | `make clock-check-top`, top second pass |
+| Skew in the tile | at most 0.5 ns | 0.23 ns | `make clock-check-tile` |
+| Skew over all core registers | at most 0.7 ns | 1.13 ns | `make clock-check-top` |
+| Hold buffers | under 8% of tile cell area | none | `make hold-buffer-check` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check`, top second pass |
+| Static drop | 1% tile, 2% top | tile 0.11%, top 0.12% | tile sign-off run 3; top second pass |
+| Power, workload at 140 MHz | none | tile 28.1 mW, block 175.8 mW (typical) | as above |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check`, top second pass |
+| Tile model against flat timing | 100 ps at each boundary path | up to 0.291 ns | `make model-check`, top second pass |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC @DRCSHORT@ | tile sign-off run 3; top sign-off run 2 |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,149 synthesized | sign-off size; `make count` |
 
-Figures from placement use ideal clocks and placement parasitics and are
-estimates. The SRAM and tile timing at the top rests on their Liberty views.
+Figures from placement and global routing use estimated parasitics. The
+SRAM and tile timing at the top rests on their Liberty views; flat timing
+and the model comparison expand the tiles.
 
 ## Building and testing
 
 The test command is `make check`. CI runs it through `.ci/run` on a clean
 clone. It runs the model's tests, the reset check and its failing case,
-the bench and its mutants through `signoff` at both levels, the tile's flow
-to global placement with its constraint, supply and floorplan checks, and
-`signoff run --early` on the placed tile and on the top's synthesized
-netlist. `make signoff`, which would rebuild both levels to GDS and run
-every check, is not written yet.
+the bench with its coverage at both levels and its mutants at the top
+through `signoff`, the tile's flow to global placement with its constraint,
+supply and floorplan checks, and `signoff run --early` on the placed tile
+and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 7.8 minutes on a clean clone of `144a4fb` here |
+| `make check` | the landing check above, 11 minutes on a clean clone here |
+| `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
+| `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
+| `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |
+| `make own-checks` | the own checks of `checks/` on the final layouts |
 | `make count` | the first-synthesis cell count at four and two lanes |
-| `make cadc_tile-place`, `make cadc_top-place` | a level to placement (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
-| `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top |
-| `make checks`, `make layout-checks` | the own checks: reset X, scan flush, channels, tile clock tree, hold buffers, TopMetal2 spacing |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
+
+The hand-off views are written under `build/`: the tile's `6_final.gds`,
+`cadc_tile.lef` and `cadc_tile_{slow,typ,fast}.lib`, and the top's
+`6_final.gds`, `6_final.v`, `6_final.spef` and `6_final.sdc`.
 
 The tools are those installed on the build machine: the `signoff` command,
 which is the project's sign-off, OpenROAD-flow-scripts at `$FLOW_HOME` with
-OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout
-and Python 3.11. The IHP SG13G2 kit is read from `$PDK_ROOT`, and none of
-its files are in this repository. `build/` holds every generated file.
+OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, OpenSTA,
+KLayout and Python 3.11. The IHP SG13G2 kit is read from `$PDK_ROOT`, and
+none of its files are in this repository. `build/` holds every generated
+file.
 
 ## Layout
 

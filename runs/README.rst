@@ -153,3 +153,9 @@ Records
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in
 its configuration. It passed 24 checks where run 1 passed 20.
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, written by ``signoff run ... --record``. The tile's come from its
+record run on the second-pass layout, which repeated sign-off run 3 with the
+same figures.
+

@@ -18,7 +18,7 @@ full scan.
 Not signed off. Both levels are routed to GDS and have been through a full
 `signoff run`, and the RTL is frozen (plan, "RTL freeze"). The tile passes
 every check of its sign-off but its own mutant draw (25 of 30 against a bar
-of 26) and the record of its figures. The top misses are listed below and
+of 26), and its figures are recorded in `runs/signoff.csv`. The top misses are listed below and
 in `signoff/pending`, each with its figure. The figures come from commit
 @COMMIT@ and the runs named in the table; the run table and its records are
 in `runs/`.
@@ -70,8 +70,8 @@ Open:
   no ECO has been applied;
 - the tile's own mutant draw: 25 of 30 against a bar of 26; the five
   survivors change no output under any input the interface allows;
-- the sign-off records of both levels (`runs/signoff.csv`) and the three
-  findings of the third design review (T1, T2, T6), which stay open.
+- the top's sign-off record, which waits for its final layout, and the
+  three findings of the third design review (T1, T2, T6).
 
 ## Targets and results
 
@@ -110,7 +110,7 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 11 minutes on a clean clone here |
+| `make check` | the landing check above, 9 minutes on a clean clone of `9022447` here |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

@@ -125,8 +125,8 @@ The record beside a row gives the cause and the fix.
      - -9.097
      - -0.588 (shift)
      - 0
-     - not finished
-     - 18,440 cells placed, 33.4%
+     - 0 (deck ended after 2 hours)
+     - 21,911 cells, 2,282 mm of wire
    * - Top second full pass (sign-off run 2)
      - top
      - sign-off
@@ -134,7 +134,7 @@ The record beside a row gives the cause and the fix.
      - -10.23
      - -0.463 (shift)
      - 0
-     - @DRC2@
+     - 1 so far (deck not ended)
      - 2,849 mm of wire at global route
 
 Records

@@ -20,7 +20,7 @@ Not signed off. Both levels are routed to GDS and have been through a full
 every check of its sign-off but its own mutant draw (25 of 30 against a bar
 of 26), and its figures are recorded in `runs/signoff.csv`. The top misses are listed below and
 in `signoff/pending`, each with its figure. The figures come from commit
-@COMMIT@ and the runs named in the table; the run table and its records are
+`9022447` and the runs named in the table; the run table and its records are
 in `runs/`.
 
 Closed:
@@ -58,7 +58,9 @@ Open:
   on die-crossing nets) and 7 over the capacitance limit;
 - the top's port skew: two row-bus registers 0.76 ns after the mean,
   against 0.5 ns;
-- the top's DRC deck: @DRC@;
+- the top's DRC deck: the second layout's deck had not ended when this landed, and one of
+  its parts that did found a Metal2 minimum-area shape at the edge of a
+  tile pin; the first layout's deck ran to its end with no violation;
 - the top's clock skew over all core registers: 1.13 ns against 0.7 ns,
   because the tiles' latency behind the slow edge at their pins is about
   0.26 ns more than their view gives, and the groups were balanced before
@@ -92,7 +94,7 @@ Open:
 | Power, workload at 140 MHz | none | tile 28.1 mW, block 175.8 mW (typical) | as above |
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check`, top second pass |
 | Tile model against flat timing | 100 ps at each boundary path | up to 0.291 ns | `make model-check`, top second pass |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC @DRCSHORT@ | tile sign-off run 3; top sign-off run 2 |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC clean on the first layout, one M2.d shape found so far on the second | tile sign-off run 3; top sign-off run 2 |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,149 synthesized | sign-off size; `make count` |
 
 Figures from placement and global routing use estimated parasitics. The

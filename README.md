@@ -18,10 +18,11 @@ full scan.
 Not signed off. Both levels are routed to GDS and have been through a full
 `signoff run`, and the RTL is frozen (plan, "RTL freeze"). The tile passes
 every check of its sign-off but its own mutant draw (25 of 30 against a bar
-of 26), and its figures are recorded in `runs/signoff.csv`. The top misses are listed below and
-in `signoff/pending`, each with its figure. The figures come from commit
-`9022447` and the runs named in the table; the run table and its records are
-in `runs/`.
+of 26), and its figures are recorded in `runs/signoff.csv`. The top's misses
+are listed below and in `signoff/pending`, each with its figure. The tile's
+figures come from its layout built at commit `f492ab0`, the top's from its
+second layout built at `ab03a5c`, each with the run named in the table; the
+run table and its records are in `runs/`.
 
 Closed:
 
@@ -58,9 +59,10 @@ Open:
   on die-crossing nets) and 7 over the capacitance limit;
 - the top's port skew: two row-bus registers 0.76 ns after the mean,
   against 0.5 ns;
-- the top's DRC deck: the second layout's deck had not ended when this landed, and one of
-  its parts that did found a Metal2 minimum-area shape at the edge of a
-  tile pin; the first layout's deck ran to its end with no violation;
+- the top's DRC: the second layout's deck had not ended when this landed,
+  and one of its parts that did found a Metal2 minimum-area shape at the
+  edge of a tile pin; the first layout's deck ran to its end with no
+  violation;
 - the top's clock skew over all core registers: 1.13 ns against 0.7 ns,
   because the tiles' latency behind the slow edge at their pins is about
   0.26 ns more than their view gives, and the groups were balanced before
@@ -112,7 +114,7 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 9 minutes on a clean clone of `9022447` here |
+| `make check` | the landing check above, 8.5 minutes on a clean clone of `ad3ab9c` here |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

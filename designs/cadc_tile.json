@@ -1,6 +1,7 @@
 {
   "top": "cadc_tile",
   "files": [
+    "rtl/cadc_size_pkg.sv",
     "rtl/cadc_sync.sv",
     "rtl/cadc_reset_sync.sv",
     "rtl/cadc_clock_gate.sv",

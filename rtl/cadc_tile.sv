@@ -3,7 +3,7 @@
 // arithmetic on its own gated clock. The row bus and the configuration ring
 // each pass through one register on their way east.
 module cadc_tile #(
-  parameter int LANES = 2
+  parameter int LANES = cadc_size_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

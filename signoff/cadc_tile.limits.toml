@@ -21,3 +21,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 370000

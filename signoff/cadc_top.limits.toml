@@ -83,9 +83,16 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Row time of the specification, 2,048/L + 16 cycles for L lanes a tile (528 at four lanes)
 [[goal]]
-figure = "bench_row_cycles"
-max = 528
+figure = "row_cycles_over_specification"
+value = "bench_row_cycles - (2048 / bench_lanes + 16)"
+max = 0
+
+# Outline: the four tiles at 62% in a row with their channels, two SRAM rows and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 3745000
 
 [[goal]]
 figure = "bench_max_latency_cycles"

@@ -13,7 +13,7 @@ export CORNERS = slow fast
 
 # Synthesis
 export VERILOG_FILES = $(addprefix $(CADC_HOME)/rtl/, \
-  cadc_tile.sv cadc_lane.sv cadc_lane_input.sv cadc_coef_queue.sv \
+  cadc_size_pkg.sv cadc_tile.sv cadc_lane.sv cadc_lane_input.sv cadc_coef_queue.sv \
   cadc_reset_sync.sv cadc_clock_gate.sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CADC_HOME)/constraints/cadc_tile.flow.sdc
@@ -22,12 +22,10 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 
-# The first synthesis chose two lanes (runs page). The four-lane form is a
+# The lane count comes from the size package. The four-lane form is a
 # variant of its own for make count.
 ifeq ($(FLOW_VARIANT),lanes4)
 export VERILOG_TOP_PARAMS = LANES 4
-else
-export VERILOG_TOP_PARAMS = LANES 2
 endif
 
 # Floorplan

@@ -33,7 +33,7 @@ export CORNERS = slow fast
 # Synthesis
 # The tile's RTL stays in the design so its ports are known, but it is never mapped here.
 export VERILOG_FILES = $(addprefix $(CADC_HOME)/rtl/, \
-  cadc_top.sv cadc_clock_mux.sv cadc_reset_sync.sv cadc_sync.sv cadc_crc8.sv \
+  cadc_size_pkg.sv cadc_top.sv cadc_clock_mux.sv cadc_reset_sync.sv cadc_sync.sv cadc_crc8.sv \
   cadc_ring_ctrl.sv cadc_ring_core.sv cadc_row_ctrl.sv cadc_feeder.sv cadc_bank.sv \
   cadc_tile.sv cadc_lane.sv cadc_lane_input.sv cadc_coef_queue.sv cadc_clock_gate.sv)
 export SYNTH_HDL_FRONTEND = slang

@@ -9,6 +9,9 @@ MODEL_LIMIT_NS = 0.100
 INSERTION_MAX_NS = 5.1
 SKEW_MAX_NS = 0.7
 RING_OFFSET_MAX_NS = 0.5
+TILE_CLK_OFFSET_MAX_NS = 0.15
+TILE_RING_OFFSET_MAX_NS = 1.0
+SRAM_OFFSET_MAX_NS = 0.15
 
 SUPPLY_PINS = {"VDD", "VSS"}
 
@@ -247,9 +250,20 @@ def clock_check_top(scenes, pairs):
         offsets.append(entry["arrival"] - pin_arrival)
         print(f"  {name:40} {entry['arrival']:6.3f} ns, {tile}/clk {pin_arrival:6.3f} ns, "
               f"{entry['arrival'] - pin_arrival:+.3f} ns")
-    if offsets:
-        print(f"  spread {min(offsets):+.3f} to {max(offsets):+.3f} ns after the tile pin "
-              f"(reported, the plan gives no tolerance)")
+    if not offsets:
+        raise CannotRun("no SRAM clock pins found")
+    sram_offset = max(abs(value) for value in offsets)
+    print(f"  spread {min(offsets):+.3f} to {max(offsets):+.3f} ns after the tile pin")
+
+    print("\nTile clock pins, func at slow")
+    pin_spread = {}
+    for port in ("clk", "ring_clk"):
+        arrivals = {tile: value for (tile, name), value in tiles.items() if name == port and tile != "port"}
+        if len(arrivals) != 4:
+            raise CannotRun(f"{len(arrivals)} tile {port} pins found, not 4")
+        for tile, value in sorted(arrivals.items()):
+            print(f"  {tile}/{port:9} {value:6.3f} ns")
+        pin_spread[port] = max(arrivals.values()) - min(arrivals.values())
 
     missing = [name for name in list(core) + list(ring) if name not in shift]
     if missing:
@@ -263,7 +277,10 @@ def clock_check_top(scenes, pairs):
     failed = []
     for item, value, limit in (("clk insertion", insertion, INSERTION_MAX_NS),
                                ("core skew", skew, SKEW_MAX_NS),
-                               ("ring mean against core mean in shift", abs(offset), RING_OFFSET_MAX_NS)):
+                               ("ring mean against core mean in shift", abs(offset), RING_OFFSET_MAX_NS),
+                               ("tile clk pins, spread", pin_spread["clk"], TILE_CLK_OFFSET_MAX_NS),
+                               ("tile ring_clk pins, spread", pin_spread["ring_clk"], TILE_RING_OFFSET_MAX_NS),
+                               ("SRAM clock pins against their tile's", sram_offset, SRAM_OFFSET_MAX_NS)):
         verdict = "pass" if value <= limit else "over"
         print(f"  {item:38} {value:6.3f} ns, limit {limit:.3f} ns, {verdict}")
         if verdict == "over":

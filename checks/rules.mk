@@ -216,4 +216,5 @@ clock-check-top-bad:
 	@leaf=$$(sed -n 's/^  fault: sg13g2_buf_1 and 0.5 pF on //p' $(FLAT_OUT)/bad/clock_check/scenes/flat-func-slow/session.log); \
 	[ -n "$$leaf" ] && grep "^  latest core register: " $(FLAT_OUT)/bad/clock_check/clock-check-top.log | grep -qF "clock from $$leaf"
 	@grep -q "^FAIL clock-check-top: .*over the limit: clk insertion, core skew" $(FLAT_OUT)/bad/clock_check/clock-check-top.log
-	@echo "the top's clock check failed insertion and skew behind the slow leaf, as it must"
+	@grep -q "^  tile clk pins, spread .* over$$" $(FLAT_OUT)/bad/clock_check/clock-check-top.log
+	@echo "the top's clock check failed insertion and skew behind the slow leaf, and the tile pins' spread behind the weak driver, as it must"

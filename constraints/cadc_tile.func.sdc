@@ -35,16 +35,19 @@ set_input_delay {*}$core -max 4.4 [get_ports {col_valid col_data[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {col_valid col_data[*]}]
 
 # Row bus, passed west to east
-set_input_delay {*}$core -max 3.5 [get_ports row_in_*]
-set_input_delay {*}$core -min 0.0 [get_ports row_in_*]
-set_output_delay {*}$core -max 3.6 [get_ports row_out_*]
-set_output_delay {*}$core -min 0.0 [get_ports row_out_*]
+# Neighbouring tiles may see their clk up to 0.15 ns apart. The negative
+# output minimum holds row_out 0.2 ns past the edge, so the next tile's
+# input minimum of 0.05 ns survives that offset.
+set_input_delay {*}$core -max 3.6 [get_ports row_in_*]
+set_input_delay {*}$core -min 0.05 [get_ports row_in_*]
+set_output_delay {*}$core -max 3.7 [get_ports row_out_*]
+set_output_delay {*}$core -min -0.2 [get_ports row_out_*]
 
 # Core scan chains, timed like the row bus between tiles
-set_input_delay {*}$core -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 3.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 3.6 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core -min 0.05 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core -max 3.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min -0.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # Feeders above the tile
 set_input_delay {*}$core -max 3.0 [get_ports {coef_valid[*] coef_word[*]}]
@@ -57,13 +60,13 @@ set_output_delay {*}$core -max 3.0 [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data[*]}]
 
 # Configuration ring and ring scan chain
-# 25 ns out of one tile and 25 ns into the next fill the 50 ns ring_clk
-# period, so a hop across a channel closes with both budgets spent.
+# The tiles' ring_clk pins may be up to 1.0 ns apart, so the budgets of a
+# hop add up to a period plus that offset, and ring_out is held 1.1 ns.
 set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 25.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
-set_output_delay {*}$ring -max 25.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
+set_input_delay {*}$ring -max 25.6 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
+set_input_delay {*}$ring -min 0.1 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
+set_output_delay {*}$ring -max 25.6 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
+set_output_delay {*}$ring -min -1.1 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 
 # Raw resets
 set_input_delay {*}$core 0.0 [get_ports rst_n]

@@ -27,20 +27,21 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
 
 # Scan chains and ring
-# Two hops of 25 ns each make up the 50 ns shift period between tiles.
+# A hop's two budgets make up the 50 ns shift period plus the 1.0 ns that
+# the tiles' ring_clk pins may lie apart, as in functional mode.
 set shift [at_mean_arrival ring_clk]
-set_input_delay {*}$shift -max 25.0 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
-set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
-set_output_delay {*}$shift -max 25.0 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
-set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
+set_input_delay {*}$shift -max 25.6 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
+set_input_delay {*}$shift -min 0.1 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
+set_output_delay {*}$shift -max 25.6 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
+set_output_delay {*}$shift -min -1.1 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
 
 # Functional ports, held to their functional budgets against the shift clock
 set_input_delay {*}$shift -max 4.4 [get_ports {col_valid col_data[*]}]
 set_input_delay {*}$shift -min 0.0 [get_ports {col_valid col_data[*]}]
-set_input_delay {*}$shift -max 3.5 [get_ports row_in_*]
-set_input_delay {*}$shift -min 0.0 [get_ports row_in_*]
-set_output_delay {*}$shift -max 3.6 [get_ports row_out_*]
-set_output_delay {*}$shift -min 0.0 [get_ports row_out_*]
+set_input_delay {*}$shift -max 3.6 [get_ports row_in_*]
+set_input_delay {*}$shift -min 0.05 [get_ports row_in_*]
+set_output_delay {*}$shift -max 3.7 [get_ports row_out_*]
+set_output_delay {*}$shift -min -0.2 [get_ports row_out_*]
 set_input_delay {*}$shift -max 3.0 [get_ports {coef_valid[*] coef_word[*]}]
 set_input_delay {*}$shift -min 0.0 [get_ports {coef_valid[*] coef_word[*]}]
 set_output_delay {*}$shift -max 3.0 [get_ports {coef_credit[*] coef_busy[*] wb_valid[*] wb_word[*] pix_valid pix_data[*]}]

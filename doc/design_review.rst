@@ -227,6 +227,10 @@ Third review
        for the offset between two tiles' mean clock arrivals, up to 0.2 ns
        in the core tree and 1.0 ns in the ring tree.
      - low
-     - Open. Subtract the allowed tile-to-tile offset when the budgets are
-       derived, or bound the spread at the tiles' clock pins.
-     - Top sign-off (not run yet)
+     - The top's tree holds the four ``clk`` pins within 0.15 ns and the
+       four ``ring_clk`` pins within 1.0 ns of each other, and the hop
+       budgets are derived with those offsets (plan, "Timing budgets"):
+       row 3.6 in and 3.7 out, ring 25.6 both ways, with negative output
+       minimums that hold the data past the next tile's edge.
+     - Top clock check (tile pins' spread), tile sign-off port budgets, top
+       sign-off hold and setup on the hops

@@ -418,27 +418,43 @@ Tile port           Delay    Value ns   Derivation
 ==================  =======  =========  ==========================================
 ``col_*``           input    4.4        3.2 at the die pin, 1.2 for the buffer and
                                         up to 2 mm of wire to the tile
-``row_in_*``        input    3.5        with ``row_out_*`` at 3.6 their sum covers
-``row_out_*``       output   3.6        a period, uncertainty and a 30 um channel
+``row_in_*``        input    3.6, 0.05  a hop between tiles, below the table
+``row_out_*``       output   3.7, -0.2
 ``coef_*``          input    3.0        the feeders' registers sit above the tile
 ``coef_credit``,    output   3.0        and leave 3.9 ns inside the top
 ``coef_busy``,
 ``wb_*``
 ``pix_*``           output   3.0        the relay register sits in strip B
-``ring_*``          in, out  25         a hop between tiles needs the sum of
-                                        both at least one period, less the
-                                        uncertainty
-``scan_*``          in, out  25         as the ring, and above the 20 ns at the
-                                        die pins plus the wire to tile 0 or 3;
-                                        in func the four core chains' ports
-                                        are timed as the row hop against
-                                        ``clk`` (3.5 in, 3.6 out)
+``ring_in_*``       input    25.6, 0.1  a hop between tiles, below the table
+``ring_out_*``      output   25.6, -1.1
+``scan_*``          in, out  as ring    above the 20 ns at the die pins plus
+                                        the wire to tile 0 or 3; in func the
+                                        four core chains' ports are timed as
+                                        the row hop against ``clk``
 ==================  =======  =========  ==========================================
+
+Where a row shows two values, they are the maximum and the minimum delay.
+The hop budgets allow for the offset between two tiles' mean clock
+arrivals, which the top's tree holds to 0.15 ns at the four ``clk`` pins
+and to 1.0 ns at the four ``ring_clk`` pins. Take the row hop from tile t
+to tile t+1, with period T = 7.142 ns, setup uncertainty u = 0.2 ns and an
+offset d by which tile t+1's clock comes early. Tile t leaves at most
+T - 3.7 - u for its output path and tile t+1 at most T - 3.6 - u for its
+input path, and the sum of those two, the channel's wire and d must fit in
+T - u. That leaves 3.7 + 3.6 + u - T = 0.358 ns for the wire and d, so
+0.2 ns for the wire at d = 0.15 ns. For hold, tile t+1's clock may come d
+late. The output minimum of -0.2 ns keeps ``row_out_*`` steady until
+0.2 ns after tile t's edge, so the data reaches tile t+1 no earlier than
+0.05 ns after its own edge, which is its input minimum. The ring hop is
+derived the same way from 50 ns and d = 1.0 ns. It leaves 25.6 + 25.6 +
+0.2 - 50 - 1.0 = 0.4 ns for the wire, and ``ring_out_*`` is held 1.1 ns
+for an input minimum of 0.1 ns. The tiles' other ports face the top's own
+registers, whose paths the top times flat.
 
 The top's tree brings the tiles' clock pins in earlier than its own
 registers by the tile's insertion (about 1.1 ns at the slow corner), so that
 top and tile registers line up. The SRAM clock pins are balanced with the
-tiles' clock pins. Insertion is at most 1.6 ns from the tile's clock pin and
+tiles' clock pins, within 0.15 ns of their own tile's pin. Insertion is at most 1.6 ns from the tile's clock pin and
 5.1 ns from the block's clock port, and skew is at most 0.5 ns in a tile and
 0.7 ns over all core registers. The ``ring_clk`` tree, in the tile and in the
 top, is built to the same mean arrival as the core registers, within

@@ -57,13 +57,13 @@ load_ff = 10
 
 [[timing.port]]
 name = "row_in_*"
-input_ns = [0.0, 3.5]
+input_ns = [0.05, 3.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "row_out_*"
-output_ns = [0.0, 3.6]
+output_ns = [-0.2, 3.7]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -105,13 +105,13 @@ load_ff = 20
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.0, 25.0]
+input_ns = [0.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 25.0]
+output_ns = [-1.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -119,41 +119,41 @@ load_ff = 20
 # ring chain's as the ring
 [[timing.port]]
 name = "scan_in[4]"
-input_ns = [0.0, 25.0]
+input_ns = [0.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out[4]"
-output_ns = [0.0, 25.0]
+output_ns = [-1.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 3.5]
+input_ns = [0.05, 3.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [-0.2, 3.7]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 25.0]
+input_ns = [0.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 25.0]
+output_ns = [-1.1, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

@@ -208,7 +208,8 @@ clock-check-top:
 	@$(flat_check) clock-check-top $(FLAT_OUT) $(flat_inputs)
 
 # The check must find insertion and skew over their limits, with the latest
-# register behind the leaf buffer that the fault weakens.
+# register behind the leaf buffer that the fault weakens, and in a second
+# session the tile pins' spread behind a weak driver.
 clock-check-top-bad:
 	@rc=0; $(flat_check) clock-check-top $(FLAT_OUT)/bad/clock_check tests/cases/clock_check_top_bad.tcl \
 		$(flat_inputs) || rc=$$?; \
@@ -216,5 +217,9 @@ clock-check-top-bad:
 	@leaf=$$(sed -n 's/^  fault: sg13g2_buf_1 and 0.5 pF on //p' $(FLAT_OUT)/bad/clock_check/scenes/flat-func-slow/session.log); \
 	[ -n "$$leaf" ] && grep "^  latest core register: " $(FLAT_OUT)/bad/clock_check/clock-check-top.log | grep -qF "clock from $$leaf"
 	@grep -q "^FAIL clock-check-top: .*over the limit: clk insertion, core skew" $(FLAT_OUT)/bad/clock_check/clock-check-top.log
-	@grep -q "^  tile clk pins, spread .* over$$" $(FLAT_OUT)/bad/clock_check/clock-check-top.log
-	@echo "the top's clock check failed insertion and skew behind the slow leaf, and the tile pins' spread behind the weak driver, as it must"
+	@echo "the top's clock check failed insertion and skew behind the slow leaf, as it must"
+	@rc=0; $(flat_check) clock-check-top $(FLAT_OUT)/bad/clock_check_pins tests/cases/clock_check_top_bad_pins.tcl \
+		$(flat_inputs) || rc=$$?; \
+	if [ $$rc -ne 1 ]; then echo "the top's clock check did not fail the late tile pin (exit $$rc)"; exit 1; fi
+	@grep -q "^  tile clk pins, spread .* over$$" $(FLAT_OUT)/bad/clock_check_pins/clock-check-top.log
+	@echo "the top's clock check failed the spread of the tile pins behind the weak driver, as it must"

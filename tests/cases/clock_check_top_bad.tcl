@@ -23,14 +23,3 @@ if { $leaf eq "" } {
 puts "  fault: sg13g2_buf_1 and 0.5 pF on $leaf"
 replace_cell $leaf sg13g2_buf_1
 set_load 0.5 $net
-
-# and a weak driver with 0.5 pF of extra load on u_tile3's clk pin
-set tile_net [get_nets -of_objects [get_pins u_tile3/clk]]
-set tile_driver [get_pins -quiet -of_objects $tile_net -filter "direction == output"]
-if { [llength $tile_driver] != 1 } {
-  error "u_tile3/clk has no single driver"
-}
-set tile_driver_cell [get_full_name [get_cells -of_objects $tile_driver]]
-puts "  fault: sg13g2_buf_1 and 0.5 pF on $tile_driver_cell, the driver of u_tile3/clk"
-replace_cell $tile_driver_cell sg13g2_buf_1
-set_load 0.5 $tile_net

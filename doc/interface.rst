@@ -237,6 +237,13 @@ write stores both halves together. A read loads ``ACC_DATA_HI`` and
 rows run at full rate an access is served in the first blanking after the
 core has taken it.
 
+The word comes back to the ring through one register stage above each tile
+(plan, "Banks and feeders"). The core acknowledges an access to a bank of
+tile ``t`` (``t = b / 4``) t+3 ``clk`` cycles after the bank has served it,
+with the read word already held for the ring. ``busy``, ``done`` and a read's
+``ACC_DATA_HI`` and ``ACC_DATA_LO`` then change together at the third or
+fourth ``ring_clk`` edge after the acknowledge rises.
+
 The next row sees a write that was served before its ``row_sync`` reached
 the bank's feeder. A write served in the blanking after that ``row_sync``
 (ahead of the prefetch) is also seen by that row. A write is never
@@ -244,7 +251,10 @@ overwritten by the calibration write-back of a word that was read before it.
 
 When the core leaves ``core_ready`` (a core reset) while an access is busy,
 the access ends with ``refused`` set and ``busy`` low, and it is not
-performed. A ring reset forgets a busy access. If the core had already taken
+performed. That includes an access that its bank had served before the
+acknowledge rose. A read then leaves ``ACC_DATA_HI`` and ``ACC_DATA_LO``
+unchanged, and a written word is overwritten by the bank initialization.
+A ring reset forgets a busy access. If the core had already taken
 it, the core completes it (a write lands, read data is dropped). Otherwise it
 is not performed. The order is free in that case.
 

@@ -236,6 +236,16 @@ The word four columns later is needed at e+8, so one cycle is left. Gaps in
 ``col_valid`` only add slack. A three-word queue would miss this in one slot
 phase.
 
+The word of a ring access goes west to the ring core through one register
+above each tile. The register of tile ``t`` takes the capture registers of
+its four banks, each gated by its feeder's served flag, ORed with the
+register of tile t+1. Banks that serve nothing add zeros, so no select is
+needed, and the served flag travels beside the word in a register of its
+own. A word from a bank of tile ``t`` passes t+1 stages, and no stage spans
+more than about one tile pitch (930 um). For bank 13, read at edge M, the
+capture register holds the word from M+1, the registers of tiles 3 to 0
+from M+2 to M+5, and the ring core's read-data register from M+6.
+
 Rows and the feeder sequence
 ----------------------------
 
@@ -301,12 +311,18 @@ the core captures on the synchronized request. The core returns an
 acknowledge level, which the ring synchronizes. The core's initialized
 level, its ``core_ready``, its three flags and its request for a set
 (``cfg_need``, high from the end of bank initialization until a set arrives)
-cross as synchronized levels. A bank access crosses once. Its read data comes
-back in held registers that the ring loads on the synchronized acknowledge.
+cross as synchronized levels. A bank access crosses once. The core raises
+its acknowledge at the edge at which its read-data register takes the word
+from the stages above the tiles (section "Banks and feeders"). The read data
+comes back in held registers that the ring loads on the synchronized
+acknowledge.
 
 When the ring sees the initialized level fall while an access is busy, it
 drops the request and ends the access as refused. The core takes a request
 only while initialized, so an access is never served across a core reset.
+A core reset clears the served flags of the stages, so a word still in them
+is dropped without an acknowledge. The read-data register has no reset and
+keeps the last word.
 
 Resets and their least length
 -----------------------------
@@ -502,3 +518,10 @@ register, behind the 16-to-1 select of the bank read data, which a register
 stage in front of the select would cut (run record "Second full pass of the
 top"). The third review's findings T1, T2 and T6 (design review table) are
 the other.
+
+The RTL has been changed for the first reason. The word of a ring access
+now passes one register above each tile on its way west, because the
+top's sign-off missed setup by 1.082 ns on 34 endpoints into the ring
+core's read-data register through the 16-to-1 select (run record "Second
+full pass of the top"). The change has not yet been taken through layout
+and sign-off.

@@ -190,8 +190,8 @@ module cadc_feeder #(
   end
 
   // Bank access bookkeeping
-  // The access stays pending for one cycle after acc_served, so it is marked as started
-  // until acc_pending has fallen.
+  // The access stays pending until its word has passed the top's read stages, two to
+  // five cycles after acc_served, so it is marked as started until acc_pending falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_started <= 1'b0;

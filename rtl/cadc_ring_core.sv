@@ -1,8 +1,9 @@
 // Core ends of the ring handshakes on clk.
 // We synchronize each request from the ring and capture its held data while the
 // synchronized request is high and our acknowledge is still low. The acknowledge then
-// stays high until the request falls. A bank access waits in acc_pending for its feeder,
-// and we acknowledge it only if the ring still asks for it when it is served.
+// stays high until the request falls. A bank access waits in acc_pending until its
+// served pulse comes back through the top's read stages together with the word, and we
+// acknowledge it only if the ring still asks for it then.
 module cadc_ring_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -81,9 +82,10 @@ module cadc_ring_core (
   end
 
   // Bank access
-  // An access whose request fell while it waited for its bank was forgotten by a ring
+  // An access whose request fell while it waited for its word was forgotten by a ring
   // reset. It is still performed, but without an acknowledge, so that a later request
-  // cannot be answered with its result.
+  // cannot be answered with its result. The acknowledge and acc_rdata load on the same
+  // edge, so the ring never sees the acknowledge ahead of the word.
   logic acc_capture;
   logic acc_answer;
   logic acc_withdrawn;

@@ -255,9 +255,50 @@ module cadc_top (
     assign coef_word[32*b +: 32] = bank_dout[b];
   end
 
-  // Only the addressed bank serves an access, so its capture register is selected.
-  assign acc_served = |acc_served_bank;
-  assign acc_served_rdata = bank_dout[acc_pending_addr[11:8]];
+  // Access read data, one stage above each tile
+  // The word of an access moves west through one register above each tile, from its
+  // bank's tile to tile 0, with the feeder's served pulse beside it, so that no path spans
+  // more than one tile. A 16-to-1 select straight into the ring core missed setup. Banks
+  // that serve nothing add zeros. The data registers need no reset, because the ring core
+  // takes them only with a served pulse and a core reset clears those.
+  logic [31:0] read_stage_data [4];
+  logic [3:0]  read_stage_served;
+
+  for (genvar t = 0; t < 4; t++) begin : g_read_stage
+    logic [31:0] east_data;
+    logic        east_served;
+    logic [31:0] group_data;
+
+    if (t == 3) begin : g_east_end
+      assign east_data = '0;
+      assign east_served = 1'b0;
+    end else begin : g_east_stage
+      assign east_data = read_stage_data[t + 1];
+      assign east_served = read_stage_served[t + 1];
+    end
+
+    always_comb begin
+      group_data = east_data;
+      for (int k = 4 * t; k < 4 * t + 4; k++) begin
+        group_data = group_data | (bank_dout[k] & {32{acc_served_bank[k]}});
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        read_stage_served[t] <= 1'b0;
+      end else begin
+        read_stage_served[t] <= |acc_served_bank[4 * t +: 4] | east_served;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      read_stage_data[t] <= group_data;
+    end
+  end
+
+  assign acc_served = read_stage_served[0];
+  assign acc_served_rdata = read_stage_data[0];
 
   // Tiles
   // A tile's col_data bits go straight to its input registers, and its col_valid is

@@ -50,8 +50,7 @@ after ``row_sync`` is a reset sample, and the phase alternates from there.
 ``col_valid`` may be low between any two valid cycles of a row, and the bus
 has no backpressure. The block is built with two lanes a tile (plan,
 "Two-lane form"), so ``col_valid`` must never be high in two cycles in a
-row. What the block does with a valid cycle that follows another is not
-specified.
+row. The take rule below drops a valid cycle that follows a taken one.
 
 The timing generator must keep these rules:
 
@@ -74,6 +73,11 @@ following hold. Otherwise it is dropped, and the drop raises a flag.
 * ``c`` is at least R+14. An earlier sample raises ``early_sample``.
 * Fewer than 512 samples have been taken in this row. A later one raises
   ``long_row``.
+* At two lanes, the sample in cycle ``c - 1`` was not taken. Otherwise the
+  sample raises ``back_to_back``.
+
+A dropped sample raises the flag of the first rule in this list that it
+breaks, and only that one.
 
 A sample in a row that was not accepted raises ``early_sample``. When a new
 ``row_sync`` ends an accepted row that took fewer than 512 samples,
@@ -81,6 +85,18 @@ A sample in a row that was not accepted raises ``early_sample``. When a new
 reset and signal samples were both taken. A column whose reset sample was
 taken without its signal sample gives no pixel, and its bank word is left
 unchanged.
+
+A sample dropped for ``back_to_back`` leaves the row as if it had not come.
+The reset and signal phase and the sample count move only with taken
+samples, so ``pix_*`` and the banks show exactly what a row made of the
+taken valid cycles alone gives, with the usual latency after each taken
+signal sample. For example, if the signal samples of group ``g`` come in the
+cycle after its reset samples, they are dropped, the reset samples of group
+``g+1`` are taken as the signal samples of group ``g``, and every later
+transfer of the row pairs samples one place out of step. Unless more valid
+cycles follow, such a row ends with fewer than 512 taken samples and its
+end raises ``short_row`` as well. At four lanes a valid cycle may follow
+another, nothing is dropped for it, and ``back_to_back`` stays 0.
 
 ``row_blank`` is a power hint only. It may be high or low in any cycle
 without changing ``pix_*``, the banks or the flags. While it is high and a
@@ -176,15 +192,16 @@ Bit  Name                Meaning
 3    ``short_row``       sticky, an accepted row ended with under 512 samples
 4    ``long_row``        sticky, a sample was dropped after 512 in a row
 5    ``commit_busy``     level, a set is waiting or in transfer to the core
+6    ``back_to_back``    sticky, a sample was dropped after a taken one
 ===  ==================  ===================================================
 
 Writing ``CLEAR`` with bit 0 set clears ``frame_error`` and ``ERROR_COUNT``.
-Bits 2, 3 and 4 clear the core's flags of the same bit number. Those flags
+Bits 2, 3, 4 and 6 clear the core's flags of the same bit number. Those flags
 live in the core domain, so a clear and the flag's new value reach
 ``STATUS`` within 6 ``ring_clk`` cycles after the frame ends. A flag event
 in the same core cycle as the clear's arrival wins, so the flag stays set.
-Levels from the core (bits 1 to 4) reach ``STATUS`` within 3 ``ring_clk``
-cycles of changing in the core.
+Levels from the core (bits 1 to 4 and 6) reach ``STATUS`` within 3
+``ring_clk`` cycles of changing in the core.
 
 A read frame returns the register's value at the moment its ``reg`` field
 has been received. When a write and a flag event meet on one register, the

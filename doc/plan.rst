@@ -78,40 +78,55 @@ we correlate the dither of each reset sample with the deviation of ``v_r``
 from a running reference of the lane's reset values. The scene never enters,
 and the loop works the same on lit and dark rows.
 
-Each lane keeps a reference ``m`` (26-bit signed). For every reset sample
-that it takes, the lane computes
+Each lane keeps a reference ``m`` (26-bit signed) for each bank slot that
+it serves. For every reset sample that it takes, the lane computes
 
 .. code-block:: text
 
-   e = clamp(v_r - m, -127, 127)
-   t = d_r ? +e : -e
-   m' = m + ((v_r - m) >> 4)
+   e = clamp((v_r - m) >> 3, -64, 63)
+   t = d_r ? 2*e + 1 : -(2*e + 1)
+   m' = m + (e >> 1)
 
-where ``d_r`` is the reset sample's dither and the shift is arithmetic. The
-first reset sample that the lane takes after a core reset loads ``m = v_r``
-and gives ``t = 0``. From then on ``m`` follows every reset sample that the
-lane takes, across rows, so the first column of a row gets its term like
-any other. The term counts for the column's word only when its signal
-sample is taken too. A column
-offset or a coarse count of the reset level that differs from the
-neighbours only adds noise, because it is not correlated with ``d_r``.
+where ``d_r`` is the reset sample's dither and the shifts are arithmetic.
+The deviation ``e`` is counted in steps of 8 counts and reaches 512 counts
+(32 LSB) either way before it clamps. The term is a quarter of the deviation
+made odd, so it stays within plus or minus 127. ``m`` still moves a
+sixteenth of the way towards ``v_r``, but by 32 counts at most, so one
+column far from its neighbours moves it by 2 LSB and not by a sixteenth of
+its distance. The first reset sample that the lane takes after a core
+reset loads ``m = v_r`` and gives ``t = 0``. From then on ``m`` follows
+every reset sample that the lane takes, across rows, so the first column of
+a row gets its term like any other. The term counts for the column's word
+only when its signal sample is taken too.
+
+For example, with ``m`` at 3,105 a reset value of 3,088 (17 counts below)
+gives ``e = -3``, a term of +5 for a negative dither and -5 for a positive
+one, and ``m`` moves to 3,103.
 
 The column's word is then updated, when the row's calibration enable is set:
 
 .. code-block:: text
 
-   a1 = clamp(a + t, -8192, 8191)
-   if cal_step:  G' = clamp(G + sign(a1), 0, 262143);  a' = 0
+   a1 = (d_r != a[0]) ? clamp(a + t, -8192, 8191) : a
+   if cal_step:  G' = clamp(G + sign(a1 >> 1), 0, 262143);  a' = a1 & 1
    else:         G' = G;  a' = a1
 
-With the enable clear the word is written back unchanged and ``m`` still
-follows the reset values. ``sign(0)`` is 0. Between two steps the
-accumulator gathers one term a row, at most 127 each. That is 64 terms
-while frames run without ``row_first``, but a ``row_first`` restarts the
+Bit 0 of the accumulator records the dither of the last term that it took,
+and bits 13 to 1 hold the sum of the dither-signed deviations. An odd term
+updates both at once. A term counts only when its dither differs from bit
+0, so the counted dithers of a column alternate and about every second row
+counts. A fixed offset of the column's reset level then cancels within each
+pair of counted terms. The step looks at the sum alone and keeps bit 0, so
+the alternation runs on across steps. With the enable clear the word is
+written back unchanged and ``m`` still follows the reset values.
+``sign(0)`` is 0. Between two steps the accumulator takes at most one term
+a row, at most 127 each. That is 64 terms while frames run without
+``row_first``, at most 8,129 with bit 0, but a ``row_first`` restarts the
 count, so across a frame boundary up to 63 more rows can add up before the
-next step (120 rows in a frame of 3,000 rows). A column more than about 7%
-off can then reach the limit, and the accumulator saturates, as it also
-does when a host writes a word near the limit through the bank access.
+next step (120 rows in a frame of 3,000 rows). Since about every second row
+counts, a column must be roughly half off before it reaches the limit. The
+accumulator then saturates, as it also does when a host writes a word near
+the limit through the bank access.
 
 The lane removes the dither with ``G >> 2``, so ``G`` values that differ
 only in their two low bits leave the same dither error, and the loop
@@ -122,14 +137,20 @@ The top counts rows: at each ``row_sync`` the row index ``n`` becomes 0 when
 core reset. ``cal_step`` is set for a row whose index is 63. A gain that is
 too low leaves positive errors on positive dither, so the accumulator grows
 and the gain steps up. The gain moves at most one LSB every 64 rows, so a
-column that starts 1% off (41 LSB) needs at least 2,624 rows. A fixed
-offset of a column's reset level enters every term with the dither's random
-sign, so it slows the loop near its target but does not bias it. That holds
-while the offset from the lane's reference stays well inside the clamp of
-127 counts (about 8 LSB). A column whose reset level lies further out gets
-clipped terms of random sign and hardly calibrates. The model
-holds the rule to a test that starts 1% high and 1% low, with 3 LSB rms
-column offsets and 1 LSB of noise on the reset level (model page, results).
+column that starts 1% off (41 LSB) needs at least 2,624 rows. Were every
+row counted, a fixed offset of a column's reset level would enter every term
+with the dither's random sign. At 3 LSB it adds about 380 counts of noise to
+the sum of 64 terms, against 16 counts for each LSB of gain error, and about
+5% of the columns were still more than 12 LSB off after 6,400 rows (design
+review table, T1). With
+the counted dithers alternating, the offset leaves at most one term in a
+sum, and what is left is the reset noise. The loop then settles within a
+few LSB whatever the offset, as long as the deviation stays inside the
+clamp of 512 counts (32 LSB). A column whose reset level lies further out
+gets clipped terms and keeps about the gain it has. The model holds the rule
+to tests that start 1% high and 1% low, with 3 LSB rms column offsets, 1 LSB
+of noise on the reset level and one column four coarse steps above the
+others (model page, results).
 
 Pipeline
 --------
@@ -525,3 +546,15 @@ top's sign-off missed setup by 1.082 ns on 34 endpoints into the ring
 core's read-data register through the 16-to-1 select (run record "Second
 full pass of the top"). The change has not yet been taken through layout
 and sign-off.
+
+The calibration rule has been changed for findings T1 and T2 of the third
+review (design review table). For T1, a 3 LSB rms offset of the reset level
+left about 5% of the columns more than 12 LSB off after 6,400 rows, and the
+wider term planned in the review still left 3 to 6% in the model, so the
+accumulator now counts only terms of alternating dither. For T2, one column
+a coarse step above its neighbours moved ``m`` by 256 counts, so ``m`` now
+moves by the clamped deviation. At two lanes the take rule now drops a valid
+cycle that follows a taken one and raises ``back_to_back``, and the lane's
+term bypass is built at four lanes only. The tile's mutant draw left two bits
+of that bypass alive that only this forbidden input reaches, and the
+interface gave no outcome for it.

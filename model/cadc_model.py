@@ -28,6 +28,7 @@ GROUPS = COLUMNS // BANKS
 ROW_CYCLES = 2 * GROUPS
 CAL_PERIOD = 64
 CAL_STEP_INDEX = CAL_PERIOD - 1
+LANES = 2
 
 
 def to_signed(value, bits):
@@ -96,26 +97,36 @@ def pixel(reset_sample, signal_sample, gain, black, dgain):
 
 # Calibration
 
-CAL_ERROR_LIMIT = 127
-REFERENCE_SHIFT = 4
+DEVIATION_SHIFT = 3
+DEVIATION_BITS = 7
+
+
+def deviation(v_reset, reference):
+    """v_r - m in steps of 8 counts, clamped to 7 bits."""
+    limit = 1 << (DEVIATION_BITS - 1)
+    return clamp((v_reset - reference) >> DEVIATION_SHIFT, -limit, limit - 1)
 
 
 def cal_term(v_reset, reference, dither_reset):
-    """Term of one reset sample against the lane's reference m."""
-    error = clamp(v_reset - reference, -CAL_ERROR_LIMIT, CAL_ERROR_LIMIT)
-    return error if dither_reset else -error
+    """Term of one reset sample against the lane's reference m, always odd."""
+    odd = 2 * deviation(v_reset, reference) + 1
+    return odd if dither_reset else -odd
 
 
 def reference_update(reference, v_reset):
-    return reference + ((v_reset - reference) >> REFERENCE_SHIFT)
+    """m moves a sixteenth of the way towards v_r, but by the clamped deviation."""
+    return reference + (deviation(v_reset, reference) >> 1)
 
 
-def cal_update(gain, acc, term, cal_en, cal_step):
+def cal_update(gain, acc, term, dither_reset, cal_en, cal_step):
+    """Word update. Bit 0 of the accumulator is the dither of the last term it took."""
     if not cal_en:
         return gain, acc
-    acc_next = clamp(acc + term, ACC_MIN, ACC_MAX)
+    acc_next = acc
+    if dither_reset != acc & 1:
+        acc_next = clamp(acc + term, ACC_MIN, ACC_MAX)
     if cal_step:
-        return clamp(gain + sign(acc_next), 0, GAIN_MAX), 0
+        return clamp(gain + sign(acc_next >> 1), 0, GAIN_MAX), acc_next & 1
     return gain, acc_next
 
 
@@ -171,7 +182,8 @@ class Lane:
         v_signal = sample_value(signal_sample, gain)
         p = pixel_before_gain(v_signal, v_reset, self.row_set.black_signed)
         y = round_saturate(scaled(p, self.row_set.dgain))
-        gain, acc = cal_update(gain, acc, term, self.row_set.cal_en, self.cal_step)
+        gain, acc = cal_update(gain, acc, term, reset_sample >> 16, self.row_set.cal_en,
+                               self.cal_step)
         return y, pack_word(gain, acc)
 
 
@@ -220,11 +232,13 @@ def unpack_pixels(word):
 class CadcBlock:
     """The core at row level: banks, references, row counter, set and flags.
 
-    Bank b holds column 16 * w + b in word w, and lane b of the block
-    (lane b % 4 of tile b // 4) serves it.
+    Bank b holds column 16 * w + b in word w, and slot b of the block (slot
+    b % 4 of tile b // 4) serves it, with its own reference m at either lane
+    count.
     """
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
         self.reset()
 
     def reset(self):
@@ -238,6 +252,7 @@ class CadcBlock:
         self.early_sample = 0
         self.short_row = 0
         self.long_row = 0
+        self.back_to_back = 0
 
     @property
     def core_ready(self):
@@ -253,6 +268,8 @@ class CadcBlock:
             self.short_row = 0
         if mask & 0x10:
             self.long_row = 0
+        if mask & 0x40:
+            self.back_to_back = 0
 
     def bank_read(self, bank, word):
         return self.banks[bank][word]
@@ -274,16 +291,39 @@ class CadcBlock:
         self.accepted = self.set_in_use is not None
         self.taken = 0
 
-    def run_row(self, bus_words):
-        """Take the valid cycles of the current row and return its transfers."""
+    def take(self, bus_words, cycles):
+        """The valid cycles that the take rule passes, in order.
+
+        cycles gives the pin cycle of each valid cycle. At two lanes a valid
+        cycle right after a taken one is dropped, and the row goes on as if it
+        had not been there.
+        """
+        taken = []
+        last_taken = None
+        for word, cycle in zip(bus_words, cycles):
+            if len(taken) == ROW_CYCLES:
+                self.long_row = 1
+            elif self.lanes == 2 and last_taken is not None and cycle == last_taken + 1:
+                self.back_to_back = 1
+            else:
+                taken.append(word)
+                last_taken = cycle
+        return taken
+
+    def run_row(self, bus_words, cycles=None):
+        """Take the valid cycles of the current row and return its transfers.
+
+        Without cycles the valid cycles are taken to be spaced as the lane
+        count needs.
+        """
         if not self.accepted:
             if bus_words:
                 self.early_sample = 1
             return []
 
-        if len(bus_words) > ROW_CYCLES:
-            self.long_row = 1
-            bus_words = bus_words[:ROW_CYCLES]
+        if cycles is None:
+            cycles = range(0, 2 * len(bus_words), 2)
+        bus_words = self.take(bus_words, cycles)
         self.taken = len(bus_words)
 
         lanes = [Lane(self.set_in_use, self.cal_step, self.references[bank])
@@ -311,9 +351,9 @@ class CadcBlock:
         self.references = [lane.reference for lane in lanes]
         return transfers
 
-    def row(self, bus_words, first=False):
+    def row(self, bus_words, first=False, cycles=None):
         self.row_sync(first)
-        return self.run_row(bus_words)
+        return self.run_row(bus_words, cycles)
 
     def gain(self, column):
         return unpack_word(self.banks[column % BANKS][column // BANKS])[0]
@@ -428,6 +468,7 @@ class RingController:
             value |= self.core.early_sample << 2
             value |= self.core.short_row << 3
             value |= self.core.long_row << 4
+            value |= self.core.back_to_back << 6
         return value
 
     def read_register(self, reg):

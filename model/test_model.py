@@ -9,6 +9,8 @@ import sys
 import tempfile
 import unittest
 
+import numpy as np
+
 from cadc_model import (ACC_MAX, ACC_MIN, BANKS, COLUMNS, GAIN_MAX, GAIN_NOMINAL,
                         INIT_WORD, OP_READ, OP_WRITE, P_BITS, PIXEL_MAX, Q_BITS,
                         REG_ACC_ADDR, REG_ACC_CMD, REG_ACC_DATA_HI, REG_ACC_DATA_LO,
@@ -20,7 +22,7 @@ from cadc_model import (ACC_MAX, ACC_MIN, BANKS, COLUMNS, GAIN_MAX, GAIN_NOMINAL
                         pack_word, pixel, pixel_before_gain, reference_update,
                         round_saturate, sample_value, scaled, sign, split_frame,
                         unpack_bus, unpack_pixels, unpack_word)
-from converter import Converters, Scene
+from converter import COARSE_MAX, RESIDUE_MAX, RESIDUE_OFFSET, Converters, Scene, convert
 from gen_cases import CASE_FILES
 
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
@@ -111,20 +113,34 @@ class ArithmeticTest(unittest.TestCase):
 class CalibrationTest(unittest.TestCase):
 
     def test_term(self):
-        self.assertEqual(cal_term(1000, 990, 1), 10)
-        self.assertEqual(cal_term(1000, 990, 0), -10)
-        self.assertEqual(cal_term(990, 1000, 1), -10)
-        self.assertEqual(cal_term(990, 1000, 0), 10)
-        self.assertEqual(cal_term(7, 7, 1), 0)
-        self.assertEqual(cal_term(7, 7, 0), 0)
+        # Steps of 8 counts, rounded down, then made odd
+        self.assertEqual(cal_term(1010, 1000, 1), 3)
+        self.assertEqual(cal_term(1010, 1000, 0), -3)
+        self.assertEqual(cal_term(990, 1000, 1), -3)
+        self.assertEqual(cal_term(990, 1000, 0), 3)
+        self.assertEqual(cal_term(1007, 1000, 1), 1)
+        self.assertEqual(cal_term(1008, 1000, 1), 3)
+        self.assertEqual(cal_term(7, 7, 1), 1)
+        self.assertEqual(cal_term(7, 7, 0), -1)
+        self.assertEqual(cal_term(6, 7, 1), -1)
+
+    def test_term_is_odd(self):
+        for difference in range(-600, 601):
+            for dither in (0, 1):
+                term = cal_term(1000 + difference, 1000, dither)
+                self.assertEqual(term % 2, 1, difference)
+                self.assertLessEqual(abs(term), 127, difference)
 
     def test_term_clamp(self):
-        self.assertEqual(cal_term(1127, 1000, 1), 127)
-        self.assertEqual(cal_term(1128, 1000, 1), 127)
-        self.assertEqual(cal_term(873, 1000, 1), -127)
-        self.assertEqual(cal_term(872, 1000, 1), -127)
-        self.assertEqual(cal_term(872, 1000, 0), 127)
+        self.assertEqual(cal_term(1503, 1000, 1), 125)
+        self.assertEqual(cal_term(1504, 1000, 1), 127)
+        self.assertEqual(cal_term(1512, 1000, 1), 127)
+        self.assertEqual(cal_term(496, 1000, 1), -125)
+        self.assertEqual(cal_term(495, 1000, 1), -127)
+        self.assertEqual(cal_term(487, 1000, 1), -127)
+        self.assertEqual(cal_term(487, 1000, 0), 127)
         self.assertEqual(cal_term(33365872, -65535, 0), -127)
+        self.assertEqual(cal_term(-65535, 33365872, 0), 127)
 
     def test_reference_shift_is_arithmetic(self):
         self.assertEqual(reference_update(100, 132), 102)
@@ -135,6 +151,13 @@ class CalibrationTest(unittest.TestCase):
         self.assertEqual(reference_update(100, 99), 99)
         self.assertEqual(reference_update(100, 84), 99)
         self.assertEqual(reference_update(100, 83), 98)
+
+    def test_reference_step_is_clamped(self):
+        self.assertEqual(reference_update(100, 611), 131)
+        self.assertEqual(reference_update(100, 612), 131)
+        self.assertEqual(reference_update(100, 100000), 131)
+        self.assertEqual(reference_update(100, -404), 68)
+        self.assertEqual(reference_update(100, -100000), 68)
 
     def test_reference_stays_in_range(self):
         low = pack_sample(0, 0, 1)
@@ -148,56 +171,70 @@ class CalibrationTest(unittest.TestCase):
 
     def test_sign_of_zero(self):
         self.assertEqual(sign(0), 0)
-        self.assertEqual(cal_update(5000, 1, -1, 1, True), (5000, 0))
-        self.assertEqual(cal_update(5000, 0, 0, 1, True), (5000, 0))
+        self.assertEqual(cal_update(5000, 0, 1, 1, 1, True), (5000, 1))
+        self.assertEqual(cal_update(5000, 1, -1, 0, 1, True), (5000, 0))
+        self.assertEqual(cal_update(5000, 1, 99, 1, 1, True), (5000, 1))
+
+    def test_term_counts_on_opposite_dither(self):
+        self.assertEqual(cal_update(5000, 4, 7, 0, 1, False), (5000, 4))
+        self.assertEqual(cal_update(5000, 4, 7, 1, 1, False), (5000, 11))
+        self.assertEqual(cal_update(5000, 11, -7, 1, 1, False), (5000, 11))
+        self.assertEqual(cal_update(5000, 11, -7, 0, 1, False), (5000, 4))
 
     def test_step(self):
-        self.assertEqual(cal_update(5000, 3, 1, 1, True), (5001, 0))
-        self.assertEqual(cal_update(5000, -3, 1, 1, True), (4999, 0))
-        self.assertEqual(cal_update(5000, 3, 1, 1, False), (5000, 4))
+        self.assertEqual(cal_update(5000, 2, 3, 1, 1, True), (5001, 1))
+        self.assertEqual(cal_update(5000, -4, 1, 1, 1, True), (4999, 1))
+        self.assertEqual(cal_update(5000, 3, -9, 0, 1, True), (4999, 0))
+        self.assertEqual(cal_update(5000, 3, 1, 0, 1, False), (5000, 4))
+
+        # -1 is a sum of -1 with bit 0 set, so the gain steps down
+        self.assertEqual(cal_update(5000, 0, -1, 1, 1, True), (4999, 1))
 
     def test_gain_saturation(self):
-        self.assertEqual(cal_update(GAIN_MAX, 100, 1, 1, True), (GAIN_MAX, 0))
-        self.assertEqual(cal_update(0, -100, -1, 1, True), (0, 0))
+        self.assertEqual(cal_update(GAIN_MAX, 100, 1, 1, 1, True), (GAIN_MAX, 1))
+        self.assertEqual(cal_update(0, -100, -1, 1, 1, True), (0, 1))
 
     def test_accumulator_saturation(self):
-        self.assertEqual(cal_update(5000, ACC_MAX, 1, 1, False), (5000, ACC_MAX))
-        self.assertEqual(cal_update(5000, ACC_MIN, -1, 1, False), (5000, ACC_MIN))
-        self.assertEqual(cal_update(5000, ACC_MAX, -1, 1, False), (5000, ACC_MAX - 1))
+        self.assertEqual(cal_update(5000, ACC_MAX, 1, 0, 1, False), (5000, ACC_MAX))
+        self.assertEqual(cal_update(5000, ACC_MIN, -1, 1, 1, False), (5000, ACC_MIN))
+        self.assertEqual(cal_update(5000, ACC_MAX, -1, 0, 1, False), (5000, ACC_MAX - 1))
 
     def test_enable_clear(self):
         for step in (False, True):
-            self.assertEqual(cal_update(5000, 17, 1, 0, step), (5000, 17))
+            self.assertEqual(cal_update(5000, 17, 1, 0, 0, step), (5000, 17))
 
     def test_word_format(self):
         self.assertEqual(INIT_WORD, 4096 << 14)
         self.assertEqual(unpack_word(pack_word(GAIN_MAX, ACC_MIN)), (GAIN_MAX, ACC_MIN))
         self.assertEqual(pack_word(1, -1), (1 << 14) | 0x3FFF)
 
-    # Reset values at G = 4096: 3,104, then 3,120 and 3,088 with m at 3,105
+    # Reset values at G = 4096: 3,104, then 3,120 and 3,088 with m at 3,105.
+    # Bit 0 of the third word is set, so its negative dither counts.
     RESETS = [pack_sample(0, 130, 0), pack_sample(0, 259, 1), pack_sample(0, 129, 0)]
+    WORDS = [INIT_WORD, INIT_WORD, pack_word(GAIN_NOMINAL, 1)]
 
     def test_first_reset_after_core_reset(self):
         signal = pack_sample(10, 200, 1)
         pairs = [(reset, signal) for reset in self.RESETS]
-        _, words, reference = lane_row(pairs, [INIT_WORD] * 3, RowSet(0, 1024, 1), False)
-        self.assertEqual([unpack_word(word)[1] for word in words], [0, 16, 17])
+        _, words, reference = lane_row(pairs, self.WORDS, RowSet(0, 1024, 1), False)
+        self.assertEqual([unpack_word(word)[1] for word in words], [0, 5, 6])
         self.assertEqual(reference, 3103)
 
     def test_reference_from_caller(self):
-        # With m at 3,100 the first column gets -4, then m goes 3,100, 3,101, 3,100
+        # With m at 3,100 the terms are -1, +5 and +3, and m goes 3,100, 3,101, 3,100.
+        # The first one does not count, its dither matches bit 0 of its word.
         signal = pack_sample(10, 200, 1)
         pairs = [(reset, signal) for reset in self.RESETS]
-        _, words, reference = lane_row(pairs, [INIT_WORD] * 3, RowSet(0, 1024, 1), False,
+        _, words, reference = lane_row(pairs, self.WORDS, RowSet(0, 1024, 1), False,
                                        reference=3100)
-        self.assertEqual([unpack_word(word)[1] for word in words], [-4, 20, 13])
+        self.assertEqual([unpack_word(word)[1] for word in words], [0, 5, 4])
         self.assertEqual(reference, 3100)
 
     def test_signal_does_not_count(self):
         signals = [pack_sample(10, 200, 1), pack_sample(90, 17, 0), pack_sample(3, 400, 1)]
-        _, words, _ = lane_row(list(zip(self.RESETS, signals)), [INIT_WORD] * 3,
+        _, words, _ = lane_row(list(zip(self.RESETS, signals)), self.WORDS,
                                RowSet(0, 1024, 1), False)
-        self.assertEqual([unpack_word(word)[1] for word in words], [0, 16, 17])
+        self.assertEqual([unpack_word(word)[1] for word in words], [0, 5, 6])
 
     def test_reference_follows_with_enable_clear(self):
         lane = Lane(RowSet(0, 1024, 0), True)
@@ -211,16 +248,22 @@ class CalibrationTest(unittest.TestCase):
         lane = Lane(RowSet(0, 1024, 1), False)
         lane.reset_sample(self.RESETS[0], GAIN_NOMINAL)
         _, term = lane.reset_sample(self.RESETS[1], GAIN_NOMINAL)
-        self.assertEqual(term, 16)
+        self.assertEqual(term, 5)
         self.assertEqual(lane.reference, 3105)
 
 
 class BlockTest(unittest.TestCase):
 
-    def full_row(self, coarse=3, reset_residue=130):
+    def reset_sample(self, bank, residue, flip):
+        # flip swaps the dither and moves the residue by a quarter step, so the
+        # reset value stays the same
+        dither = (bank + flip) & 1
+        return pack_sample(0, residue + flip * (128 if dither else -128), dither)
+
+    def full_row(self, coarse=3, reset_residue=130, flip=0):
         words = []
         for group in range(ROW_CYCLES // 2):
-            words.append(pack_bus([pack_sample(0, reset_residue, bank & 1)
+            words.append(pack_bus([self.reset_sample(bank, reset_residue, flip)
                                    for bank in range(BANKS)]))
             words.append(pack_bus([pack_sample(coarse, 200 + group % 7, group & 1)
                                    for bank in range(BANKS)]))
@@ -274,25 +317,30 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(block.short_row, 1)
 
     def test_reference_per_lane(self):
-        # Every lane sees one reset value, but even and odd lanes differ by 2,048
+        # Every lane sees one reset value, but even and odd lanes differ by 2,048.
+        # Only the odd banks count their terms of +1, after the first column.
         block = CadcBlock()
         block.receive_set(RowSet(0, 1024, 1))
         block.row(self.full_row(), first=True)
-        self.assertTrue(all(unpack_word(word)[1] == 0 for bank in block.banks for word in bank))
+        self.assertEqual(self.accumulators(block, 0), [0] * 16)
+        for word in (1, 2, 255):
+            self.assertEqual(self.accumulators(block, word), [0, 1] * 8)
 
     def accumulators(self, block, word):
         return [unpack_word(bank[word])[1] for bank in block.banks]
 
     def test_reference_carries_across_rows(self):
-        # One residue code higher is 16 counts. The first column gets all 16,
-        # the later ones 15, because m moves one count and then stays.
+        # One residue code higher is 16 counts. The first column gets a term of 5,
+        # the later ones 3 for 15 counts, because m moves one count and then stays.
+        # The second row flips the dithers, so that the words of the odd banks,
+        # which took +1 in the first row, count as well.
         block = CadcBlock()
         block.receive_set(RowSet(0, 1024, 1))
         block.row(self.full_row(), first=True)
-        block.row(self.full_row(reset_residue=131))
-        self.assertEqual(self.accumulators(block, 0), [-16, 16] * 8)
+        block.row(self.full_row(reset_residue=131, flip=1))
+        self.assertEqual(self.accumulators(block, 0), [5, 0] * 8)
         for word in (1, 2, 255):
-            self.assertEqual(self.accumulators(block, word), [-15, 15] * 8)
+            self.assertEqual(self.accumulators(block, word), [3, -2] * 8)
 
     def test_reference_survives_empty_rows(self):
         block = CadcBlock()
@@ -300,8 +348,8 @@ class BlockTest(unittest.TestCase):
         block.row(self.full_row(), first=True)
         for _ in range(3):
             block.row([])
-        block.row(self.full_row(reset_residue=131))
-        self.assertEqual(self.accumulators(block, 0), [-16, 16] * 8)
+        block.row(self.full_row(reset_residue=131, flip=1))
+        self.assertEqual(self.accumulators(block, 0), [5, 0] * 8)
 
     def test_core_reset_clears_reference(self):
         block = CadcBlock()
@@ -311,19 +359,21 @@ class BlockTest(unittest.TestCase):
         self.assertEqual(block.references, [None] * BANKS)
         block.receive_set(RowSet(0, 1024, 1))
         block.row(self.full_row(reset_residue=131), first=True)
-        self.assertTrue(all(unpack_word(word)[1] == 0 for bank in block.banks for word in bank))
+        self.assertEqual(self.accumulators(block, 0), [0] * 16)
+        self.assertEqual(self.accumulators(block, 1), [0, 1] * 8)
 
     def test_reset_ending_short_row_moves_reference(self):
-        # The last reset sample is 256 counts higher and lifts m by 16, which
-        # the first column of the next row sees
+        # The last reset sample is 256 counts higher and lifts m by 16, so the
+        # first columns of the next row are 16 and 15 counts below m and take
+        # terms of -3 for a positive dither. With m left in place it would be +1.
         block = CadcBlock()
         block.receive_set(RowSet(0, 1024, 1))
         words = self.full_row()[:7]
         words[6] = self.full_row(reset_residue=146)[6]
         block.row(words, first=True)
-        block.row(self.full_row())
-        self.assertEqual(self.accumulators(block, 0), [16, -16] * 8)
-        self.assertEqual(self.accumulators(block, 1), [15, -15] * 8)
+        block.row(self.full_row(flip=1))
+        self.assertEqual(self.accumulators(block, 0), [-3, 0] * 8)
+        self.assertEqual(self.accumulators(block, 1), [-3, 4] * 8)
 
     def test_long_row(self):
         block = CadcBlock()
@@ -331,6 +381,57 @@ class BlockTest(unittest.TestCase):
         transfers = block.row(self.full_row() + self.full_row()[:2], first=True)
         self.assertEqual(len(transfers), 256)
         self.assertEqual(block.long_row, 1)
+
+    def test_back_to_back_dropped(self):
+        # The signal sample of group 2 comes in the cycle after its reset sample
+        # and is dropped. The row goes on as if it had not come, so the reset
+        # sample of group 3 is taken as the signal sample of group 2.
+        words = self.full_row()
+        cycles = [14 + 2 * index for index in range(len(words))]
+        cycles[5] = cycles[4] + 1
+        block = CadcBlock()
+        block.receive_set(RowSet(0, 1024, 1))
+        transfers = block.row(words, first=True, cycles=cycles)
+        self.assertEqual(block.back_to_back, 1)
+        self.assertEqual(len(transfers), 255)
+
+        without = CadcBlock()
+        without.receive_set(RowSet(0, 1024, 1))
+        self.assertEqual(transfers, without.row(words[:5] + words[6:], first=True))
+        self.assertEqual(block.banks, without.banks)
+        self.assertEqual(block.references, without.references)
+
+        block.row([])
+        self.assertEqual(block.short_row, 1)
+        self.assertEqual(block.early_sample + block.long_row, 0)
+
+    def test_back_to_back_runs(self):
+        # Every valid cycle right after a taken one is dropped, not every second one
+        words = self.full_row()[:8]
+        block = CadcBlock()
+        block.receive_set(RowSet(0, 1024, 1))
+        transfers = block.row(words, first=True, cycles=[20, 21, 22, 23, 24, 30, 31, 33])
+        self.assertEqual(block.taken, 5)
+        self.assertEqual(len(transfers), 2)
+        self.assertEqual(block.back_to_back, 1)
+
+    def test_back_to_back_at_four_lanes(self):
+        words = self.full_row()
+        cycles = list(range(14, 14 + len(words)))
+        block = CadcBlock(lanes=4)
+        block.receive_set(RowSet(0, 1024, 1))
+        self.assertEqual(len(block.row(words, first=True, cycles=cycles)), 256)
+        self.assertEqual(block.back_to_back, 0)
+
+    def test_long_row_before_back_to_back(self):
+        # A valid cycle right after the 512th taken one is a long row
+        words = self.full_row() + self.full_row()[:1]
+        cycles = [2 * index for index in range(len(words) - 1)] + [2 * len(words) - 3]
+        block = CadcBlock()
+        block.receive_set(RowSet(0, 1024, 1))
+        self.assertEqual(len(block.row(words, first=True, cycles=cycles)), 256)
+        self.assertEqual(block.long_row, 1)
+        self.assertEqual(block.back_to_back, 0)
 
     def test_set_switches_at_row_sync(self):
         block = CadcBlock()
@@ -431,6 +532,14 @@ class RingTest(unittest.TestCase):
         self.assertEqual(self.read(REG_ACC_DATA_HI), INIT_WORD >> 16)
         self.assertEqual(self.read(REG_ACC_DATA_LO), INIT_WORD & 0xFFFF)
 
+    def test_back_to_back_flag(self):
+        self.core.row([pack_bus([0] * BANKS)] * 2, first=True, cycles=[20, 21])
+        self.assertEqual(self.read(REG_STATUS), 0x42)
+        self.write(REG_CLEAR, 0x003D)
+        self.assertEqual(self.read(REG_STATUS), 0x42)
+        self.write(REG_CLEAR, 0x0040)
+        self.assertEqual(self.read(REG_STATUS), 0x02)
+
     def test_access_refused_before_ready(self):
         ring = RingController(None)
         ring.forward(make_frame(OP_WRITE, REG_ACC_CMD, 1))
@@ -484,12 +593,10 @@ class ConvergenceTest(unittest.TestCase):
 
     # Bounds on G - S in LSB for the lane mean and the worst column, each
     # averaged over the window. With seeds 1 to 8 the lane mean reached at
-    # most 7.6 and 4.3. A column whose reset level sits more than the clamp
-    # (about 8 LSB) away from its neighbours barely moves from its start of
-    # 41 LSB, so the worst-column bound only catches a column that runs away.
+    # most 3.3 and 2.2 and the worst column 11.9 and 9.1.
     WINDOWS = {
-        "rows 4,000 to 4,499": (slice(4000, 4500), (12.0, 56.0)),
-        "rows 7,000 to 7,499": (slice(7000, 7500), (8.0, 56.0)),
+        "rows 4,000 to 4,499": (slice(4000, 4500), (6.0, 20.0)),
+        "rows 7,000 to 7,499": (slice(7000, 7500), (4.0, 14.0)),
     }
 
     def trace(self, errors):
@@ -534,6 +641,84 @@ class ConvergenceTest(unittest.TestCase):
                 self.assertGreater(abs(worst), worst_bound, message)
                 self.assertGreater(abs(mean), abs(start) + 20, message)
                 self.assertEqual(sign(mean), sign(start), message)
+
+
+def convert_many(levels, true_gains, dither):
+    """convert() for many columns at once, on numpy arrays."""
+    steps = true_gains / 16
+    coarse = np.clip(np.floor(levels / steps), 0, COARSE_MAX)
+    quarter = np.where(dither == 1, steps / 4, -steps / 4)
+    residue = np.clip(np.floor(levels - coarse * steps + RESIDUE_OFFSET + quarter), 0, RESIDUE_MAX)
+    return dither << 16 | residue.astype(np.int64) << 7 | coarse.astype(np.int64)
+
+
+SPREAD_COLUMNS = 256
+SPREAD_ROWS = 6400
+OUTLIER_COLUMN = 100
+
+
+@functools.cache
+def run_spread(outlier_steps=0, seed=3):
+    """G - S of each column of one lane after 6,400 rows.
+
+    Even columns start 1% high and odd ones 1% low. Every reset level has an
+    offset from a Gaussian of 3 LSB rms and every sample 1 LSB of noise.
+    The signal sample repeats the reset sample, since only the reset sample
+    enters the term.
+    """
+    rng = np.random.default_rng(seed)
+    true_gains = np.where(np.arange(SPREAD_COLUMNS) % 2 == 0,
+                          GAIN_NOMINAL / 1.01, GAIN_NOMINAL / 0.99)
+    levels = 8.0 + rng.normal(0.0, 3.0, SPREAD_COLUMNS)
+    levels[OUTLIER_COLUMN] += outlier_steps * true_gains[OUTLIER_COLUMN] / 16
+    row_set = RowSet(0, 1024, 1)
+    words = [INIT_WORD] * SPREAD_COLUMNS
+    reference = None
+    for row in range(SPREAD_ROWS):
+        dither = rng.integers(0, 2, SPREAD_COLUMNS)
+        noisy = levels + rng.normal(0.0, 1.0, SPREAD_COLUMNS)
+        samples = convert_many(noisy, true_gains, dither).tolist()
+        _, words, reference = lane_row(list(zip(samples, samples)), words, row_set,
+                                       row % 64 == 63, reference)
+    return tuple(unpack_word(word)[0] - gain for word, gain in zip(words, true_gains.tolist()))
+
+
+class ColumnSpreadTest(unittest.TestCase):
+    """Every column of a lane after 6,400 rows, from 1% off.
+
+    Over seeds 1 to 8 no column ended more than 10.6 LSB from S, with or
+    without the outlier. We allow 2 of 256 columns (under 1%) beyond 12 LSB
+    and none beyond 20 LSB.
+    """
+
+    FAR = 12.0
+    FAR_COLUMNS = 2
+    WORST = 20.0
+
+    def check(self, errors):
+        far = [index for index, error in enumerate(errors) if abs(error) > self.FAR]
+        worst = max(errors, key=abs)
+        message = (f"{len(far)} of {len(errors)} columns beyond {self.FAR:.0f} LSB "
+                   f"({100 * len(far) / len(errors):.1f}%), worst {worst:+.1f} LSB")
+        self.assertLessEqual(len(far), self.FAR_COLUMNS, message)
+        self.assertLessEqual(abs(worst), self.WORST, message)
+
+    def test_converter_twin(self):
+        levels = np.array([-20.0, 0.0, 8.3, 63.9, 200.0, 255.5, 1000.0, 40000.0])
+        gains = np.array([4055.4, 4096.0, 4137.4, 4096.0, 3900.0, 4000.0, 4137.4, 4096.0])
+        for dither in (0, 1):
+            expected = [convert(level, gain, dither) for level, gain in zip(levels, gains)]
+            self.assertEqual(convert_many(levels, gains, np.full(8, dither)).tolist(), expected)
+
+    def test_offset_columns(self):
+        self.check(run_spread())
+
+    def test_outlier_column(self):
+        # Reset level four coarse steps above the neighbours. The outlier itself
+        # cannot calibrate, but the columns after it in lane order must.
+        errors = list(run_spread(outlier_steps=4))
+        del errors[OUTLIER_COLUMN]
+        self.check(errors)
 
 
 class CaseFilesTest(unittest.TestCase):

@@ -3,7 +3,8 @@
 // signal sample then forms v_s - v_r - B, takes the digital gain over two
 // stages and is rounded and saturated. A reset sample is compared with its
 // slot's running reference instead, and the dither-signed deviation updates
-// the column's word as the signal sample enters S3.
+// the column's word as the signal sample enters S3, if its dither differs
+// from the one recorded in bit 0 of the accumulator.
 module cadc_lane #(
   parameter int SLOTS = 1
 ) (
@@ -68,9 +69,7 @@ module cadc_lane #(
   endfunction
 
   // Sample flags
-  // From S4 on only signal samples matter, so one flag carries both. The
-  // bypass flag marks a reset sample in S3 with its own signal sample right
-  // behind it in S2.
+  // From S4 on only signal samples matter, so one flag carries both.
   logic s1_valid;
   logic s1_signal;
   logic s1_slot;
@@ -80,7 +79,6 @@ module cadc_lane #(
   logic s3_valid;
   logic s3_signal;
   logic s3_slot;
-  logic s3_term_bypass;
   logic s4_signal;
   logic s4_slot;
   logic s5_signal;
@@ -97,7 +95,6 @@ module cadc_lane #(
       s3_valid <= 1'b0;
       s3_signal <= 1'b0;
       s3_slot <= 1'b0;
-      s3_term_bypass <= 1'b0;
       s4_signal <= 1'b0;
       s4_slot <= 1'b0;
       s5_signal <= 1'b0;
@@ -112,7 +109,6 @@ module cadc_lane #(
       s3_valid <= s2_valid;
       s3_signal <= s2_signal;
       s3_slot <= s2_slot;
-      s3_term_bypass <= s2_valid && !s2_signal && s1_valid && s1_signal && s2_slot == s1_slot;
       s4_signal <= s3_valid && s3_signal;
       s4_slot <= s3_slot;
       s5_signal <= s4_signal;
@@ -264,15 +260,18 @@ module cadc_lane #(
   end
 
   // S4: term of a reset sample and the reference step
-  // The first reset sample of a slot after a core reset loads m with its own
-  // value and gives no term.
+  // The deviation is taken in steps of 8 counts and clamped to 7 bits. The
+  // term is twice that plus one, so the negative term is the inverted
+  // deviation with bit 0 set. The first reset sample of a slot after a core
+  // reset loads m with its own value and gives no term.
   logic [25:0] column_reference;
   logic        column_loaded;
   logic [25:0] column_reset;
   logic        deviation_high;
   logic        deviation_low;
-  logic [7:0]  deviation;
+  logic [6:0]  deviation;
   logic [7:0]  term_next;
+  logic        term_keep;
   logic [25:0] reference_next;
   logic        reference_update;
 
@@ -289,21 +288,21 @@ module cadc_lane #(
     end
   end
 
-  assign deviation_high = !s3_difference[26] && (s3_difference[25:7] != '0);
-  assign deviation_low = s3_difference[26] && ((s3_difference[25:7] != '1) || (s3_difference[6:0] == '0));
+  assign deviation_high = !s3_difference[26] && (s3_difference[25:9] != '0);
+  assign deviation_low = s3_difference[26] && (s3_difference[25:9] != '1);
 
   always_comb begin
     if (deviation_high) begin
-      deviation = 8'sd127;
+      deviation = 7'h3F;
     end else if (deviation_low) begin
-      deviation = -8'sd127;
+      deviation = 7'h40;
     end else begin
-      deviation = s3_difference[7:0];
+      deviation = s3_difference[9:3];
     end
   end
 
-  assign term_next = !column_loaded ? 8'd0 : s3_dither ? deviation : -deviation;
-  assign reference_next = column_loaded ? 26'(prefix_add(WIDE'(column_reference), WIDE'(signed'(s3_difference[26:4])))) : column_reset;
+  assign term_next = !column_loaded ? 8'd0 : {s3_dither ? deviation : ~deviation, 1'b1};
+  assign reference_next = column_loaded ? 26'(prefix_add(WIDE'(column_reference), WIDE'(signed'(deviation[6:1])))) : column_reset;
   assign reference_update = s3_valid && !s3_signal;
 
   logic [7:0] term [SLOTS];
@@ -320,7 +319,7 @@ module cadc_lane #(
         if (reference_update && s3_slot == 1'(k)) begin
           reference_loaded[k] <= 1'b1;
           reference[k] <= reference_next;
-          term[k] <= term_next;
+          term[k] <= term_keep ? term_next : 8'd0;
         end
       end
     end
@@ -328,27 +327,25 @@ module cadc_lane #(
 
   // Word update, as the signal sample enters S3
   // The raw word moves from the input stage into the write-back register one
-  // cycle earlier and is updated in place. Right behind its reset sample the
-  // term is not yet in term[], so it is formed here from S3, with the clamped
-  // cases summed beside the adder. The gain step needs only the sign and zero
-  // of a1, which a 9-bit sum gives, because a term of at most 127 cannot carry
-  // an accumulator outside -128 to 127 across zero.
+  // cycle earlier and is updated in place. The gain step needs only the sign
+  // of a1 and whether a1 >> 1 is zero, which a 10-bit sum gives, because a
+  // term of at most 127 cannot carry an accumulator outside -256 to 255 to
+  // 0 or 1.
   logic        update_valid;
-  logic        term_bypass;
   logic [7:0]  column_term;
   logic [31:0] column_word;
   logic [17:0] gain;
   logic [13:0] accumulator;
   logic        accumulator_far;
   logic [7:0]  term_operand;
-  logic        term_carry;
   logic [14:0] sum_direct;
-  logic [14:0] sum_plus;
-  logic [14:0] sum_minus;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [8:0]  near_sum;
+  logic [9:0]  near_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        near_zero;
+  logic        near_negative;
+  logic        sum_negative_direct;
+  logic        sum_zero_direct;
   logic [14:0] accumulator_sum;
   logic        sum_negative;
   logic        sum_zero;
@@ -386,7 +383,6 @@ module cadc_lane #(
   endfunction
 
   assign update_valid = s2_valid && s2_signal;
-  assign term_bypass = s3_term_bypass;
 
   always_comb begin
     column_term = term[0];
@@ -401,32 +397,85 @@ module cadc_lane #(
 
   assign gain = column_word[31:14];
   assign accumulator = column_word[13:0];
-  assign accumulator_far = (accumulator[13:7] != '0) && (accumulator[13:7] != '1);
+  assign accumulator_far = (accumulator[13:8] != '0) && (accumulator[13:8] != '1);
 
-  // Sums for the term from S3 or from term[], and for +127 and -127
-  assign term_operand = term_bypass ? s3_difference[7:0] ^ {8{!s3_dither}} : column_term;
-  assign term_carry = term_bypass && !s3_dither;
-  assign sum_direct = 15'(prefix_add(WIDE'({accumulator[13], accumulator, term_carry}),
-                                     WIDE'({{7{term_operand[7]}}, term_operand, term_carry})) >> 1);
-  assign near_sum = 9'(prefix_add(WIDE'({accumulator[7], accumulator[7:0], term_carry}),
-                                  WIDE'({term_operand[7], term_operand, term_carry})) >> 1);
-  assign near_zero = sum_is_zero({accumulator[7], accumulator[7:0]}, {term_operand[7], term_operand}, term_carry);
-  assign sum_plus = 15'(prefix_add(WIDE'({accumulator[13], accumulator}), WIDE'(15'd127)));
-  assign sum_minus = 15'(prefix_add(WIDE'({accumulator[13], accumulator}), WIDE'(-15'sd127)));
+  // Sums for the counted term. a1 >> 1 is zero when both halves and the carry
+  // of their bits 0 add up to zero.
+  assign sum_direct = 15'(prefix_add(WIDE'(signed'(accumulator)), WIDE'(signed'(term_operand))));
+  assign near_sum = 10'(prefix_add(WIDE'(signed'(accumulator[9:0])), WIDE'(signed'(term_operand))));
+  assign near_negative = near_sum[9];
+  assign near_zero = sum_is_zero(accumulator[9:1], {{2{term_operand[7]}}, term_operand[7:1]},
+                                 accumulator[0] & term_operand[0]);
+  assign sum_negative_direct = accumulator_far ? accumulator[13] : near_negative;
+  assign sum_zero_direct = !accumulator_far && near_zero;
 
-  always_comb begin
-    accumulator_sum = sum_direct;
-    sum_negative = accumulator_far ? accumulator[13] : near_sum[8];
-    sum_zero = !accumulator_far && near_zero;
-    if (term_bypass && !column_loaded) begin
-      accumulator_sum = {accumulator[13], accumulator};
-      sum_negative = accumulator[13];
-      sum_zero = accumulator == 14'd0;
-    end else if (term_bypass && (deviation_high || deviation_low)) begin
-      accumulator_sum = (deviation_high == s3_dither) ? sum_plus : sum_minus;
-      sum_negative = (deviation_high == s3_dither) ? sum_plus[14] : sum_minus[14];
-      sum_zero = (deviation_high == s3_dither) ? accumulator == -14'sd127 : accumulator == 14'd127;
+  if (SLOTS == 1) begin : g_term_bypass
+    // At four lanes a signal sample can follow its reset sample in the next
+    // cycle. The term is then not yet in term[], so it is formed here from S3,
+    // with the clamped cases summed beside the adder. The word may already
+    // have left held_word by S3, so the count is decided here as well.
+    logic        s3_term_bypass;
+    logic        term_dither;
+    logic        term_counted;
+    logic        bypass_clamped;
+    logic        bypass_up;
+    logic [14:0] sum_plus;
+    logic [14:0] sum_minus;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        s3_term_bypass <= 1'b0;
+        term_dither <= 1'b0;
+      end else begin
+        s3_term_bypass <= s2_valid && !s2_signal && s1_valid && s1_signal;
+        if (reference_update) begin
+          term_dither <= s3_dither;
+        end
+      end
     end
+
+    assign term_keep = 1'b1;
+    assign term_counted = s3_term_bypass ? column_loaded && s3_dither != accumulator[0]
+                                         : term_dither != accumulator[0];
+    assign term_operand = !term_counted ? 8'd0
+                        : s3_term_bypass ? {s3_difference[9:3] ^ {7{!s3_dither}}, 1'b1}
+                        : column_term;
+    assign bypass_clamped = s3_term_bypass && term_counted && (deviation_high || deviation_low);
+    assign bypass_up = deviation_high == s3_dither;
+    assign sum_plus = 15'(prefix_add(WIDE'(signed'(accumulator)), WIDE'(15'd127)));
+    assign sum_minus = 15'(prefix_add(WIDE'(signed'(accumulator)), WIDE'(-15'sd127)));
+
+    always_comb begin
+      accumulator_sum = sum_direct;
+      sum_negative = sum_negative_direct;
+      sum_zero = sum_zero_direct;
+      if (bypass_clamped) begin
+        accumulator_sum = bypass_up ? sum_plus : sum_minus;
+        sum_negative = bypass_up ? sum_plus[14] : sum_minus[14];
+        sum_zero = bypass_up ? accumulator == -14'sd127 || accumulator == -14'sd126
+                             : accumulator == 14'd127 || accumulator == 14'd128;
+      end
+    end
+  end else begin : g_term_stored
+    // At two lanes the word waits in held_word from the column's reset sample
+    // to its signal sample, so the count is decided in S3 and a term that does
+    // not count is stored as 0. That keeps the decision off the update path.
+    logic held_dither;
+
+    always_comb begin
+      held_dither = held_word[0];
+      for (int k = 1; k < SLOTS; k++) begin
+        if (s3_slot == 1'(k)) begin
+          held_dither = held_word[32*k];
+        end
+      end
+    end
+
+    assign term_keep = s3_dither != held_dither;
+    assign term_operand = column_term;
+    assign accumulator_sum = sum_direct;
+    assign sum_negative = sum_negative_direct;
+    assign sum_zero = sum_zero_direct;
   end
 
   always_comb begin
@@ -454,7 +503,7 @@ module cadc_lane #(
     if (!cal_en) begin
       word_next = column_word;
     end else if (cal_step) begin
-      word_next = {gain_next, 14'd0};
+      word_next = {gain_next, 13'd0, accumulator_clamped[0]};
     end else begin
       word_next = {gain, accumulator_clamped};
     end

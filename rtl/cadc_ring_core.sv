@@ -27,9 +27,9 @@ module cadc_ring_core (
   input  logic        acc_served,
   input  logic [31:0] acc_served_rdata,
   input  logic        clr_req,
-  input  logic [2:0]  clr_flags,
+  input  logic [3:0]  clr_flags,
   output logic        clr_ack,
-  output logic [2:0]  clr_pulse
+  output logic [3:0]  clr_pulse
 );
 
   // Requests from the ring
@@ -143,7 +143,7 @@ module cadc_ring_core (
       clr_ack <= 1'b0;
       clr_pulse <= '0;
     end else begin
-      clr_pulse <= clr_capture ? clr_flags : 3'd0;
+      clr_pulse <= clr_capture ? clr_flags : 4'd0;
       if (clr_capture) begin
         clr_ack <= 1'b1;
       end else if (!clr_req_sync) begin

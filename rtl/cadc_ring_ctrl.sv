@@ -22,11 +22,11 @@ module cadc_ring_ctrl (
   input  logic        acc_ack,
   input  logic [31:0] acc_rdata,
   output logic        clr_req,
-  output logic [2:0]  clr_flags,
+  output logic [3:0]  clr_flags,
   input  logic        clr_ack,
   input  logic        core_init,
   input  logic        core_ready,
-  input  logic [2:0]  core_flags
+  input  logic [3:0]  core_flags
 );
 
   localparam logic [5:0] FRAME_BITS = 6'd40;
@@ -56,7 +56,7 @@ module cadc_ring_ctrl (
   logic       clr_ack_sync;
   logic       core_init_sync;
   logic       core_ready_sync;
-  logic [2:0] core_flags_sync;
+  logic [3:0] core_flags_sync;
 
   cadc_sync #(.WIDTH(1)) u_cfg_ack_sync (
     .clk   (ring_clk),
@@ -100,7 +100,7 @@ module cadc_ring_ctrl (
     .q     (core_ready_sync)
   );
 
-  cadc_sync #(.WIDTH(3)) u_core_flags_sync (
+  cadc_sync #(.WIDTH(4)) u_core_flags_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (core_flags),
@@ -209,7 +209,8 @@ module cadc_ring_ctrl (
   always_comb begin
     case (field_byte)
       REG_ID: register_value = BLOCK_ID;
-      REG_STATUS: register_value = {10'd0, commit_busy, core_flags_sync, core_ready_sync, frame_error};
+      REG_STATUS: register_value = {9'd0, core_flags_sync[3], commit_busy, core_flags_sync[2:0], core_ready_sync,
+                                    frame_error};
       REG_ERROR_COUNT: register_value = error_count;
       REG_BLACK: register_value = black;
       REG_DGAIN: register_value = {4'd0, dgain};
@@ -364,14 +365,15 @@ module cadc_ring_ctrl (
   end
 
   // Flag clear
+  // CLEAR bits 6 and 4 to 2 go to the core as clr_flags[3:0].
   logic       clear_write;
-  logic [2:0] clear_waiting;
-  logic [2:0] clear_wanted;
+  logic [3:0] clear_waiting;
+  logic [3:0] clear_wanted;
   logic       clr_start;
 
   assign clear_write = write_strobe & (write_address == REG_CLEAR);
-  assign clear_wanted = clear_waiting | (clear_write ? write_value[4:2] : 3'd0);
-  assign clr_start = ~clr_req & ~clr_ack_sync & (clear_wanted != 3'd0);
+  assign clear_wanted = clear_waiting | (clear_write ? {write_value[6], write_value[4:2]} : 4'd0);
+  assign clr_start = ~clr_req & ~clr_ack_sync & (clear_wanted != 4'd0);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

@@ -95,12 +95,12 @@ module cadc_top (
   logic        acc_served;
   logic [31:0] acc_served_rdata;
   logic        clr_req;
-  logic [2:0]  clr_flags;
+  logic [3:0]  clr_flags;
   logic        clr_ack;
-  logic [2:0]  clr_pulse;
+  logic [3:0]  clr_pulse;
   logic        core_init;
   logic        core_ready;
-  logic [2:0]  core_flags;
+  logic [3:0]  core_flags;
 
   cadc_ring_ctrl u_ring_ctrl (
     .ring_clk       (ring_clk),

@@ -98,7 +98,7 @@ load_ff = 20
 # Crossings between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_init", "u_ring_core.acc_ack", "u_ring_core.cfg_ack", "u_ring_core.cfg_need", "u_ring_core.clr_ack", "u_ring_ctrl.acc_req", "u_ring_ctrl.cfg_req", "u_ring_ctrl.clr_req", "u_row_ctrl.core_ready", "u_row_ctrl.early_sample", "u_row_ctrl.long_row", "u_row_ctrl.short_row"]
+from = ["core_init", "u_ring_core.acc_ack", "u_ring_core.cfg_ack", "u_ring_core.cfg_need", "u_ring_core.clr_ack", "u_ring_ctrl.acc_req", "u_ring_ctrl.cfg_req", "u_ring_ctrl.clr_req", "u_row_ctrl.core_ready", "u_row_ctrl.early_sample", "u_row_ctrl.long_row", "u_row_ctrl.short_row", "u_row_ctrl.back_to_back"]
 reason = "handshake requests and acknowledges, and status levels, each into a two-stage synchronizer of the other clock"
 
 [[crossing]]

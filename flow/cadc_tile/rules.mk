@@ -115,9 +115,15 @@ TILE_LIB_slow = $(TILE_SLOW_LIBS)
 TILE_LIB_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TILE_LIB_fast = $(TILE_FAST_LIBS)
 
+# Transition at the clock pins in ns, from the top's pin buffers through 20 um of Metal4 (make cadc_tile-clock-edge)
+TILE_CLOCK_EDGE_slow = clk 0.058 ring_clk 0.030
+TILE_CLOCK_EDGE_typ = clk 0.038 ring_clk 0.019
+TILE_CLOCK_EDGE_fast = clk 0.026 ring_clk 0.012
+
 # $(call abstract,CORNER,LEF)
 abstract = CADC_HOME=$(CADC_HOME) CADC_ABSTRACT_DB=$(cadc_tile_RESULTS)/$(TILE_ABSTRACT_FROM).odb \
 	CADC_ABSTRACT_CORNER=$(1) CADC_ABSTRACT_LIBS="$(TILE_LIB_$(1))" \
+	CADC_ABSTRACT_CLOCK_EDGE="$(TILE_CLOCK_EDGE_$(1))" \
 	CADC_ABSTRACT_SDC=$(CADC_HOME)/constraints/cadc_tile.flow.sdc \
 	CADC_ABSTRACT_DIR=$(cadc_tile_RESULTS) CADC_ABSTRACT_LEF=$(2) CADC_ABSTRACT_TREE=$(TILE_ABSTRACT_TREE) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/abstract.tcl \
@@ -129,6 +135,28 @@ cadc_tile-abstract: cadc_tile-$(TILE_ABSTRACT_STAGE_$(TILE_ABSTRACT_FROM))
 	$(call abstract,typ,0)
 	$(call abstract,fast,0)
 	@ls -l $(cadc_tile_RESULTS)/cadc_tile.lef $(cadc_tile_RESULTS)/cadc_tile_*.lib
+
+# The edge that the top's buffer beside each clock pin gives, from the pin
+# capacitance in the tile's views. The buffers are those of the top's clock
+# groups, fed by the tree's buffer. Fails when a setting above differs.
+TILE_CLOCK_DRIVERS = clk sg13g2_buf_16 ring_clk sg13g2_buf_8
+
+# $(call clock_edge,CORNER)
+clock_edge = CADC_EDGE_CORNER=$(1) CADC_EDGE_LIBS="$(TILE_LIB_$(1))" \
+	CADC_EDGE_VIEW=$(cadc_tile_RESULTS)/cadc_tile_$(1).lib CADC_EDGE_DIR=$(cadc_tile_LOGS) \
+	CADC_EDGE_DRIVERS="$(TILE_CLOCK_DRIVERS)" CADC_EDGE_TREE_BUFFER=sg13g2_buf_16 \
+	CADC_EDGE_LAYER=Metal4 CADC_EDGE_LENGTH=20 FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -threads 1 -exit $(CADC_HOME)/flow/cadc_tile/clock_edge.tcl \
+	> $(cadc_tile_LOGS)/clock_edge_$(1).log 2>&1 || (tail -20 $(cadc_tile_LOGS)/clock_edge_$(1).log; false); \
+	grep -F "clock edge $(1): $(TILE_CLOCK_EDGE_$(1))" $(cadc_tile_LOGS)/clock_edge_$(1).log \
+	  || { grep "clock edge" $(cadc_tile_LOGS)/clock_edge_$(1).log; echo "FAIL TILE_CLOCK_EDGE_$(1) is $(TILE_CLOCK_EDGE_$(1))"; false; }
+
+.PHONY: cadc_tile-clock-edge
+cadc_tile-clock-edge:
+	@mkdir -p $(cadc_tile_LOGS)
+	@$(call clock_edge,slow)
+	@$(call clock_edge,typ)
+	@$(call clock_edge,fast)
 
 # Pictures of the placed and the routed tile
 TILE_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -6,6 +6,7 @@
 #   CADC_ABSTRACT_DIR     folder for LEVEL_CORNER.lib and LEVEL.lef
 #   CADC_ABSTRACT_LEF     1 to write the LEF as well
 #   CADC_ABSTRACT_TREE    1 once the database has its clock tree
+#   CADC_ABSTRACT_CLOCK_EDGE  clock ports and their transitions at this corner
 # One corner per session: with several loaded, every view gets the slow
 # corner's clock-to-output.
 
@@ -20,6 +21,14 @@ set design [[ord::get_db_block] getName]
 # Drivers stay out of the view, so the SDC is read with CADC_ABSTRACT set.
 set ::env(CADC_ABSTRACT) 1
 read_sdc $::env(CADC_ABSTRACT_SDC)
+
+# Clock edge
+# The top drives each clock pin from a buffer beside it. Its transition goes in
+# without the buffer's delay, which the top times itself.
+foreach {port slew} $::env(CADC_ABSTRACT_CLOCK_EDGE) {
+  set_input_transition $slew [get_ports $port]
+}
+
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set spef [file rootname $::env(CADC_ABSTRACT_DB)].spef

@@ -158,9 +158,14 @@ tile missed by 0.249 ns. No setup repair runs before the clock tree.
 
 Insertion and skew are those of `report_clock_latency`, with the 5% derates,
 from the `clk` pin driven by `sg13g2_buf_8`. The limits are 1.6 ns and
-0.5 ns. The ring clock reaches its four registers at 0.22 ns. The tile's
-Liberty views give the clock pin an insertion of 0.89 to 1.11 ns at slow,
-without the driver.
+0.5 ns. The ring clock reaches its four registers at 0.22 ns.
+
+The tile's Liberty views see at each clock pin the edge of the buffer that
+the top places beside it (`sg13g2_buf_16` on `clk`, `sg13g2_buf_8` on
+`ring_clk`, through 20 um of Metal4). The transition goes in without the
+buffer's own delay, which the top times, and write_timing_model leaves the
+derates out. At slow the `clk` pin then gets an insertion of 0.93 to 1.15 ns,
+where an ideal edge gave 0.89 to 1.11 ns.
 
 Global routing has no overflow. Metal2 is used to 72.7% of its adjusted
 capacity, Metal3 to 44.6% and Metal4 to 13.2%. Repair at global routing
@@ -184,6 +189,17 @@ holds 275 `sg13g2_antennanp`. Wire length is 561 mm.
 | detailed routing with antenna repair | 1,703 s |
 | fill, final report and GDS | 92 s |
 
+## ECO on the routed tile
+
+A detailed_route on the routed database reads every wire that the router
+left. It must run in a session that has not called `extract_parasitics`, on
+a database written before any extraction. Extraction orders each net's wire
+into one path from the driver to the loads, and the router then reads a turn
+into a pin end (a point with an extension of 0) as a diagonal segment. On
+this tile that stops it with DRT-1010 on the north pins, where the last step
+into the pin follows a jog (`pix_data[9]`, `wb_word[13]`). Such a session
+reads its parasitics from SPEF files written in a session of their own.
+
 ## Checks
 
 | Target | What it does |
@@ -193,4 +209,5 @@ holds 275 `sg13g2_antennanp`. Wire length is 561 mm.
 | `make cadc_tile-check-floorplan-bad`, `make cadc_tile-ci-checks-bad` | the same checks on the faulty inputs in `tests/cases`, which they must fail |
 | `make cadc_tile-timing`, `-timing-cts`, `-timing-final` | setup and hold with the worst paths, placed, after the tree and on the final layout, with clock latencies once the tree exists |
 | `make cadc_tile-abstract` | LEF and one Liberty view per corner for the top, from the final layout (`TILE_ABSTRACT_FROM=4_cts` or `3_place` for earlier ones) |
+| `make cadc_tile-clock-edge` | the transition of the top's pin buffers at each corner, from the views' pin capacitance, against the settings that the views are written with |
 | `make cadc_tile-picture`, `-picture-routed` | `runs/cadc_tile_placed.png` and `runs/cadc_tile_routed.png` |

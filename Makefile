@@ -58,8 +58,8 @@ model-test:
 	find model -name __pycache__ -prune -exec rm -rf {} +
 
 function-check:
-	signoff run signoff/cadc_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/cadc_tile.toml -j 8 --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_tile_function
 
 # Both levels run even when the first fails, so one landing shows every failing item.
 early-check: cadc_tile-gp cadc_top-netlist

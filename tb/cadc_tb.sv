@@ -4,22 +4,25 @@
 // take rule, sets, flags) predicts every pixel transfer, and a ring model
 // predicts every read frame and the register values behind it. Each run
 // below is one plusargs entry and ends with BENCH PASS or BENCH FAIL. The
-// column bus is paced for the two-lane build, one valid cycle in two.
+// column bus is paced for the lane count of the size package, one valid cycle
+// in two at two lanes.
 //
 //   Run                  Covers
-//   +test=workload       130 rows at the full rate of 1,040 cycles, lit scene, calibration
-//                        on, two gain steps in every column
-//   +test=model          replay of the reference model's row cases
+//   +test=workload       130 rows at the full rate, lit scene, calibration on, two gain steps
+//                        in every column, the lane count against latency and bus rate
+//   +test=model          replay of the reference model's row cases, row_blank high throughout
 //   +test=config         R1, commits at every core-cycle offset around a row boundary
 //   +test=access         R2 and R6, bank access at minimum blanking and lead, refused while
 //                        busy, reads and writes while rows run and while they are stopped
 //   +test=long_blank     R3, long blanking with distinct gains in words 0 to 4
 //   +test=core_reset     R4 and R5, rst_n alone in each phase of a row, pending access,
-//                        a commit held behind a transfer that waits for the core
+//                        a commit held behind a transfer that waits for the core, random
+//                        row and bus inputs through a core reset and its release
 //   +test=ring_reset     R4, ring_rst_n alone in mid-traffic and in each cycle of a transfer
 //   +test=both_resets    both resets at their least length from random inputs
 //   +test=rows           R5, short, long and early rows, gaps, flags with STATUS and CLEAR,
-//                        flag events swept across the arrival of a clear
+//                        flag events swept across the arrival of a clear, a new set at a
+//                        row_sync one cycle after the last sample
 //   +test=ring_errors    failing and cut frames, other ops, the reference frame cases
 //   +test=saturation     accumulator, gain and pixel saturation, rounding ties, the row
 //                        count of the first row after a core reset, an idle cycle between
@@ -258,6 +261,7 @@ module cadc_tb;
   longint last_transfer_cycle = -1000;
   logic [223:0] last_pixels = '0;
   int max_latency = -1;
+  int min_latency = 1000;
   int transfer_total = 0;
   int transfers_wrong = 0;
 
@@ -606,9 +610,23 @@ module cadc_tb;
   logic previous_valid = 1'b0;
 
   always @(posedge clk) begin
-    if (col_valid === 1'b1 && previous_valid === 1'b1) stimulus_error("col_valid high in two cycles in a row");
+    if (SAMPLE_SPACING > 1 && col_valid === 1'b1 && previous_valid === 1'b1)
+      stimulus_error("col_valid high in two cycles in a row");
     previous_valid = col_valid;
   end
+
+  //--------------------------------------------------------------------------
+  // Lane count
+  //--------------------------------------------------------------------------
+
+  // Each probe gives the range of lane counts that the block's behaviour
+  // allows. A range without TILE_LANES fails the run.
+  function automatic void lanes_seen(string probe, int low, int high);
+    $display("lanes: %s allows %0d to %0d", probe, low, high);
+    if (TILE_LANES < low || TILE_LANES > high)
+      report_error($sformatf("%s allows %0d to %0d lanes a tile, the size package gives %0d", probe, low, high,
+                             TILE_LANES));
+  endfunction
 
   //--------------------------------------------------------------------------
   // Pixel arithmetic and calibration
@@ -807,6 +825,7 @@ module cadc_tb;
               report_error($sformatf("transfers %0d cycles apart", cycle - last_transfer_cycle));
             latency = int'(cycle - entry.sample_cycle);
             if (latency > max_latency) max_latency = latency;
+            if (latency < min_latency) min_latency = latency;
             if (latency != PIXEL_LATENCY)
               report_error($sformatf("row %0d group %0d: latency %0d cycles, expected %0d", entry.seq, entry.group,
                                      latency, PIXEL_LATENCY));
@@ -1415,6 +1434,7 @@ module cadc_tb;
 
   localparam int BLANK_REAL = 0;
   localparam int BLANK_RANDOM = 1;
+  localparam int BLANK_HIGH = 2;
 
   int blank_mode = BLANK_REAL;
   int scene_base = 180000;
@@ -1475,7 +1495,11 @@ module cadc_tb;
   endfunction
 
   function automatic logic blank_value(bit in_blanking);
-    return blank_mode == BLANK_RANDOM ? logic'(random32() % 2) : in_blanking;
+    case (blank_mode)
+      BLANK_RANDOM: return logic'(random32() % 2);
+      BLANK_HIGH: return 1'b1;
+      default: return in_blanking;
+    endcase
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1506,6 +1530,7 @@ module cadc_tb;
   bit core_request_first;
   int core_request_gap;
   int core_request_gap_2;
+  int gap_cycles = 1;
   longint core_request_start;
   int core_requested = 0;
   int core_served = 0;
@@ -1535,7 +1560,8 @@ module cadc_tb;
         for (int i = 1; i < core_request_lead; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
         for (int k = 0; k < core_request_samples; k++) begin
           if (k > 0) for (int i = 1; i < SAMPLE_SPACING; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
-          if (k == core_request_gap || k == core_request_gap_2) push_step(STEP_LEAD, 1'b0, -1, 0);
+          if (k == core_request_gap || k == core_request_gap_2)
+            for (int i = 0; i < gap_cycles; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
           push_step(STEP_SAMPLE, 1'b0, k, core_request_scene);
         end
       end
@@ -1616,7 +1642,7 @@ module cadc_tb;
 
   // Row with its row_sync in the next cycle (or in cycle start) and its first
   // sample lead cycles later. Samples follow every SAMPLE_SPACING cycles, and
-  // a gap puts one more idle cycle ahead of that sample.
+  // a gap puts gap_cycles more idle cycles ahead of that sample.
   task automatic drive_row(int scene, int lead, int samples, bit first, int gap = -1, int gap_2 = -1,
                            longint start = -1);
     core_call(CORE_ROW, scene, lead, samples, first, gap, gap_2, start);
@@ -1737,6 +1763,7 @@ module cadc_tb;
   task automatic test_workload();
     int row_cycles;
     int short_steps;
+    bit rows_whole;
     logic [31:0] word;
 
     start_up(16'h0040, 12'h400, 1'b1);
@@ -1749,14 +1776,27 @@ module cadc_tb;
 
     // Throughput at the output, from the first transfers of consecutive rows
     row_cycles = 0;
+    rows_whole = transfers_wrong == 0 && rows[0].transfers == GROUP_COUNT && rows[1].transfers == GROUP_COUNT;
     for (int seq = 2; seq <= last_seq; seq++) begin
-      if (rows[seq].transfers != GROUP_COUNT || rows[seq - 1].transfers != GROUP_COUNT)
+      if (rows[seq].transfers != GROUP_COUNT || rows[seq - 1].transfers != GROUP_COUNT) begin
         report_error($sformatf("row %0d gave %0d transfers", seq, rows[seq].transfers));
-      else if (rows[seq].first_transfer - rows[seq - 1].first_transfer > row_cycles)
+        rows_whole = 1'b0;
+      end else if (rows[seq].first_transfer - rows[seq - 1].first_transfer > row_cycles) begin
         row_cycles = int'(rows[seq].first_transfer - rows[seq - 1].first_transfer);
+      end
     end
     $display("FIGURE row_cycles %0d", row_cycles);
     if (row_cycles != ROW_PERIOD) report_error($sformatf("row period at the output %0d cycles", row_cycles));
+
+    // Lane count. Whole rows at one bus cycle in SAMPLE_SPACING need at least
+    // 4 / SAMPLE_SPACING lanes, and the latency tells the two forms apart.
+    $display("FIGURE lanes %0d", TILE_LANES);
+    if (rows_whole) lanes_seen("rows at the full rate", 4 / SAMPLE_SPACING, 4);
+    else lanes_seen("rows at the full rate", 1, 4 / SAMPLE_SPACING - 1);
+    if (min_latency == max_latency && lanes_of_latency(max_latency) > 0)
+      lanes_seen("pixel latency", lanes_of_latency(max_latency), lanes_of_latency(max_latency));
+    else
+      report_error($sformatf("pixel latency of %0d to %0d cycles fits neither form", min_latency, max_latency));
 
     short_steps = 0;
     for (int lane = 0; lane < LANE_COUNT; lane++)
@@ -1805,6 +1845,7 @@ module cadc_tb;
              model_info[2][11:0], model_info[3][0]);
 
     start_up(model_info[1][15:0], model_info[2][11:0], model_info[3][0]);
+    blank_mode = BLANK_HIGH;
     model_replay = 1'b1;
     file_row_base = 0;
     for (int row = 0; row < row_count; row++) begin
@@ -2047,6 +2088,7 @@ module cadc_tb;
     longint release_cycle;
     int early_before;
     longint hold_start;
+    logic [15:0] status;
 
     start_up(16'h0180, 12'h3C0, 1'b1);
 
@@ -2115,21 +2157,35 @@ module cadc_tb;
     acc_read(1, 3, word);
     if (word[31:14] == 18'd7777) report_error("the refused bank write was performed");
 
+    // Early and short rows raise two of the core's flags, which the long
+    // core reset below must clear
+    drive_row(SCENE_LIT, MIN_LEAD - 2, 64, 1'b0);
+    drive_row(SCENE_LIT, MIN_LEAD, 0, 1'b0);
+    drive_idle(20);
+    ring_idle(8);
+    expect_status(16'h003F, 16'h000E, "flags ahead of a long core reset");
+
     // A commit held behind a transfer in progress. The core takes no set while
     // rst_n is low, so the first commit stays in transfer and the second one
     // waits behind it. The rows must then use the staged values of the moment
-    // the held commit is sent, not those of its frame.
+    // the held commit is sent, not those of its frame. Row and bus inputs are
+    // random through the reset and the first cycles after its release.
     hold_start = cycle + 1;
     schedule_core_reset(hold_start, hold_start + 4000);
-    ring_write(REG_BLACK, 16'h0240);
-    ring_write(REG_COMMIT, 16'h0001);
-    ring_write(REG_BLACK, 16'h0280);
-    ring_write(REG_COMMIT, 16'h0001);
-    expect_status(16'h0022, 16'h0020, "commit_busy while the core is held in reset");
-    ring_write(REG_BLACK, 16'h01C0);
-    ring_write(REG_DGAIN, 16'h0520);
-    expect_status(16'h0022, 16'h0020, "commit_busy before the release");
-    if (cycle >= hold_start + 4000) stimulus_error("core reset released before the held commit was set up");
+    fork
+      drive_random(4024);
+      begin
+        ring_write(REG_BLACK, 16'h0240);
+        ring_write(REG_COMMIT, 16'h0001);
+        ring_write(REG_BLACK, 16'h0280);
+        ring_write(REG_COMMIT, 16'h0001);
+        expect_status(16'h003E, 16'h0020, "core flags and commit_busy while the core is held in reset");
+        ring_write(REG_BLACK, 16'h01C0);
+        ring_write(REG_DGAIN, 16'h0520);
+        expect_status(16'h003E, 16'h0020, "core flags and commit_busy before the release");
+        if (cycle >= hold_start + 4000) stimulus_error("core reset released before the held commit was set up");
+      end
+    join
     wait_core_reset_done();
     wait_cycle(hold_start + 4000 + INIT_CYCLES);
     wait_core_ready();
@@ -2137,6 +2193,10 @@ module cadc_tb;
     drain(30);
     if (sets[set_floor].black !== 16'h01C0 || sets[set_floor].dgain !== 12'h520)
       stimulus_error("the rows after the held commit did not run on its set");
+
+    // STATUS against the flags that the random samples after the release raised
+    ring_idle(8);
+    ring_read(REG_STATUS, status);
   endtask
 
   // R4: ring reset alone, rows running throughout
@@ -2303,8 +2363,13 @@ module cadc_tb;
     ring_idle(8);
     expect_status(16'h003F, 16'h0002, "flags cleared");
 
-    // A row_sync one cycle after a short row's last sample
-    drive_row(SCENE_LIT, MIN_LEAD, 200, 1'b0);
+    // A row_sync one cycle after a short row's last sample. The commit of a
+    // new set lands inside the short row, which keeps the old set up to its
+    // last pixels, while the next row runs on the new one from its first.
+    ring_write(REG_BLACK, 16'h0038);
+    ring_write(REG_DGAIN, 16'h0468);
+    void'(ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_COMMIT, 16'h0001), FRAME_BITS));
+    drive_row(SCENE_LIT, MIN_LEAD, 400, 1'b0);
     drive_row(SCENE_LIT, MIN_LEAD + 3, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, 0, 1'b0);
@@ -2585,6 +2650,22 @@ module cadc_tb;
       end
     drive_row(SCENE_CRAFT, MIN_LEAD, 6, 1'b0, 3, 5);
     drive_idle(20);
+
+    // A full row with calibration on, row_blank high and 40 idle cycles ahead
+    // of signal samples 3 and 5. The lane clocks stop while a reset value, its
+    // term and the held word wait for the signal sample, and the reads show
+    // the updated words.
+    commit_set(16'h0000, 12'h400, 1'b1);
+    wait_core_ready();
+    blank_mode = BLANK_HIGH;
+    gap_cycles = 40;
+    drive_row(SCENE_CRAFT, MIN_LEAD, ROW_SAMPLES, 1'b0, 3, 5);
+    drive_idle(MIN_BLANK_TAIL);
+    gap_cycles = 1;
+    blank_mode = BLANK_REAL;
+    drain(30);
+    acc_read(0, 1, word);
+    acc_read(9, 2, word);
 
     // Carry into bit 14 of q from its lowest bits
     // BLACK -8191 and equal reset and signal samples give p = 8191, and with

@@ -10,14 +10,26 @@ package cadc_tb_pkg;
   localparam int ROW_SAMPLES = 512;
   localparam int MIN_LEAD = 14;
   localparam int MIN_BLANK = 16;
-  localparam int ROW_PERIOD = 1040;
 
-  // The block is built with two lanes a tile. Each lane takes two samples of
-  // a bus cycle, so the bus may be valid only every second cycle.
-  localparam int TILE_LANES = 2;
+  // Pixel latency of each form, and the form that a latency belongs to
+  function automatic int pixel_latency(input int lanes);
+    return lanes == 2 ? 10 : 9;
+  endfunction
+
+  function automatic int lanes_of_latency(input int latency);
+    if (latency == pixel_latency(2)) return 2;
+    if (latency == pixel_latency(4)) return 4;
+    return 0;
+  endfunction
+
+  // Lanes a tile, from the size package that the design is built from. A lane
+  // takes the samples of its slots one a cycle, so at two lanes the bus may be
+  // valid only every second cycle and the pixels wait one cycle longer.
+  localparam int TILE_LANES = cadc_size_pkg::LANES;
   localparam int SAMPLE_SPACING = 4 / TILE_LANES;
   localparam int TRANSFER_SPACING = 2 * SAMPLE_SPACING;
-  localparam int PIXEL_LATENCY = 10;
+  localparam int ROW_PERIOD = TILE_LANES == 2 ? 1040 : 528;
+  localparam int PIXEL_LATENCY = pixel_latency(TILE_LANES);
   localparam int LATENCY_LIMIT = 13;
 
   // Cycles from a full row's row_sync through its last sample, and the idle

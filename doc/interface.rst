@@ -261,6 +261,14 @@ with the read word already held for the ring. ``busy``, ``done`` and a read's
 ``ACC_DATA_HI`` and ``ACC_DATA_LO`` then change together at the third or
 fourth ``ring_clk`` edge after the acknowledge rises.
 
+A command may be accepted while the acknowledge of the previous access is
+still returning to zero, up to about four ``ring_clk`` cycles after
+``done`` rises. Its request to the core then waits until the ring has seen
+that acknowledge fall, so the new access never completes on the old one's
+acknowledge and always returns its own word. A ``row_sync`` never drops an
+access. An access that its bank has served goes through the read stages
+and is acknowledged whatever rows start meanwhile.
+
 The next row sees a write that was served before its ``row_sync`` reached
 the bank's feeder. A write served in the blanking after that ``row_sync``
 (ahead of the prefetch) is also seen by that row. A write is never
@@ -271,9 +279,15 @@ the access ends with ``refused`` set and ``busy`` low, and it is not
 performed. That includes an access that its bank had served before the
 acknowledge rose. A read then leaves ``ACC_DATA_HI`` and ``ACC_DATA_LO``
 unchanged, and a written word is overwritten by the bank initialization.
+When the core reset comes after the acknowledge has risen but before the
+ring has seen it, the order is free: the access ends either with ``done``
+and its word, or with ``refused`` as above.
 A ring reset forgets a busy access. If the core had already taken
 it, the core completes it (a write lands, read data is dropped). Otherwise it
-is not performed. The order is free in that case.
+is not performed. The order is free in that case. A command accepted after
+the ring reset is taken by the core only once it has completed the access
+that it still holds, so its request is never answered with the old
+access's word, and a write of the new command is never lost.
 
 Resets
 ------

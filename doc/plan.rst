@@ -88,13 +88,14 @@ it serves. For every reset sample that it takes, the lane computes
    m' = m + (e >> 1)
 
 where ``d_r`` is the reset sample's dither and the shifts are arithmetic.
-The deviation ``e`` is counted in steps of 8 counts and reaches 512 counts
-(32 LSB) either way before it clamps. The term is a quarter of the deviation
+The deviation ``e`` is counted in steps of 8 counts and clamps at -512 and
++504 counts (about 32 LSB). The term is a quarter of the deviation
 made odd, so it stays within plus or minus 127. ``m`` still moves a
 sixteenth of the way towards ``v_r``, but by 32 counts at most, so one
 column far from its neighbours moves it by 2 LSB and not by a sixteenth of
-its distance. The first reset sample that the lane takes after a core
-reset loads ``m = v_r`` and gives ``t = 0``. From then on ``m`` follows
+its distance. At two lanes a lane keeps one ``m`` for each of its two bank
+slots. The first reset sample of each slot after a core reset loads that
+slot's ``m = v_r`` and gives ``t = 0``. From then on ``m`` follows
 every reset sample that the lane takes, across rows, so the first column of
 a row gets its term like any other. The term counts for the column's word
 only when its signal sample is taken too.
@@ -117,14 +118,20 @@ updates both at once. A term counts only when its dither differs from bit
 0, so the counted dithers of a column alternate and about every second row
 counts. A fixed offset of the column's reset level then cancels within each
 pair of counted terms. The step looks at the sum alone and keeps bit 0, so
-the alternation runs on across steps. With the enable clear the word is
+the alternation runs on across steps. Two cases break the alternation
+for one row, and both are rare. At the clamp the result is 8,191 or -8,192
+whatever the dither, so bit 0 then holds 1 or 0 and not the term's dither.
+The term of 0 after a core reset counts when the dither differs and leaves
+bit 0 as it was. With the enable clear the word is
 written back unchanged and ``m`` still follows the reset values.
 ``sign(0)`` is 0. Between two steps the accumulator takes at most one term
 a row, at most 127 each. That is 64 terms while frames run without
 ``row_first``, at most 8,129 with bit 0, but a ``row_first`` restarts the
 count, so across a frame boundary up to 63 more rows can add up before the
-next step (120 rows in a frame of 3,000 rows). Since about every second row
-counts, a column must be roughly half off before it reaches the limit. The
+next step (120 rows in a frame of 3,000 rows). A word that misses its step
+row keeps its sum for another 64 rows, which happens when the row with
+index 63 runs with the calibration enable clear or ends before the column's
+signal sample. Since about every second row counts, a column must be roughly half off before it reaches the limit. The
 accumulator then saturates, as it also does when a host writes a word near
 the limit through the bank access.
 
@@ -330,7 +337,7 @@ domain before its request rises and has no asynchronous reset, so a ring
 reset cannot change it under a capture. The request has the ring reset, and
 the core captures on the synchronized request. The core returns an
 acknowledge level, which the ring synchronizes. The core's initialized
-level, its ``core_ready``, its three flags and its request for a set
+level, its ``core_ready``, its four flags and its request for a set
 (``cfg_need``, high from the end of bank initialization until a set arrives)
 cross as synchronized levels. A bank access crosses once. The core raises
 its acknowledge at the edge at which its read-data register takes the word
@@ -427,8 +434,12 @@ Both SRAM rows are R0, so their pins face south into strips A and B. A
 to Metal4 and Metal5 runs east and west, so only the vertical channels
 carry signals north. Per tile that is 128 coefficient bits of the upper
 banks and 57 pixel bits, and with their controls about 190 nets climb past
-the lower SRAM row through the 67 um channel. The top's router therefore
-keeps Metal2 and Metal4 at full capacity, where the tile derates them.
+the lower SRAM row through the 67 um channel. The read stage of ring
+accesses above each tile joins two banks of each row, so it adds 33 nets
+(32 data bits and the served flag) to that channel, about 223 in all. At a
+0.48 um pitch the channel has about 139 tracks on each of Metal2 and
+Metal4. The top's router therefore keeps Metal2 and Metal4 at full
+capacity, where the tile derates them.
 
 The tile's lanes are vertical slices, west to east, fed from the south and
 exchanging words at the north edge. Row, ring and scan pins are on the west
@@ -553,7 +564,7 @@ left about 5% of the columns more than 12 LSB off after 6,400 rows, and the
 wider term planned in the review still left 3 to 6% in the model, so the
 accumulator now counts only terms of alternating dither. For T2, one column
 a coarse step above its neighbours moved ``m`` by 256 counts, so ``m`` now
-moves by the clamped deviation. At two lanes the take rule now drops a valid
+moves by the clamped deviation, at most 32 counts a sample. At two lanes the take rule now drops a valid
 cycle that follows a taken one and raises ``back_to_back``, and the lane's
 term bypass is built at four lanes only. The tile's mutant draw left two bits
 of that bypass alive that only this forbidden input reaches, and the

@@ -60,13 +60,13 @@ set_output_delay {*}$core -max 3.0 [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data[*]}]
 
 # Configuration ring and ring scan chain
-# The tiles' ring_clk pins may be up to 1.0 ns apart, so the budgets of a
-# hop add up to a period plus that offset, and ring_out is held 1.1 ns.
+# The tiles' ring_clk pins may be up to 0.5 ns apart, so the budgets of a
+# hop add up to more than a period, and ring_out is held 0.6 ns.
 set ring [at_mean_arrival ring_clk]
 set_input_delay {*}$ring -max 25.6 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
 set_input_delay {*}$ring -min 0.1 [get_ports {ring_in_sync ring_in_data scan_in[4]}]
 set_output_delay {*}$ring -max 25.6 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
-set_output_delay {*}$ring -min -1.1 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
+set_output_delay {*}$ring -min -0.6 [get_ports {ring_out_sync ring_out_data scan_out[4]}]
 
 # Raw resets
 set_input_delay {*}$core 0.0 [get_ports rst_n]

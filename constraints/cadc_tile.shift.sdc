@@ -27,13 +27,17 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.02 [all_outputs]
 
 # Scan chains and ring
-# A hop's two budgets make up the 50 ns shift period plus the 1.0 ns that
-# the tiles' ring_clk pins may lie apart, as in functional mode.
+# A hop's two budgets make up more than the 50 ns shift period, as in
+# functional mode. The minimums follow the offset of the pins that clock each
+# chain: 0.15 ns between the tiles' clk pins for the four core chains and
+# 0.5 ns between their ring_clk pins for the ring and its chain.
 set shift [at_mean_arrival ring_clk]
 set_input_delay {*}$shift -max 25.6 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
-set_input_delay {*}$shift -min 0.1 [get_ports {scan_in[*] ring_in_sync ring_in_data}]
+set_input_delay {*}$shift -min 0.05 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$shift -min 0.1 [get_ports {scan_in[4] ring_in_sync ring_in_data}]
 set_output_delay {*}$shift -max 25.6 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
-set_output_delay {*}$shift -min -1.1 [get_ports {scan_out[*] ring_out_sync ring_out_data}]
+set_output_delay {*}$shift -min -0.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$shift -min -0.6 [get_ports {scan_out[4] ring_out_sync ring_out_data}]
 
 # Functional ports, held to their functional budgets against the shift clock
 set_input_delay {*}$shift -max 4.4 [get_ports {col_valid col_data[*]}]

@@ -228,7 +228,7 @@ Third review
        in the core tree and 1.0 ns in the ring tree.
      - low
      - The top's tree holds the four ``clk`` pins within 0.15 ns and the
-       four ``ring_clk`` pins within 1.0 ns of each other, and the hop
+       four ``ring_clk`` pins within 0.5 ns of each other, and the hop
        budgets are derived with those offsets (plan, "Timing budgets"):
        row 3.6 in and 3.7 out, ring 25.6 both ways, with negative output
        minimums that hold the data past the next tile's edge.

@@ -474,7 +474,7 @@ Tile port           Delay    Value ns   Derivation
 ``wb_*``
 ``pix_*``           output   3.0        the relay register sits in strip B
 ``ring_in_*``       input    25.6, 0.1  a hop between tiles, below the table
-``ring_out_*``      output   25.6, -1.1
+``ring_out_*``      output   25.6, -0.6
 ``scan_*``          in, out  as ring    above the 20 ns at the die pins plus
                                         the wire to tile 0 or 3; in func the
                                         four core chains' ports are timed as
@@ -484,7 +484,7 @@ Tile port           Delay    Value ns   Derivation
 Where a row shows two values, they are the maximum and the minimum delay.
 The hop budgets allow for the offset between two tiles' mean clock
 arrivals, which the top's tree holds to 0.15 ns at the four ``clk`` pins
-and to 1.0 ns at the four ``ring_clk`` pins. Take the row hop from tile t
+and to 0.5 ns at the four ``ring_clk`` pins. Take the row hop from tile t
 to tile t+1, with period T = 7.142 ns, setup uncertainty u = 0.2 ns and an
 offset d by which tile t+1's clock comes early. Tile t leaves at most
 T - 3.7 - u for its output path and tile t+1 at most T - 3.6 - u for its
@@ -494,9 +494,10 @@ T - u. That leaves 3.7 + 3.6 + u - T = 0.358 ns for the wire and d, so
 late. The output minimum of -0.2 ns keeps ``row_out_*`` steady until
 0.2 ns after tile t's edge, so the data reaches tile t+1 no earlier than
 0.05 ns after its own edge, which is its input minimum. The ring hop is
-derived the same way from 50 ns and d = 1.0 ns. It leaves 25.6 + 25.6 +
-0.2 - 50 - 1.0 = 0.4 ns for the wire, and ``ring_out_*`` is held 1.1 ns
-for an input minimum of 0.1 ns. The tiles' other ports face the top's own
+derived the same way from 50 ns and d = 0.5 ns. It leaves 25.6 + 25.6 +
+0.2 - 50 - 0.5 = 0.9 ns for the wire, and ``ring_out_*`` is held 0.6 ns
+for an input minimum of 0.1 ns. In shift the four core chains hop between
+the tiles' ``clk`` pins, so their ports keep the row hop's minimums. The tiles' other ports face the top's own
 registers, whose paths the top times flat.
 
 The top's tree brings the tiles' clock pins in earlier than its own

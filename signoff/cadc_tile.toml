@@ -111,7 +111,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [-1.1, 25.6]
+output_ns = [-0.6, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -125,7 +125,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_out[4]"
-output_ns = [-1.1, 25.6]
+output_ns = [-0.6, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -146,14 +146,14 @@ load_ff = 20
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.1, 25.6]
+input_ns = [0.05, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-1.1, 25.6]
+output_ns = [-0.2, 25.6]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

@@ -46,7 +46,7 @@ count:
 	cat $(COUNT_REPORT)
 
 # Landing check, the README's test command: model tests, the bench with its
-# coverage at both levels and mutants at the top, the tile's flow to global placement with its checks,
+# coverage and mutants at both levels, the tile's flow to global placement with its checks,
 # and the early sign-off runs on the placed tile and the synthesized top.
 SIGNOFF_OUT = build/signoff
 
@@ -59,7 +59,7 @@ model-test:
 
 function-check:
 	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile_function
 
 # Both levels run even when the first fails, so one landing shows every failing item.
 early-check: cadc_tile-gp cadc_top-netlist

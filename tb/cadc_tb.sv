@@ -9,20 +9,25 @@
 //
 //   Run                  Covers
 //   +test=workload       130 rows at the full rate, lit scene, calibration on, two gain steps
-//                        in every column, the lane count against latency and bus rate
+//                        in every column, the lane count against latency, bus rate and
+//                        back-to-back valid cycles
 //   +test=model          replay of the reference model's row cases, row_blank high throughout
 //   +test=config         R1, commits at every core-cycle offset around a row boundary
 //   +test=access         R2 and R6, bank access at minimum blanking and lead, refused while
-//                        busy, reads and writes while rows run and while they are stopped
+//                        busy, reads and writes while rows run and while they are stopped,
+//                        a second command in each ring cycle around done (U2), accesses
+//                        served around a row_sync after a full row (U4)
 //   +test=long_blank     R3, long blanking with distinct gains in words 0 to 4
 //   +test=core_reset     R4 and R5, rst_n alone in each phase of a row, pending access,
 //                        a commit held behind a transfer that waits for the core, random
-//                        row and bus inputs through a core reset and its release
-//   +test=ring_reset     R4, ring_rst_n alone in mid-traffic and in each cycle of a transfer
+//                        row and bus inputs through a core reset and its release, rst_n in
+//                        each core cycle around the acknowledge of a read (U3)
+//   +test=ring_reset     R4, ring_rst_n alone in mid-traffic and in each cycle of a transfer,
+//                        while the core holds an access, with ACC_CMD right after (U1)
 //   +test=both_resets    both resets at their least length from random inputs
 //   +test=rows           R5, short, long and early rows, gaps, flags with STATUS and CLEAR,
 //                        flag events swept across the arrival of a clear, a new set at a
-//                        row_sync one cycle after the last sample
+//                        row_sync one cycle after the last sample, back-to-back valid cycles
 //   +test=ring_errors    failing and cut frames, other ops, the reference frame cases
 //   +test=saturation     accumulator, gain and pixel saturation, rounding ties, the row
 //                        count of the first row after a core reset, an idle cycle between
@@ -250,6 +255,7 @@ module cadc_tb;
   bit lane_reference_valid [LANE_COUNT];
   transfer_t reset_only[$];
   bit have_row = 1'b0;
+  longint last_taken_cycle = -10;
   bit row_accepted = 1'b0;
   longint row_sync_cycle = 0;
   realtime row_sync_time = 0;
@@ -265,13 +271,13 @@ module cadc_tb;
   int transfer_total = 0;
   int transfers_wrong = 0;
 
-  // STATUS bits 2 to 4
-  bit flag_value [5];
-  bit flag_known [5];
-  realtime flag_settle [5];
-  realtime flag_clear_until [5];
-  realtime flag_last_event [5];
-  int flag_events [5];
+  // The core's flags, STATUS bits 2 to 4 and 6
+  bit flag_value [FLAG_BITS];
+  bit flag_known [FLAG_BITS];
+  realtime flag_settle [FLAG_BITS];
+  realtime flag_clear_until [FLAG_BITS];
+  realtime flag_last_event [FLAG_BITS];
+  int flag_events [FLAG_BITS];
 
   // Model coverage
   int count_acc_high = 0;
@@ -283,6 +289,7 @@ module cadc_tb;
   int count_tie = 0;
   int count_step_up = 0;
   int count_step_down = 0;
+  int count_terms = 0;
 
   function automatic realtime level_settle();
     return 4.0 * ring_period + 10.0 * clk_period;
@@ -340,8 +347,28 @@ module cadc_tb;
   bit          acc_done_known = 1'b1;
   bit          acc_refused = 1'b0;
   bit          acc_refusing_known_done = 1'b0;
+  bit          acc_outcome_free = 1'b0;
   int          access_epoch = 0;
   access_t     access;
+
+  int          free_done = 0;
+  int          free_refused = 0;
+
+  // A command that may have come while the previous access was still busy,
+  // which the next ACC_STATUS read settles by its refused bit
+  bit          acc_overlap_allowed = 1'b0;
+  bit          acc_second_maybe = 1'b0;
+  access_t     access_second;
+  int          second_accepted = 0;
+  int          second_refused = 0;
+
+  // Commands and row_syncs may meet, which needs rows without calibration
+  // and writes that keep the gain
+  bit          access_near_sync = 1'b0;
+
+  // An access that the core still holds after a ring reset forgot it
+  bit          held_valid = 1'b0;
+  access_t     held_access;
   logic        frame_error = 1'b0;
   int          error_count = 0;
   realtime     ring_release_time = 0;
@@ -443,13 +470,29 @@ module cadc_tb;
     transfers.delete();
     reset_only.delete();
     foreach (lane_reference_valid[lane]) lane_reference_valid[lane] = 1'b0;
+
+    // An access waiting for a running row cannot have been served. Otherwise
+    // its acknowledge may already be up, and it may still end with done.
+    held_valid = 1'b0;
+    if (acc_state == ACC_PENDING) begin
+      if (acc_second_maybe) stimulus_error("core reset while a second command is unsettled");
+      acc_outcome_free = !access_surely_busy();
+      if (acc_outcome_free && !access.applied) apply_access();
+      if (!acc_outcome_free) acc_data_known = 1'b1;
+      acc_state = ACC_REFUSING;
+      acc_refusing_known_done = 1'b1;
+      access_epoch++;
+    end
+
     have_row = 1'b0;
     row_accepted = 1'b0;
     current_seq = -1;
+    last_taken_cycle = -10;
     row_index = 0;
     last_pixels = '0;
     foreach (bank[lane, word]) bank[lane][word] = WORD_INIT;
-    for (int i = ST_EARLY_SAMPLE; i <= ST_LONG_ROW; i++) begin
+    for (int i = 0; i < FLAG_BITS; i++) begin
+      if (!CORE_FLAGS[i]) continue;
       flag_value[i] = 1'b0;
       flag_known[i] = 1'b1;
       flag_settle[i] = now + level_settle();
@@ -457,11 +500,6 @@ module cadc_tb;
     end
     push_set(SET_FROM_CORE_RESET, now);
     set_floor = sets.size() - 1;
-    if (acc_state == ACC_PENDING) begin
-      acc_state = ACC_REFUSING;
-      acc_refusing_known_done = 1'b1;
-      access_epoch++;
-    end
   endfunction
 
   function automatic void ring_reset_model();
@@ -473,8 +511,17 @@ module cadc_tb;
     acc_data_lo = '0;
     acc_data_hi = '0;
     acc_data_known = 1'b1;
-    if (acc_state == ACC_PENDING && access.write && !access.applied)
-      stimulus_error("ring reset while a bank write may be in flight");
+    if (acc_state == ACC_PENDING && !access.applied) begin
+      if (acc_second_maybe) stimulus_error("ring reset while a second command is unsettled");
+      if (now - access.command_time < 2.0 * ring_period)
+        stimulus_error("ring reset before the core has surely taken the access");
+      if (access.write) begin
+        if (held_valid) stimulus_error("ring reset while the core holds two writes");
+        held_access = access;
+        held_valid = 1'b1;
+      end
+    end
+    acc_second_maybe = 1'b0;
     acc_state = ACC_IDLE;
     acc_done = 1'b0;
     acc_done_known = 1'b1;
@@ -532,7 +579,8 @@ module cadc_tb;
     row_sync_cycle = sample_cycle;
     row_sync_time = now;
 
-    if (acc_state == ACC_PENDING && !access.applied && now - access.command_time < 20.0 * ring_period)
+    if (acc_state == ACC_PENDING && !access.applied && now - access.command_time < 20.0 * ring_period
+        && !access_near_sync)
       stimulus_error("row_sync too close after a bank command");
 
     state = core_state_at(now);
@@ -544,6 +592,7 @@ module cadc_tb;
     end
 
     high = newest_set_before(now);
+    if (access_near_sync && high >= 0 && sets[high].cal) stimulus_error("calibration on while commands meet row_syncs");
     low = set_floor;
     foreach (sets[i]) if (sets[i].valid && sets[i].required && sets[i].deadline < now && i > low) low = i;
     if (high < low) begin
@@ -586,6 +635,11 @@ module cadc_tb;
       flag_event(ST_LONG_ROW);
       return;
     end
+    if (TILE_LANES == 2 && sample_cycle == last_taken_cycle + 1) begin
+      flag_event(ST_BACK_TO_BACK);
+      return;
+    end
+    last_taken_cycle = sample_cycle;
     if (taken % 2 == 0) begin
       rows[current_seq].reset_bus = col_data;
     end else begin
@@ -606,11 +660,13 @@ module cadc_tb;
     end
   end
 
-  // The stimulus itself keeps the two-lane pacing of the bus
+  // The stimulus keeps the two-lane pacing of the bus, except where a row
+  // plan asks for adjacent valid cycles
   logic previous_valid = 1'b0;
+  logic adjacent_planned = 1'b0;
 
   always @(posedge clk) begin
-    if (SAMPLE_SPACING > 1 && col_valid === 1'b1 && previous_valid === 1'b1)
+    if (SAMPLE_SPACING > 1 && col_valid === 1'b1 && previous_valid === 1'b1 && !adjacent_planned)
       stimulus_error("col_valid high in two cycles in a row");
     previous_valid = col_valid;
   end
@@ -667,48 +723,58 @@ module cadc_tb;
     end
   endfunction
 
-  // Term of one taken reset sample against the lane's reference m
+  // Term of one taken reset sample against the reference m of its bank slot
   function automatic longint lane_term(int lane, longint value_reset, bit dither_reset);
-    longint error;
+    longint deviation;
+    longint odd;
     if (!lane_reference_valid[lane]) begin
       lane_reference[lane] = value_reset;
       lane_reference_valid[lane] = 1'b1;
       return 0;
     end
-    error = clamp(value_reset - lane_reference[lane], -127, 127);
-    lane_reference[lane] = lane_reference[lane] + ((value_reset - lane_reference[lane]) >>> 4);
-    return dither_reset ? error : -error;
+    deviation = clamp((value_reset - lane_reference[lane]) >>> 3, -64, 63);
+    lane_reference[lane] = lane_reference[lane] + (deviation >>> 1);
+    odd = 2 * deviation + 1;
+    return dither_reset ? odd : -odd;
   endfunction
 
+  // A term counts only when its dither differs from bit 0 of the accumulator.
+  // The step looks at bits 13 to 1 and keeps bit 0.
   function automatic void update_words(transfer_t entry, set_t config_set, bit cal_step);
     for (int lane = 0; lane < lane_count; lane++) begin
       logic [31:0] word;
       longint gain;
       longint acc;
       longint t;
+      bit dither;
       longint acc_next;
       longint gain_next;
 
       word = bank[lane][entry.group];
       gain = word_gain(word);
       acc = word_acc(word);
-      t = lane_term(lane, sample_value(entry.reset_bus[17 * lane +: 17], gain), entry.reset_bus[17 * lane + 16]);
+      dither = entry.reset_bus[17 * lane + 16];
+      t = lane_term(lane, sample_value(entry.reset_bus[17 * lane +: 17], gain), dither);
 
       if (config_set.cal) begin
-        acc_next = acc + t;
-        if (acc_next > ACC_MAX) count_acc_high++;
-        if (acc_next < ACC_MIN) count_acc_low++;
-        acc_next = clamp(acc_next, ACC_MIN, ACC_MAX);
+        acc_next = acc;
+        if (dither != acc[0]) begin
+          acc_next = acc + t;
+          if (acc_next > ACC_MAX) count_acc_high++;
+          if (acc_next < ACC_MIN) count_acc_low++;
+          acc_next = clamp(acc_next, ACC_MIN, ACC_MAX);
+          count_terms++;
+        end
         gain_next = gain;
         if (cal_step) begin
-          gain_next = gain + sign_of(acc_next);
+          gain_next = gain + sign_of(acc_next >>> 1);
           if (gain_next > GAIN_MAX) count_gain_high++;
           if (gain_next < 0) count_gain_low++;
           gain_next = clamp(gain_next, 0, GAIN_MAX);
           if (gain_next > gain) count_step_up++;
           if (gain_next < gain) count_step_down++;
           if (gain_next != gain) gain_steps[lane][entry.group]++;
-          acc_next = 0;
+          acc_next = acc_next & 1;
         end
         bank[lane][entry.group] = make_word(gain_next, acc_next);
       end
@@ -730,7 +796,14 @@ module cadc_tb;
   // Bank access in the core model
   //--------------------------------------------------------------------------
 
+  function automatic void apply_held();
+    if (held_valid) bank[held_access.bank][held_access.word] = held_access.data;
+    held_valid = 1'b0;
+  endfunction
+
+  // The core takes a new command only after the access that it still holds
   function automatic void apply_access();
+    apply_held();
     if (access.write) bank[access.bank][access.word] = access.data;
     else access.read_value = bank[access.bank][access.word];
     access.applied = 1'b1;
@@ -764,6 +837,7 @@ module cadc_tb;
     logic [223:0] predicted;
 
     settle_reset_only(entry.seq);
+    if (held_valid && entry.seq > held_access.after_seq) apply_held();
     if (acc_state == ACC_PENDING && !access.applied && entry.seq > access.after_seq) apply_access();
 
     row = rows[entry.seq];
@@ -874,8 +948,22 @@ module cadc_tb;
     int state;
     case (acc_state)
       ACC_PENDING: begin
-        if (access_surely_busy()) acc_refused = 1'b1;
-        else stimulus_error("ACC_CMD while the previous access may have ended");
+        if (access_surely_busy()) begin
+          acc_refused = 1'b1;
+        end else if (acc_overlap_allowed && !acc_second_maybe) begin
+          acc_second_maybe = 1'b1;
+          access_epoch++;
+          access_second.write = write;
+          access_second.bank = int'(acc_addr[11:8]);
+          access_second.word = int'(acc_addr[7:0]);
+          access_second.data = {acc_data_hi, acc_data_lo};
+          access_second.after_seq = last_seq;
+          access_second.command_time = t;
+          access_second.applied = 1'b0;
+          if (!write) acc_data_known = 1'b0;
+        end else begin
+          stimulus_error("ACC_CMD while the previous access may have ended");
+        end
       end
       ACC_REFUSING: stimulus_error("ACC_CMD while an access is being refused");
       default: begin
@@ -883,6 +971,7 @@ module cadc_tb;
         if (t - core_reset_time < level_settle()) begin
           acc_state = ACC_REFUSING;
           acc_refusing_known_done = 1'b0;
+          acc_outcome_free = 1'b0;
           access_epoch++;
         end else if (state == READY) begin
           acc_state = ACC_PENDING;
@@ -898,8 +987,10 @@ module cadc_tb;
           access.command_time = t;
           access.applied = 1'b0;
           if (!write) acc_data_known = 1'b0;
-          if (have_row && row_accepted && t - row_sync_time < 30.0 * clk_period)
+          if (have_row && row_accepted && t - row_sync_time < 30.0 * clk_period && !access_near_sync)
             stimulus_error("bank command too close after a row_sync");
+          if (access_near_sync && write && access.data[31:14] != bank[access.bank][access.word][31:14])
+            stimulus_error("a write near a row_sync changes the gain");
         end else if (state == NOT_READY) begin
           acc_refused = 1'b1;
         end else begin
@@ -916,7 +1007,7 @@ module cadc_tb;
           frame_error = 1'b0;
           error_count = 0;
         end
-        for (int i = ST_EARLY_SAMPLE; i <= ST_LONG_ROW; i++) if (data[i]) flag_clear(i, t);
+        for (int i = 0; i < FLAG_BITS; i++) if (CORE_FLAGS[i] && data[i]) flag_clear(i, t);
       end
       REG_BLACK: begin
         staged_black = data;
@@ -948,7 +1039,7 @@ module cadc_tb;
   function automatic void predict_status(realtime t, output logic [15:0] value, output logic [15:0] mask);
     int state;
     value = '0;
-    mask = 16'hFFC1;
+    mask = 16'hFF81;
     value[ST_FRAME_ERROR] = frame_error;
 
     state = core_state_at(t);
@@ -959,8 +1050,8 @@ module cadc_tb;
       end else if (state == NOT_READY && t >= core_reset_time + level_settle()) begin
         mask[ST_CORE_READY] = 1'b1;
       end
-      for (int i = ST_EARLY_SAMPLE; i <= ST_LONG_ROW; i++) begin
-        if (flag_known[i] && t >= flag_settle[i]) begin
+      for (int i = 0; i < FLAG_BITS; i++) begin
+        if (CORE_FLAGS[i] && flag_known[i] && t >= flag_settle[i]) begin
           value[i] = flag_value[i];
           mask[i] = 1'b1;
         end
@@ -999,7 +1090,8 @@ module cadc_tb;
           end
           ACC_PENDING: begin
             value[ACC_REFUSED] = acc_refused;
-            if (access_surely_busy()) value[ACC_BUSY] = 1'b1;
+            if (acc_second_maybe) mask[2:0] = 3'b000;
+            else if (access_surely_busy()) value[ACC_BUSY] = 1'b1;
             else begin
               mask[ACC_BUSY] = 1'b0;
               mask[ACC_DONE] = 1'b0;
@@ -1034,13 +1126,46 @@ module cadc_tb;
           acc_data_known = 1'b1;
         end
         if (!data[ACC_DONE]) report_error("ACC_STATUS: busy fell without done");
+
+        // A second command was accepted once the first had ended, and then
+        // found ACC_DATA loaded by the first if that was a read
+        if (acc_second_maybe) begin
+          acc_second_maybe = 1'b0;
+          if (data[ACC_REFUSED]) begin
+            acc_refused = 1'b1;
+            second_refused++;
+          end else begin
+            if (!access.write) access_second.data = access.read_value;
+            access = access_second;
+            apply_access();
+            if (!access.write) begin
+              acc_data_lo = access.read_value[15:0];
+              acc_data_hi = access.read_value[31:16];
+            end
+            second_accepted++;
+          end
+          acc_data_known = 1'b1;
+        end
       end else if (acc_state == ACC_REFUSING) begin
         acc_state = ACC_IDLE;
-        acc_refused = 1'b1;
-        acc_done = 1'b0;
-        acc_done_known = acc_refusing_known_done;
-        if (!data[ACC_REFUSED]) report_error("ACC_STATUS: refused not set after the access ended across a core reset");
-        if (acc_refusing_known_done && data[ACC_DONE]) report_error("ACC_STATUS: done set for a refused access");
+        acc_data_known = 1'b1;
+        if (acc_outcome_free && data[2:0] == 3'b010) begin
+          acc_done = 1'b1;
+          acc_refused = 1'b0;
+          acc_done_known = 1'b1;
+          if (!access.write) begin
+            acc_data_lo = access.read_value[15:0];
+            acc_data_hi = access.read_value[31:16];
+          end
+          free_done++;
+        end else begin
+          acc_refused = 1'b1;
+          acc_done = 1'b0;
+          acc_done_known = acc_refusing_known_done;
+          if (!data[ACC_REFUSED]) report_error("ACC_STATUS: refused not set after the access ended across a core reset");
+          if (acc_refusing_known_done && data[ACC_DONE]) report_error("ACC_STATUS: done set for a refused access");
+          if (acc_outcome_free) free_refused++;
+        end
       end
     end
   endfunction
@@ -1515,12 +1640,14 @@ module cadc_tb;
   localparam int STEP_LEAD = 2;
   localparam int STEP_SAMPLE = 3;
   localparam int STEP_RANDOM = 4;
+  localparam int STEP_EXTRA = 5;
 
   typedef struct {
     int action;
     bit first;
     int sample;
     int scene;
+    bit adjacent;
   } core_step_t;
 
   int core_request_kind;
@@ -1537,12 +1664,18 @@ module cadc_tb;
   bit core_request_open = 1'b0;
   core_step_t core_steps[$];
 
+  // One row's departures from the usual pacing: the cycles from sample k-1 to
+  // sample k, and extra valid cycles of random data right after sample k
+  int row_spacing [int];
+  int row_extras [int];
+
   function automatic void push_step(int action, bit first, int sample, int scene);
     core_step_t step;
     step.action = action;
     step.first = first;
     step.sample = sample;
     step.scene = scene;
+    step.adjacent = action == STEP_EXTRA;
     core_steps.push_back(step);
   endfunction
 
@@ -1559,11 +1692,17 @@ module cadc_tb;
         push_step(STEP_SYNC, core_request_first, -1, core_request_scene);
         for (int i = 1; i < core_request_lead; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
         for (int k = 0; k < core_request_samples; k++) begin
-          if (k > 0) for (int i = 1; i < SAMPLE_SPACING; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
+          int spacing;
+          spacing = row_spacing.exists(k) ? row_spacing[k] : SAMPLE_SPACING;
+          if (k > 0) for (int i = 1; i < spacing; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
           if (k == core_request_gap || k == core_request_gap_2)
             for (int i = 0; i < gap_cycles; i++) push_step(STEP_LEAD, 1'b0, -1, 0);
           push_step(STEP_SAMPLE, 1'b0, k, core_request_scene);
+          if (k > 0 && spacing == 1) core_steps[$].adjacent = 1'b1;
+          if (row_extras.exists(k)) for (int i = 0; i < row_extras[k]; i++) push_step(STEP_EXTRA, 1'b0, -1, 0);
         end
+        row_spacing.delete();
+        row_extras.delete();
       end
       CORE_IDLE: for (int i = 0; i < core_request_samples; i++) push_step(STEP_IDLE, 1'b0, -1, 0);
       CORE_RANDOM: for (int i = 0; i < core_request_samples; i++) push_step(STEP_RANDOM, 1'b0, -1, 0);
@@ -1579,7 +1718,9 @@ module cadc_tb;
       core_request_open = 1'b1;
     end
     step.action = STEP_IDLE;
+    step.adjacent = 1'b0;
     if (core_steps.size() > 0) step = core_steps.pop_front();
+    adjacent_planned <= step.adjacent;
     case (step.action)
       STEP_SYNC: begin
         row_sync <= 1'b1;
@@ -1602,6 +1743,13 @@ module cadc_tb;
         row_first <= 1'b0;
         col_valid <= 1'b1;
         col_data <= make_bus(step.scene, step.sample);
+        row_blank <= blank_value(1'b0);
+      end
+      STEP_EXTRA: begin
+        row_sync <= 1'b0;
+        row_first <= 1'b0;
+        col_valid <= 1'b1;
+        col_data <= random_bus();
         row_blank <= blank_value(1'b0);
       end
       STEP_RANDOM: begin
@@ -1697,6 +1845,34 @@ module cadc_tb;
     while (cycle < target) @(negedge clk);
   endtask
 
+  // A write whose last bit is captured at the first ring_clk edge at or after
+  // target, plus edges more. The ring must be idle.
+  task automatic write_at_ring_edge(logic [7:0] addr, logic [15:0] data, realtime target, int edges);
+    longint start_cycle;
+    int length;
+    int tag;
+    @(negedge ring_clk);
+    #1;
+    if (ring_jobs.size() > 0 || job_active) stimulus_error("ring busy before a frame at a set edge");
+    start_cycle = ring_cycle;
+    length = int'($ceil((target - ($realtime - 1.0) - 0.5 * ring_period) / ring_period)) + edges - FRAME_BITS;
+    if (length < 0) stimulus_error("frame at a set edge asked for too late");
+    if (length > 0) void'(ring_push(JOB_IDLE, '0, length));
+    tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, addr, data), FRAME_BITS);
+    wait_ring_tag(tag);
+    if (ring_start_cycle[tag] + FRAME_BITS - 1 != start_cycle + length + FRAME_BITS)
+      stimulus_error("frame at a set edge missed its edge");
+  endtask
+
+  // The core cycle of the last rising edge at or before the capture of a
+  // frame's last bit
+  task automatic wait_frame_end(int tag, output longint end_cycle);
+    realtime frame_end;
+    while (!ring_start_time.exists(tag)) @(negedge clk);
+    frame_end = ring_start_time[tag] + (FRAME_BITS - 0.5) * ring_period;
+    end_cycle = cycle + longint'($floor((frame_end - last_posedge_time) / clk_period));
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1765,6 +1941,7 @@ module cadc_tb;
     int short_steps;
     bit rows_whole;
     logic [31:0] word;
+    logic [15:0] status;
 
     start_up(16'h0040, 12'h400, 1'b1);
     blank_mode = BLANK_REAL;
@@ -1803,11 +1980,22 @@ module cadc_tb;
       for (int group = 0; group < GROUP_COUNT; group++)
         if (gain_steps[lane][group] < 2) short_steps++;
     if (short_steps > 0) stimulus_error($sformatf("%0d columns stepped their gain fewer than two times", short_steps));
-    $display("workload: %0d gains up, %0d down, %0d rows", count_step_up, count_step_down, last_seq + 1);
+    $display("workload: %0d gains up, %0d down, %0d terms counted, %0d rows", count_step_up, count_step_down,
+             count_terms, last_seq + 1);
 
-    expect_status(16'h003F, 16'h0002, "after the workload");
+    expect_status(16'h007F, 16'h0002, "after the workload");
     acc_read(5, 100, word);
     acc_read(14, 255, word);
+
+    // A whole row with one extra valid cycle right after a sample. Only four
+    // lanes take it.
+    row_extras[100] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drain(30);
+    ring_idle(8);
+    ring_read(REG_STATUS, status);
+    if (status[ST_BACK_TO_BACK]) lanes_seen("back-to-back valid cycles", 1, 3);
+    else lanes_seen("back-to-back valid cycles", 4, 4);
   endtask
 
   task automatic test_model();
@@ -1940,14 +2128,28 @@ module cadc_tb;
              oldest_new, newest_old);
     if (oldest_new == 1000 || newest_old == -1000) stimulus_error("the offsets never crossed the set's arrival");
 
-    expect_status(16'h0027, 16'h0002, "after the commits");
+    expect_status(16'h0067, 16'h0002, "after the commits");
     acc_read(0, 2, word);
     acc_read(13, 31, word);
   endtask
 
+  // Four second commands for each ring_clk edge, from two edges before done
+  // rises in the access run
+  localparam int OVERLAP_STEPS = 32;
+  localparam int OVERLAP_FIRST_EDGE = 2;
+
   // R2 and R6: bank access at minimum blanking and lead while rows run
   task automatic test_access();
     logic [31:0] word;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    bit first_write;
+    bit second_write;
+    int rows_before;
+    longint last_sample;
+    int command_tag;
+    longint end_cycle;
+    int bank_index;
     int late_banks [8] = '{3, 3, 7, 7, 11, 11, 15, 15};
     int banks [5] = '{0, 13, 6, 15, 8};
     int words [5] = '{0, 1, 2, 255, 255};
@@ -2008,7 +2210,7 @@ module cadc_tb;
     end
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drain(40);
-    expect_status(16'h003F, 16'h000A, "after the short rows");
+    expect_status(16'h007F, 16'h000A, "after the short rows");
     ring_write(REG_CLEAR, 16'h0008);
     ring_idle(8);
 
@@ -2017,7 +2219,112 @@ module cadc_tb;
     acc_read(15, 255, word);
     if (word !== {18'd262143, 14'h1FFF}) report_error("write while no rows run not read back");
     acc_read(9, 0, word);
-    expect_status(16'h003F, 16'h0002, "after the accesses");
+    expect_status(16'h007F, 16'h0002, "after the accesses");
+
+    // A write to word 255 that waits while the row pauses ahead of its last
+    // signal sample. The lane holds that column's word through the gap, so
+    // the write must wait for the word's write-back, and the next row then
+    // runs on its gain.
+    for (int bank_index = 0; bank_index < LANE_COUNT; bank_index++) begin
+      acc_setup(bank_index, 255, {18'(4096 + 700 + 13 * bank_index), 14'(bank_index)});
+      gap_cycles = 150;
+      rows_before = rows_driven;
+      fork
+        begin
+          drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0, ROW_SAMPLES - 1);
+          drive_idle(MIN_BLANK_TAIL);
+        end
+        begin
+          while (rows_driven == rows_before) @(negedge clk);
+          gap_cycles = 1;
+          ring_write_ending_near(REG_ACC_CMD, 16'h0001, last_row_sync_driven + 200);
+          acc_wait(3'b010, 3'b111, "write to word 255 across a gap");
+        end
+      join
+    end
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drain(40);
+
+    // A second command whose frame ends in each ring_clk cycle around the rise
+    // of done for a first access to bank 15, which waits for the end of a row.
+    // The second goes to bank 0 and is either refused while the first is
+    // busy, or accepted and then waits for the first acknowledge to fall. The
+    // gap in the row leaves time for the frames in between.
+    acc_overlap_allowed = 1'b1;
+    gap_cycles = 700;
+    for (int step = 0; step < OVERLAP_STEPS; step++) begin
+      first_write = step % 2;
+      second_write = (step / 2) % 2;
+      first_word = {18'(4096 + 500 + step), 14'(step)};
+      second_word = {18'(4096 - 500 - step), 14'(2 * step + 1)};
+      if (first_write) acc_setup(15, 10 + step, first_word);
+      else ring_write(REG_ACC_ADDR, {4'h0, 4'd15, 8'(10 + step)});
+      rows_before = rows_driven;
+      fork
+        begin
+          drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0, ROW_SAMPLES / 2);
+          drive_idle(300);
+        end
+        begin
+          while (rows_driven == rows_before) @(negedge clk);
+          last_sample = last_row_sync_driven + MIN_LEAD + SAMPLE_SPACING * (ROW_SAMPLES - 1) + gap_cycles;
+          ring_write_ending_near(REG_ACC_CMD, {15'h0, first_write}, last_row_sync_driven + 60);
+          ring_write(REG_ACC_ADDR, {4'h0, 4'd0, 8'(20 + step)});
+          if (first_write && second_write) begin
+            ring_write(REG_ACC_DATA_LO, second_word[15:0]);
+            ring_write(REG_ACC_DATA_HI, second_word[31:16]);
+          end
+          write_at_ring_edge(REG_ACC_CMD, {15'h0, second_write}, posedge_time(last_sample + 1),
+                             OVERLAP_FIRST_EDGE + step / 4);
+          acc_wait(3'b010, 3'b010, "second command around done");
+          if (!(first_write && second_write)) begin
+            ring_read(REG_ACC_DATA_LO, word[15:0]);
+            ring_read(REG_ACC_DATA_HI, word[31:16]);
+          end
+        end
+      join
+    end
+    gap_cycles = 1;
+    acc_overlap_allowed = 1'b0;
+    $display("access: second commands around done, %0d accepted and %0d refused", second_accepted, second_refused);
+    if (second_accepted == 0 || second_refused == 0) stimulus_error("the second commands never crossed done");
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drain(40);
+    acc_read(0, 20 + OVERLAP_STEPS - 1, word);
+    acc_read(15, 10 + OVERLAP_STEPS - 1, word);
+
+    // Accesses served in the cycles around a row_sync that follows a full
+    // row. Calibration is off and a write keeps the word's gain, so the row
+    // gives the same pixels whether it reads word 0 before or after the
+    // write. The next command reads the word back.
+    commit_set(16'h0000, 12'h400, 1'b0);
+    wait_core_ready();
+    access_near_sync = 1'b1;
+    for (int offset = -4; offset < 24; offset++) begin
+      bank_index = (5 * ((offset + 4) / 2)) % LANE_COUNT;
+      first_write = (offset + 4) % 2 == 0;
+      if (first_write) begin
+        first_word = bank[bank_index][0];
+        first_word[13:0] = 14'(97 * offset + 1000);
+        acc_setup(bank_index, 0, first_word);
+      end else begin
+        ring_write(REG_ACC_ADDR, {4'h0, 4'(bank_index), 8'h00});
+      end
+      command_tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_ACC_CMD, {15'h0, first_write}), FRAME_BITS);
+      wait_frame_end(command_tag, end_cycle);
+      drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0, -1, -1, end_cycle + offset);
+      acc_wait(3'b010, 3'b111, "access around a row_sync");
+      if (!first_write) begin
+        ring_read(REG_ACC_DATA_LO, word[15:0]);
+        ring_read(REG_ACC_DATA_HI, word[31:16]);
+        if (word !== first_word)
+          report_error($sformatf("bank %0d word 0 read %08h after a write of %08h around a row_sync", bank_index, word,
+                                 first_word));
+      end
+    end
+    access_near_sync = 1'b0;
+    drain(40);
+    expect_status(16'h007F, 16'h0002, "after the accesses around row_sync");
   endtask
 
   // R3: long blanking with minimum lead, distinct gains in words 0 to 4
@@ -2055,7 +2362,7 @@ module cadc_tb;
     drain(30);
     acc_read(1, 1, word);
     acc_read(15, 0, word);
-    expect_status(16'h003F, 16'h0002, "after the long blanking");
+    expect_status(16'h007F, 16'h0002, "after the long blanking");
   endtask
 
   // Core reset released in one phase of a full-rate row (row B below). The
@@ -2089,6 +2396,8 @@ module cadc_tb;
     int early_before;
     longint hold_start;
     logic [15:0] status;
+    longint end_cycle;
+    int bank_index;
 
     start_up(16'h0180, 12'h3C0, 1'b1);
 
@@ -2110,7 +2419,7 @@ module cadc_tb;
     join
     acc_wait(3'b100, 3'b111, "access pending across a core reset");
     wait_core_ready();
-    expect_status(16'h003F, 16'h0006, "samples of the row cut by the core reset");
+    expect_status(16'h007F, 16'h0006, "samples of the row cut by the core reset");
     ring_write(REG_CLEAR, 16'h0004);
     ring_idle(8);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
@@ -2124,7 +2433,7 @@ module cadc_tb;
     for (int phase = 0; phase < 7; phase++) core_reset_in_phase(phase, 4);
     ring_write(REG_CLEAR, 16'h001C);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "after the resets in each phase and CLEAR");
+    expect_status(16'h007F, 16'h0002, "after the resets in each phase and CLEAR");
 
     // A bank command and a row_sync in the first cycle after rst_n rises
     early_before = flag_events[ST_EARLY_SAMPLE];
@@ -2146,10 +2455,10 @@ module cadc_tb;
 
     wait_core_ready();
     ring_idle(8);
-    expect_status(16'h003F, 16'h0006, "early_sample after the rows before core_ready");
+    expect_status(16'h007F, 16'h0006, "early_sample after the rows before core_ready");
     ring_write(REG_CLEAR, 16'h0004);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "after CLEAR");
+    expect_status(16'h007F, 16'h0002, "after CLEAR");
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
     drive_idle(MIN_BLANK_TAIL);
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
@@ -2163,7 +2472,7 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, 0, 1'b0);
     drive_idle(20);
     ring_idle(8);
-    expect_status(16'h003F, 16'h000E, "flags ahead of a long core reset");
+    expect_status(16'h007F, 16'h000E, "flags ahead of a long core reset");
 
     // A commit held behind a transfer in progress. The core takes no set while
     // rst_n is low, so the first commit stays in transfer and the second one
@@ -2179,10 +2488,10 @@ module cadc_tb;
         ring_write(REG_COMMIT, 16'h0001);
         ring_write(REG_BLACK, 16'h0280);
         ring_write(REG_COMMIT, 16'h0001);
-        expect_status(16'h003E, 16'h0020, "core flags and commit_busy while the core is held in reset");
+        expect_status(16'h007E, 16'h0020, "core flags and commit_busy while the core is held in reset");
         ring_write(REG_BLACK, 16'h01C0);
         ring_write(REG_DGAIN, 16'h0520);
-        expect_status(16'h003E, 16'h0020, "core flags and commit_busy before the release");
+        expect_status(16'h007E, 16'h0020, "core flags and commit_busy before the release");
         if (cycle >= hold_start + 4000) stimulus_error("core reset released before the held commit was set up");
       end
     join
@@ -2197,12 +2506,40 @@ module cadc_tb;
     // STATUS against the flags that the random samples after the release raised
     ring_idle(8);
     ring_read(REG_STATUS, status);
+
+    // rst_n in each core cycle around the acknowledge of a read, with the rows
+    // stopped. The read ends either with done and its word, or refused with
+    // ACC_DATA as the host wrote it. The model takes both and nothing else.
+    free_done = 0;
+    free_refused = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      bank_index = (5 * offset) % LANE_COUNT;
+      acc_write(bank_index, offset, {18'(5000 + 37 * offset), 14'(3 * offset + 1)});
+      ring_write(REG_ACC_DATA_LO, 16'hA500 + 16'(offset));
+      ring_write(REG_ACC_DATA_HI, 16'h5A5A);
+      command_tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_ACC_CMD, 16'h0000), FRAME_BITS);
+      wait_frame_end(command_tag, end_cycle);
+      release_cycle = end_cycle + offset + 4;
+      schedule_core_reset(end_cycle + offset, release_cycle);
+      wait_core_reset_done();
+      acc_wait(3'b000, 3'b000, "read across a core reset");
+      ring_read(REG_ACC_DATA_LO, status);
+      ring_read(REG_ACC_DATA_HI, status);
+      if (cycle < release_cycle + INIT_CYCLES) wait_cycle(release_cycle + INIT_CYCLES);
+      wait_core_ready();
+    end
+    $display("core_reset: reads across a core reset, %0d done and %0d refused", free_done, free_refused);
+    if (free_done == 0 || free_refused == 0) stimulus_error("the core resets never crossed the read's acknowledge");
   endtask
 
   // R4: ring reset alone, rows running throughout
   task automatic test_ring_reset();
     logic [31:0] word;
     logic [15:0] black;
+    logic [31:0] old_word;
+    bit old_write;
+    bit new_write;
+    int rows_before;
 
     start_up(16'h0150, 12'h3A0, 1'b0);
     stream_stop = 1'b0;
@@ -2220,7 +2557,7 @@ module cadc_tb;
         expect_register(REG_BLACK, 16'hFFFF, 16'h0210, "BLACK written in the first cycle after release");
         expect_register(REG_ERROR_COUNT, 16'hFFFF, 16'h0000, "ERROR_COUNT after a ring reset");
         expect_register(REG_ACC_STATUS, 16'hFFFF, 16'h0000, "ACC_STATUS after a ring reset");
-        expect_status(16'h0023, 16'h0002, "after a ring reset");
+        expect_status(16'h0063, 16'h0002, "after a ring reset");
         ring_write(REG_COMMIT, 16'h0001);
 
         // In each cycle of a set transfer, from inside the commit frame on.
@@ -2251,7 +2588,44 @@ module cadc_tb;
     join
     drain(40);
     acc_read(9, 200, word);
-    expect_status(16'h003F, 16'h0002, "after the ring resets");
+    expect_status(16'h007F, 16'h0002, "after the ring resets");
+
+    // A ring reset while the core holds an access that waits for the end of
+    // its row, and ACC_CMD as the first frame after the release. ACC_ADDR and
+    // ACC_DATA are 0 then, so the new access goes to bank 0 word 0. The core
+    // must finish the old access first: a new read sees an old write to that
+    // word, a new write lands after it, and a new read never gets the word
+    // of an old read of bank 9.
+    for (int round = 0; round < 4; round++) begin
+      old_write = round % 2 == 0;
+      new_write = round >= 2;
+      old_word = {18'(7000 + 300 * round), 14'(11 + round)};
+      if (old_write) acc_setup(0, 0, old_word);
+      else ring_write(REG_ACC_ADDR, {4'h0, 4'd9, 8'd200});
+      rows_before = rows_driven;
+      fork
+        begin
+          drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+          drive_idle(400);
+        end
+        begin
+          while (rows_driven == rows_before) @(negedge clk);
+          ring_write_ending_near(REG_ACC_CMD, {15'h0, old_write}, last_row_sync_driven + 100);
+          ring_idle(10);
+          void'(ring_push(JOB_RESET, '0, 4));
+          ring_write(REG_ACC_CMD, {15'h0, new_write});
+          acc_wait(3'b010, 3'b111, "first command after a ring reset");
+          ring_read(REG_ACC_DATA_LO, word[15:0]);
+          ring_read(REG_ACC_DATA_HI, word[31:16]);
+          if (!new_write && old_write && word !== old_word)
+            report_error($sformatf("read after a ring reset returned %08h, not the held write %08h", word, old_word));
+        end
+      join
+      acc_read(0, 0, word);
+      if (new_write && word !== 32'h0)
+        report_error($sformatf("write after a ring reset lost: bank 0 word 0 is %08h", word));
+    end
+    expect_status(16'h007F, 16'h0002, "after the accesses held across ring resets");
   endtask
 
   // Both resets together at their least length after random traffic
@@ -2281,7 +2655,7 @@ module cadc_tb;
       ring_write(REG_BLACK, 16'h0100 + 16'h0100 * round);
       ring_write(REG_COMMIT, 16'h0001);
       wait_core_ready();
-      expect_status(16'h003F, 16'h0002, "after both resets");
+      expect_status(16'h007F, 16'h0002, "after both resets");
       expect_register(REG_ID, 16'hFFFF, 16'hCADC, "ID after both resets");
       expect_register(REG_ERROR_COUNT, 16'hFFFF, 16'h0000, "ERROR_COUNT after both resets");
       drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
@@ -2320,7 +2694,7 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD + 2, ROW_SAMPLES, 1'b0, 100, 511);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "after legal rows with gaps");
+    expect_status(16'h007F, 16'h0002, "after legal rows with gaps");
 
     // The gap ahead of signal sample 301 keeps the term of group 150 waiting
     // one cycle longer in every lane, so read its accumulators back.
@@ -2337,10 +2711,10 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h000A, "short row");
+    expect_status(16'h007F, 16'h000A, "short row");
     ring_write(REG_CLEAR, 16'h0008);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "short row cleared");
+    expect_status(16'h007F, 16'h0002, "short row cleared");
 
     // Long row
     drive_row(SCENE_LIT, MIN_LEAD, 520, 1'b0);
@@ -2348,7 +2722,7 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0012, "long row");
+    expect_status(16'h007F, 16'h0012, "long row");
 
     // Too little lead: two samples dropped, then a full row
     drive_row(SCENE_LIT, MIN_LEAD - 2 * SAMPLE_SPACING, ROW_SAMPLES + 2, 1'b0);
@@ -2358,10 +2732,10 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h001E, "early samples");
+    expect_status(16'h007F, 16'h001E, "early samples");
     ring_write(REG_CLEAR, 16'h001C);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "flags cleared");
+    expect_status(16'h007F, 16'h0002, "flags cleared");
 
     // A row_sync one cycle after a short row's last sample. The commit of a
     // new set lands inside the short row, which keeps the old set up to its
@@ -2377,7 +2751,7 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h000A, "short and empty rows");
+    expect_status(16'h007F, 16'h000A, "short and empty rows");
     acc_read(6, 150, word);
 
     // Flag events near a clear. Each step has one early sample, offset cycles
@@ -2406,15 +2780,111 @@ module cadc_tb;
     drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
     drive_idle(MIN_BLANK_TAIL);
     ring_idle(8);
-    expect_status(16'h003F, 16'h000A, "after the sweep around CLEAR");
+    expect_status(16'h007F, 16'h000A, "after the sweep around CLEAR");
+    ring_write(REG_CLEAR, 16'h001C);
+    ring_idle(8);
+
+    // Valid cycles back to back. At two lanes the later one is dropped and
+    // raises back_to_back, and the row goes on as if it had not come. First
+    // an extra cycle of random data after reset sample 100 and after signal
+    // sample 301 of a whole row.
+    row_extras[100] = 1;
+    row_extras[301] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    ring_read(REG_STATUS, status);
+    if (status[ST_BACK_TO_BACK]) lanes_seen("back-to-back valid cycles", 1, 3);
+    else lanes_seen("back-to-back valid cycles", 4, 4);
+    expect_status(16'h007F, TILE_LANES == 2 ? 16'h0042 : 16'h0012, "extra valid cycles in a whole row");
+    for (int bank_index = 0; bank_index < LANE_COUNT; bank_index += 5) begin
+      acc_read(bank_index, 50, word);
+      acc_read(bank_index, 150, word);
+    end
+    ring_write(REG_CLEAR, 16'h0050);
+    ring_idle(8);
+    expect_status(16'h007F, 16'h0002, "back_to_back cleared");
+
+    // The signal samples of group 40 in the cycle after its reset samples.
+    // From there the row pairs samples one place out of step and ends short.
+    row_spacing[81] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h007F, TILE_LANES == 2 ? 16'h004A : 16'h0002, "signal samples right after their reset samples");
+    for (int bank_index = 3; bank_index < LANE_COUNT; bank_index += 6) begin
+      acc_read(bank_index, 40, word);
+      acc_read(bank_index, 41, word);
+      acc_read(bank_index, 255, word);
+    end
+
+    // 64 samples in consecutive cycles, every second one dropped, and as many
+    // samples more at the end, so the row takes 512
+    ring_write(REG_CLEAR, 16'h004C);
+    for (int k = 201; k < 265; k++) row_spacing[k] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES + 32, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h007F, TILE_LANES == 2 ? 16'h0042 : 16'h0012, "a stretch of consecutive valid cycles");
+    acc_read(7, 100, word);
+    acc_read(12, 117, word);
+    acc_read(2, 132, word);
+
+    // At the row's 512th sample. A cycle right after the 512th taken sample
+    // breaks the sample count first and raises long_row alone. A 512th
+    // sample right after the 511th is dropped, and the row ends short.
+    ring_write(REG_CLEAR, 16'h0050);
+    row_extras[ROW_SAMPLES - 1] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h007F, 16'h0012, "a valid cycle right after the 512th sample");
+    ring_write(REG_CLEAR, 16'h0010);
+    row_spacing[ROW_SAMPLES - 1] = 1;
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h007F, TILE_LANES == 2 ? 16'h004A : 16'h0002, "the 512th sample right after the 511th");
+    acc_read(9, 255, word);
+    ring_write(REG_CLEAR, 16'h005C);
+    ring_idle(8);
+
+    // back_to_back events near a CLEAR of bit 6, as for early_sample above.
+    // Each row has a reset sample and a signal sample right after it.
+    first_kept = 1000;
+    foreach (clear_offsets[i]) begin
+      clear_tag = ring_push(JOB_FRAME, make_frame(OP_WRITE, REG_CLEAR, 16'h0040), FRAME_BITS);
+      wait_frame_end(clear_tag, end_cycle);
+      row_spacing[1] = 1;
+      drive_row(SCENE_LIT, MIN_LEAD, 2, 1'b0, -1, -1, end_cycle + clear_offsets[i] - MIN_LEAD - 1);
+      ring_read(REG_STATUS, status);
+      if (status[ST_BACK_TO_BACK] && clear_offsets[i] < first_kept) first_kept = clear_offsets[i];
+      if (TILE_LANES == 2) begin
+        if (clear_offsets[i] < 0 && status[ST_BACK_TO_BACK])
+          report_error($sformatf("back_to_back %0d cycles before the end of CLEAR survived it", -clear_offsets[i]));
+        if (clear_offsets[i] * clk_period > 6.0 * ring_period + clk_period && !status[ST_BACK_TO_BACK])
+          report_error($sformatf("back_to_back %0d cycles after the end of CLEAR was lost", clear_offsets[i]));
+      end
+    end
+    $display("rows: back_to_back kept from %0d cycles after the end of CLEAR on", first_kept);
+    ring_write(REG_CLEAR, 16'h005C);
+    ring_idle(8);
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b0);
+    drive_idle(MIN_BLANK_TAIL);
+    ring_idle(8);
+    expect_status(16'h007F, 16'h000A, "after the sweep of back_to_back around CLEAR");
 
     // A core reset clears the core's flags. Samples after a release in mid-row
     // raise early_sample, and the release after the row's last sample leaves none.
     core_reset_in_phase(2, 4);
-    expect_status(16'h003F, 16'h0006, "after a core reset in mid-row");
+    expect_status(16'h007F, 16'h0006, "after a core reset in mid-row");
     core_reset_in_phase(5, 6);
     ring_idle(8);
-    expect_status(16'h003F, 16'h0002, "after a core reset released after the row");
+    expect_status(16'h007F, 16'h0002, "after a core reset released after the row");
   endtask
 
   task automatic test_ring_errors();
@@ -2531,10 +3001,11 @@ module cadc_tb;
     end
   end
 
-  // Saturation and rounding. Every reset sample sits at 2000 (125 residue
-  // LSBs) with a gain of 4096, so the lane's reference m stays there. Word 1
-  // of lanes 0 to 5 starts near a limit, and its reset sample is 320 above or
-  // below the reference, which gives a term of +127 or -127 in every row.
+  // Saturation and rounding. Reset samples sit at 2000 (125 residue LSBs)
+  // with a gain of 4096, so each slot's reference m settles there. Word 1 of
+  // lanes 0 to 5 starts near a limit. Its reset sample sits 320 below the
+  // reference with the dither opposite to bit 0 of the accumulator, so the
+  // term counts, and that dither gives its sign.
   function automatic logic [16:0] reset_at(longint level, longint gain, bit dither);
     longint residue;
     residue = (level + (dither ? gain >>> 2 : -(gain >>> 2))) / 16;
@@ -2544,7 +3015,6 @@ module cadc_tb;
   task automatic test_saturation();
     logic [31:0] word;
     logic [31:0] start_words [6];
-    int term_sign [6] = '{1, -1, -1, 1, -1, 1};
 
     start_up(16'h0000, 12'h400, 1'b1);
 
@@ -2554,13 +3024,13 @@ module cadc_tb;
         craft_sample[1][lane][group] = convert(2000 + 100000 + 64 * group + 512 * lane, 4096, group % 2);
       end
 
-    // Gains of 262143 and 0 keep the reset value far from the reference
+    // Gains of 262143 and 0 keep the reset value far from the reference.
+    // Lanes 0 and 1 saturate the accumulator, 2 and 3 the gain at the step,
+    // and 4 and 5 step away from a gain limit.
     start_words = '{{18'd4096, 14'sd8191}, {18'd4096, -14'sd8192}, {18'd262143, 14'sd8000}, {18'd0, -14'sd8000},
-                    {18'd262143, -14'sd5}, {18'd0, 14'sd7}};
+                    {18'd262143, -14'sd6}, {18'd0, 14'sd7}};
     for (int lane = 0; lane < 6; lane++)
-      craft_sample[0][lane][1] = reset_at(2000 + 320 * term_sign[lane], 4096, 1'b1);
-    craft_sample[0][3][1] = reset_at(2320, 0, 1'b1);
-    craft_sample[0][5][1] = reset_at(2320, 0, 1'b1);
+      craft_sample[0][lane][1] = reset_at(2000 - 320, start_words[lane][31:14] == 0 ? 0 : 4096, !start_words[lane][0]);
 
     // Pixel saturation: full coarse range at the largest gain, and signal below reset
     craft_sample[1][8][5] = {1'b0, 9'd511, 7'd127};
@@ -2664,7 +3134,7 @@ module cadc_tb;
     gap_cycles = 1;
     blank_mode = BLANK_REAL;
     drain(30);
-    acc_read(0, 1, word);
+    for (int bank_index = 0; bank_index < LANE_COUNT; bank_index++) acc_read(bank_index, 1, word);
     acc_read(9, 2, word);
 
     // Carry into bit 14 of q from its lowest bits
@@ -2717,7 +3187,7 @@ module cadc_tb;
     for (int lane = 0; lane < LANE_COUNT; lane++)
       lane_delta[lane] = (random32() % 2 ? 1 : -1) * random_range(160, 320);
     foreach (gain_steps[lane, group]) gain_steps[lane][group] = 0;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < FLAG_BITS; i++) begin
       flag_value[i] = 1'b0;
       flag_known[i] = 1'b1;
       flag_settle[i] = 0;
@@ -2745,8 +3215,11 @@ module cadc_tb;
 
     case (test_name)
       "workload": watchdog_ns = 1500000;
-      "config", "access", "core_reset": watchdog_ns = 600000;
-      "rows": watchdog_ns = 800000;
+      "config": watchdog_ns = 600000;
+      "access": watchdog_ns = 4000000;
+      "saturation": watchdog_ns = 1000000;
+      "core_reset": watchdog_ns = 2500000;
+      "rows": watchdog_ns = 1500000;
       "ring_errors": watchdog_ns = 4500000;
       default: watchdog_ns = 400000;
     endcase

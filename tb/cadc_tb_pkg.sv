@@ -75,6 +75,11 @@ package cadc_tb_pkg;
   localparam int ST_SHORT_ROW = 3;
   localparam int ST_LONG_ROW = 4;
   localparam int ST_COMMIT_BUSY = 5;
+  localparam int ST_BACK_TO_BACK = 6;
+  localparam int FLAG_BITS = 7;
+
+  // The core's sticky flags, which CLEAR clears by the same bit number
+  localparam logic [FLAG_BITS-1:0] CORE_FLAGS = 7'b1011100;
 
   // ACC_STATUS bits
   localparam int ACC_BUSY = 0;

@@ -11,6 +11,9 @@ which were fixed in the specification before the RTL was written. A third
 reading covered the sections that changed while the design was built
 (calibration, pipeline, two-lane form, floorplan, tile budgets), against
 the requirements alone, with a behavioural model of the calibration rule.
+A fourth reading covered the changes after the first RTL freeze (read
+stages of ring accesses, calibration rule, back-to-back drop, hop budgets),
+again against the requirements and the specification alone.
 
 Bench runs are named by their ``+test=`` argument. "Sign-off" means
 ``signoff run`` on the level named.
@@ -234,3 +237,77 @@ Third review
        minimums that hold the data past the next tile's edge.
      - Top clock check (tile pins' spread), tile sign-off port budgets, top
        sign-off hold and setup on the hops
+
+Fourth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - A ring reset while the core holds an access that waits for blanking,
+       then a command in the first frame after release: by the documents
+       alone, the held access's acknowledge could answer the new request.
+     - high
+     - The RTL already finishes a withdrawn access without an acknowledge
+       and takes a new request only after it. The interface now says so.
+     - ``ring_reset`` (four old and new pairs)
+   * - U2
+     - A command accepted while the old acknowledge is still high could
+       complete at once and return the old word.
+     - high
+     - The request already waits for the synchronized acknowledge to fall.
+       The interface now says so.
+     - ``access`` (second command at each ring edge around ``done``)
+   * - U3
+     - A core reset after the acknowledge rose but before the ring saw it:
+       the interface said refused, the mechanism can give done.
+     - medium
+     - The interface states that the order is free.
+     - ``core_reset`` (``rst_n`` at 40 cycles around an acknowledge)
+   * - U4
+     - The plan's flush at ``row_sync`` read as dropping an access read in
+       flight.
+     - medium
+     - The RTL completes every served access. The interface says a
+       ``row_sync`` never drops one.
+     - ``access`` (``row_sync`` at 28 offsets around a serve)
+   * - U5
+     - The plan named three crossing flags where there are four.
+     - low
+     - Text fixed.
+     - Sign-off ``crossings``
+   * - U6
+     - At the accumulator's clamp, bit 0 no longer records the dither.
+     - low
+     - The plan states the exception. The model and the RTL agree on it.
+     - ``saturation``
+   * - U7
+     - A word that misses its step row keeps its sum for 64 more rows.
+     - low
+     - The plan states it. Saturation is handled.
+     - ``saturation``
+   * - U8
+     - At two lanes the start of ``m`` was given per lane, not per slot.
+     - low
+     - Text fixed. The RTL keeps one reference per slot.
+     - ``model`` (first rows after reset)
+   * - U9
+     - The freeze note and the clamp limits were misstated (-512 to +504).
+     - low
+     - Text fixed.
+     - None needed
+   * - U10
+     - The read stages add 33 nets a tile to the channel past the lower
+       SRAM row, which the floorplan count left out.
+     - low
+     - The plan counts about 223 nets against about 139 tracks on each of
+       Metal2 and Metal4.
+     - Top global route (no overflow)
+

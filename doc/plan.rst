@@ -542,31 +542,28 @@ design review page.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit ``bb78d2b``, the last that changed
-``rtl/``. Both levels were taken to GDS and through sign-off on it. From
-here on, an RTL change needs a reason from a report, a review or a failing
-test, and it gets the same review as the plan. Two such reasons are open.
-The top's sign-off misses setup by 1.08 ns at the ring core's read-data
-register, behind the 16-to-1 select of the bank read data, which a register
-stage in front of the select would cut (run record "Second full pass of the
-top"). The third review's findings T1, T2 and T6 (design review table) are
-the other.
+The RTL was first frozen at commit ``bb78d2b``, after both levels had been
+taken to GDS and through sign-off on it. From then on an RTL change needs a
+reason from a report, a review or a failing test, and it gets the same
+review as the plan. Three changes were made on such reasons, and the RTL is
+frozen again at commit ``ca25cf6``, the last that changed ``rtl/``.
 
-The RTL has been changed for the first reason. The word of a ring access
-now passes one register above each tile on its way west, because the
-top's sign-off missed setup by 1.082 ns on 34 endpoints into the ring
-core's read-data register through the 16-to-1 select (run record "Second
-full pass of the top"). The change has not yet been taken through layout
-and sign-off.
+* The word of a ring access passes one register above each tile on its way
+  west, because the top's sign-off missed setup by 1.082 ns on 34 endpoints
+  into the ring core's read-data register through the 16-to-1 select (run
+  record "Second full pass of the top").
+* The calibration rule changed for findings T1 and T2 of the third review
+  (design review table). For T1, a 3 LSB rms offset of the reset level left
+  about 5% of the columns more than 12 LSB off after 6,400 rows, and the
+  wider term planned in the review still left 3 to 6% in the model, so the
+  accumulator now counts only terms of alternating dither. For T2, one
+  column a coarse step above its neighbours moved ``m`` by 256 counts, so
+  ``m`` now moves by the clamped deviation, at most 32 counts a sample.
+* At two lanes the take rule drops a valid cycle that follows a taken one
+  and raises ``back_to_back``, and the lane's term bypass is built at four
+  lanes only. The tile's mutant draw had left two bits of that bypass
+  alive, which only this forbidden input reaches, and the interface gave no
+  outcome for it.
 
-The calibration rule has been changed for findings T1 and T2 of the third
-review (design review table). For T1, a 3 LSB rms offset of the reset level
-left about 5% of the columns more than 12 LSB off after 6,400 rows, and the
-wider term planned in the review still left 3 to 6% in the model, so the
-accumulator now counts only terms of alternating dither. For T2, one column
-a coarse step above its neighbours moved ``m`` by 256 counts, so ``m`` now
-moves by the clamped deviation, at most 32 counts a sample. At two lanes the take rule now drops a valid
-cycle that follows a taken one and raises ``back_to_back``, and the lane's
-term bypass is built at four lanes only. The tile's mutant draw left two bits
-of that bypass alive that only this forbidden input reaches, and the
-interface gave no outcome for it.
+The fourth review covered these changes and the hop budgets (design review
+table, U1 to U10).

@@ -136,6 +136,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - 1 so far (deck not ended)
      - 2,849 mm of wire at global route
+   * - Tile third pass (sign-off run ``tile_s8_record``)
+     - tile
+     - sign-off
+     - +0.142
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 255,957 um2 of cells, 900.48 x 400.68 um
 
 Records
 -------
@@ -149,6 +158,8 @@ Records
 * Top clock trees by strip
 * First full pass of the top
 * Second full pass of the top
+* Tile views behind the top's clock buffers, and routing on the routed tile
+* Third pass of the tile: signed off
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

@@ -25,3 +25,13 @@ set_input_delay -clock clk 0.0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 7.142 -from [get_ports scan_en]
 # Its hold is that of a static pin.
 set_false_path -hold -from [get_ports scan_en]
+
+# Crossings in shift
+# In shift the clock mux drives the core tree from ring_clk, so the paths between
+# the core and the ring registers are paths of one clock there, and sign-off times
+# their hold. Here they keep a hold check between clk and ring_clk, edge against
+# edge, so that repair pads them. Into the core the check gets 0.25 ns more, as
+# ring_clk reaches the mux that much later than clk does.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold -from [get_clocks ring_clk] -to [get_clocks clk] 0.3

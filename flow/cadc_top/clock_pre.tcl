@@ -14,7 +14,6 @@ set core_net [[$mux findITerm X] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 
 set ::cadc_clock_roots {}
-set ::cadc_clock_sinks {}
 foreach {domain net prefix} [list core $core_net clock ring $ring_net ring_clock] {
   set members {}
   foreach iterm [$net getITerms] {
@@ -27,7 +26,6 @@ foreach {domain net prefix} [list core $core_net clock ring $ring_net ring_clock
     set group_net [odb::dbNet_create $block ${prefix}_$group]
     $group_net setSigType CLOCK
     foreach iterm $iterms {
-      dict lappend ::cadc_clock_sinks ${prefix}_$group "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       $iterm disconnect
       $iterm connect $group_net
     }

@@ -85,4 +85,8 @@ export CAP_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+# The clock groups are balanced again on the global routes, so repair follows
+# that and the antenna diodes, in the hook after global routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,4 +1,4 @@
-# Before global routing: layer adjustments and diodes at the gates the tiles drive
+# Before global routing: layer adjustments, drivers on scan_mode and diodes at the gates the tiles drive
 
 source $::env(CADC_HOME)/flow/common/route_layers.tcl
 
@@ -10,6 +10,9 @@ source $::env(CADC_HOME)/flow/common/route_layers.tcl
 set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.0
+
+source $::env(CADC_HOME)/flow/cadc_top/scan_mode.tcl
+scan_mode::drive
 
 source $::env(CADC_HOME)/flow/common/antenna_guard.tcl
 antenna::guard_block_loads cadc_tile

@@ -6,8 +6,9 @@ $(eval $(call level,cadc_top))
 cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
-cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/common/clock_delay.tcl flow/common/supplies.tcl
-cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl
+cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl
+cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl \
+  flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl
 
 cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts
 
@@ -112,28 +113,44 @@ cadc_top-scan-check-bad: cadc_top-gp
 	  echo "the chain report passed a broken chain"; false; \
 	else grep -E 'FLW-09(45|46|47|48|49)' $(cadc_top_LOGS)/scan_check_bad.log && echo "the chain report failed the broken chain, as it must"; fi
 
-# ECO stage: the last timing misses repaired on the base run's final layout, in
-# a run of its own (variant eco), which then makes its own report and GDS.
-cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/eco
-cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/eco/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/common/supplies.tcl
+# ECO stage: the clock groups trimmed and the last timing and electrical misses
+# repaired on a variant's routed layout, in a variant of its own (eco for base,
+# VARIANT_eco for the others), which then makes its own report and GDS.
+cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VARIANT)_eco)
+cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
+cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
+cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl \
+  flow/cadc_top/geometry.tcl flow/common/supplies.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
 	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) FLOW_VARIANT=eco \
-	NUM_CORES=$(NUM_CORES) CADC_HOME=$(CADC_HOME)
+	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) \
+	FLOW_VARIANT=$(cadc_top_ECO_VARIANT) NUM_CORES=$(NUM_CORES) CADC_HOME=$(CADC_HOME)
 
-.PHONY: cadc_top-eco
+.PHONY: cadc_top-eco cadc_top-eco-run
 cadc_top-eco: cadc_top-finish
-	@mkdir -p $(dir $(cadc_top_ECO_STAMP)) $(cadc_top_ECO_RESULTS)
+	@mkdir -p $(dir $(cadc_top_ECO_STAMP))
 	@rc=0; $(call eco_stamp,check) || rc=$$?; \
 	if [ $$rc -eq 10 ]; then \
-	  start=$$(date +%s); \
-	  cp $(cadc_top_RESULTS)/6_final.odb $(cadc_top_ECO_RESULTS)/5_eco_in.odb && \
-	  cp $(cadc_top_RESULTS)/6_final.sdc $(cadc_top_ECO_RESULTS)/5_eco_in.sdc && \
-	  $(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco && \
-	  $(orfs_eco) do-6_final.sdc do-6_report do-gds && \
-	  $(call eco_stamp,commit) && \
-	  echo "cadc_top eco: done in $$(( $$(date +%s) - start )) s"; \
+	  $(MAKE) --no-print-directory cadc_top-eco-run && $(call eco_stamp,commit); \
 	else exit $$rc; fi
+
+# The ECO alone, on whatever routed layout the variant's results hold. It reads
+# the flow's constraints afresh, so that the port budgets follow the layout's
+# clock arrivals, and the log must end on FLW-0993, since the flow's run
+# target does not pass on the tool's exit code.
+cadc_top-eco-run:
+	@mkdir -p $(cadc_top_ECO_RESULTS) $(cadc_top_ECO_LOGS)
+	@start=$$(date +%s); \
+	rm -f $(addprefix $(cadc_top_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.gds) && \
+	cp $(cadc_top_RESULTS)/6_final.odb $(cadc_top_ECO_RESULTS)/5_eco_in.odb && \
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(CADC_HOME)/constraints/cadc_top.flow.sdc \
+	  > $(cadc_top_ECO_RESULTS)/5_eco_in.sdc && \
+	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null && \
+	grep -q "FLW-0993" $(cadc_top_ECO_LOGS)/5_eco.log && \
+	cp $(cadc_top_ECO_RESULTS)/6_1_fill.sdc $(cadc_top_ECO_RESULTS)/6_final.sdc && \
+	$(orfs_eco) do-6_report do-gds && \
+	echo "cadc_top eco: done in $$(( $$(date +%s) - start )) s" || \
+	{ tail -20 $(cadc_top_ECO_LOGS)/5_eco.log; echo "cadc_top eco: failed"; false; }

@@ -25,10 +25,11 @@ sed -i "s/state <= row_granted ? STATE_ROW : STATE_IDLE;/state <= state_t'(row_g
   "$out/rtl/cadc_feeder.sv"
 
 # Compile and run
+# The size package goes first, since other files read it.
 iverilog -g2012 -DFUNCTIONAL -s reset_check_tb -o "$out/reset_check.vvp" \
   checks/reset_check_tb.sv checks/cells/sg13g2_slgcp_1.v checks/cells/sg13g2_mux2_2.v \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$out"/rtl/*.sv > "$out/compile.log" 2>&1
+  "$out/rtl/cadc_size_pkg.sv" $(ls "$out"/rtl/*.sv | grep -v cadc_size_pkg.sv) > "$out/compile.log" 2>&1
 status=$?
 grep -v "sorry: constant selects" "$out/compile.log"
 [ $status -eq 0 ] || fail_to_run "iverilog stopped, see $out/compile.log"

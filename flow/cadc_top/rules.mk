@@ -7,7 +7,7 @@ cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
 cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl
-cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl \
+cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl
 
 cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts
@@ -120,8 +120,8 @@ cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VA
 cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl \
-  flow/cadc_top/geometry.tcl flow/common/supplies.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+  flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
 	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)

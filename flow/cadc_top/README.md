@@ -38,32 +38,78 @@ south face of every SRAM.
 
 ## Clock tree
 
-The tree is built by `clock_pre.tcl` (before `clock_tree_synthesis`) and
-`clock.tcl` (after it).
+The tree is built by strip (`clock_groups.tcl`). `clock_pre.tcl` puts every
+sink of `clk` and `ring_clk` into a group by the strip it sits in, behind a root
+buffer of its own, and the tree builder works below the roots only. Buffers
+stand 200 um apart, and the tree must see the macros: built across them, its
+branches over the SRAMs took detours of millimetres in global routing.
 
-* The tiles' clock pins are sinks of their own macro tree. Their Liberty gives
-  a `max_clock_tree_path` of 0.89 to 1.11 ns at slow, so the tree brings them
-  in that much ahead of the top's registers.
-* The SRAM clock pins are held off the tree. Afterwards each tile's four banks
-  hang on the net of that tile's clock pin through one `sg13g2_buf_8` in
-  strip A above the middle channel.
-* The ring registers and the tiles' `ring_clk` pins move behind a buffer of
-  their own (`ring_clock_root`), while the clock mux keeps the port. After the
-  tree, delay cells go ahead of that buffer until the ring registers' mean
-  arrival is within half a delay cell (0.32 ns) of the core registers' at slow.
-  In shift the core tree runs from `ring_clk` through the mux, so this keeps the
-  crossings between the two domains free of hold misses in both modes.
-* Buffers stand 200 um apart, which gave 4.4 ns of insertion at slow against
-  4.8 ns with 100 um. The tree must see the macros. Built across them
-  (`-no_obstruction_aware`), it looked better once legalization had moved its
-  buffers off the SRAMs (core registers 4.07 to 4.54 ns), but its branches over
-  the SRAMs took detours of millimetres in global routing, and the registers
-  then spread from 4.1 to 8.9 ns.
+After the tree (`clock.tcl`) each tile's `clk` and `ring_clk` pin gets a buffer
+of its own just west of the pin (`u_tileN_clk_driver`, `sg13g2_buf_16`, and
+`u_tileN_ring_clk_driver`, `sg13g2_buf_8`), so the edge at the pin is the one
+the tile's views are characterized with. Before, a leaf of the tree drove the
+pin over up to 30 um, and behind that slow edge the tile's latency was 1.26 ns
+against the 1.0 ns of its view. Delay cells then bring the four pins of each
+kind to the latest of them.
 
-The port budgets count from the registers' mean arrival once the tree is
-built. The flow's constraints time `scan_en` from the clock edge instead, with
-a bound of one period and no hold, because counted from a mean arrival of
-4.3 ns the bound left its tree 2.8 ns and repair went after a static pin.
+Then the groups are balanced (`clock_balance.tcl`). Every group has a chain of
+delay cells between the shared net from the clock mux (or the `ring_clk` port)
+and its root. All core registers meet one arrival, so the groups of the tiles'
+pins and of both SRAM rows aim that much earlier by the tile's latency from its
+slow view. The ring groups aim halfway between the core registers' arrival in
+func and in shift, where `ring_clk` reaches them through the mux. The chain's
+top cell stays where it is, and cells are added and taken out below it, since
+every change on the shared net moved all the groups.
+
+The balance is struck three times, each time on better parasitics:
+
+| Stage | Parasitics | What changes |
+|---|---|---|
+| clock tree | placement estimate | cells added |
+| global routing (`route_repair.tcl`) | global routes | cells added, taken out or resized |
+| ECO (`eco.tcl`) | extracted | cells resized, added only where a chain is short |
+
+The placement estimate gives long clock wires about 0.7 ns more than the routed
+layout, while a group made of delay cells keeps its arrival, so a balance struck
+only at the tree spread the core registers by 1.1 ns once routed.
+
+## Repair and routing
+
+At global routing the flow's own repair is off (`SKIP_INCREMENTAL_REPAIR`).
+`route_repair.tcl` balances the clocks first and then repairs design rules and
+timing, after the flow's antenna diodes are in, since diodes that came after
+the last repair left 25 pins over the slew limit. `route.tcl` puts a driver on
+`scan_mode` beside its port and one beside each tile's `scan_mode` pin. Case
+analysis holds that net in the flow, so neither port buffering nor repair
+touches it, and from the port's model driver it had 4.3 ns of slew.
+
+The flow's constraints (`constraints/cadc_top.flow.sdc`) keep the hold check
+between `clk` and `ring_clk`, edge against edge, with 0.3 ns more into the core.
+In shift the mux drives the core tree from `ring_clk`, so these crossings are
+paths of one clock, and repair pads them in both modes at once. The port budgets
+count from the registers' mean arrival once the tree is built. The flow's
+constraints time `scan_en` from the clock edge instead, with a bound of one
+period and no hold, because counted from a mean arrival of 4.3 ns the bound left
+its tree 2.8 ns and repair went after a static pin.
+
+## ECO
+
+`make cadc_top-eco` takes the variant's routed layout into a variant of its own
+(`eco` for `base`, `VARIANT_eco` otherwise) and runs `eco.tcl`. It reads the
+flow's constraints afresh and extracts parasitics at both corners as sign-off
+scales them. It levels the tile pins, trims the clock groups by resizing their
+delay cells and puts the `scan_mode` drivers in where they are missing.
+
+The router cannot read a routed database back in a new session: a turn next to
+a wire end with a zero extension, as it draws at every macro and die pin, comes
+back as a diagonal wire (DRT-1010). So the ECO clears every signal wire and
+routes the layout again along its global routes, then repairs slew,
+capacitance, setup and hold on that layout's extraction, and routes the nets it
+touched again in the same session, where the router reads its own wires without
+fault. Antenna repair and routing repeat until the rules hold. The flow then
+writes the final report and GDS of that variant. `make signoff` runs the ECO,
+and the top's sign-off and own checks read its results. `make cadc_top-eco-run`
+runs the ECO alone on whatever routed layout the variant holds.
 
 ## Results
 

@@ -100,16 +100,19 @@ flow's constraints afresh and extracts parasitics at both corners as sign-off
 scales them. It levels the tile pins, trims the clock groups by resizing their
 delay cells and puts the `scan_mode` drivers in where they are missing.
 
-The router cannot read a routed database back in a new session: a turn next to
-a wire end with a zero extension, as it draws at every macro and die pin, comes
-back as a diagonal wire (DRT-1010). So the ECO clears every signal wire and
-routes the layout again along its global routes, then repairs slew,
-capacitance, setup and hold on that layout's extraction, and routes the nets it
-touched again in the same session, where the router reads its own wires without
-fault. Antenna repair and routing repeat until the rules hold. The flow then
-writes the final report and GDS of that variant. `make signoff` runs the ECO,
-and the top's sign-off and own checks read its results. `make cadc_top-eco-run`
-runs the ECO alone on whatever routed layout the variant holds.
+The router stops with DRT-1010 on a routed database once `extract_parasitics`
+has run in the same session, because extraction rewrites each net's wire as one
+path and a jog next to a pin end then reads as a diagonal (record "Tile views
+behind the top's clock buffers, and routing on the routed tile"). The ECO
+therefore clears every signal wire and routes the layout again along its global
+routes, then repairs slew, capacitance, setup and hold on that layout's
+extraction and routes the nets it touched again. On the third layout this
+reroute left thousands of minimum-area shapes and its tie cells overlapped
+bank registers (record "Top closure flow"), so `make signoff` does not run the
+ECO yet and judges the base layout. Reading the extraction from a separate
+session and rerouting only the touched nets is the next attempt.
+`make cadc_top-eco-run` runs the ECO alone on whatever routed layout the
+variant holds.
 
 ## Results
 

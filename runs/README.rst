@@ -145,6 +145,24 @@ The record beside a row gives the cause and the fix.
      - 0
      - 0
      - 255,957 um2 of cells, 900.48 x 400.68 um
+   * - Top third layout (sign-off run ``top_s8``)
+     - top
+     - sign-off
+     - -1.218
+     - -51.9
+     - -0.240 (slow, both modes)
+     - 0
+     - deck not ended, no marker so far
+     - 22,191 routed signal nets
+   * - Top third layout after the ECO stage (``top_eco_s8``)
+     - top
+     - sign-off without DRC
+     - -1.141
+     - -2.98
+     - met
+     - 0
+     - 9,974 routing rule markers, 27 overlaps
+     - not used
 
 Records
 -------
@@ -160,6 +178,8 @@ Records
 * Second full pass of the top
 * Tile views behind the top's clock buffers, and routing on the routed tile
 * Third pass of the tile: signed off
+* Top closure flow: tile clock pins, two-mode hold, diodes and the ECO stage
+* Third layout of the top
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

@@ -15,104 +15,104 @@ full scan.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS and have been through a full
-`signoff run`, and the RTL is frozen (plan, "RTL freeze"). The tile passes
-every check of its sign-off but its own mutant draw (25 of 30 against a bar
-of 26), and its figures are recorded in `runs/signoff.csv`. The top's misses
-are listed below and in `signoff/pending`, each with its figure. The tile's
-figures come from its layout built at commit `f492ab0`, the top's from its
-second layout built at `ab03a5c`, each with the run named in the table; the
-run table and its records are in `runs/`.
+Not signed off. The tile is: its third-pass layout gives SIGNOFF PASS, and
+its figures are recorded in `runs/signoff.csv` (sign-off run
+`tile_s8_record`). The top's third layout misses the items below, each in
+`signoff/pending` with its figure. The RTL is frozen at `ca25cf6` after three
+changes made on reasons from reports and reviews (plan, "RTL freeze"). The
+tile's layout was built from the RTL and flow of `54c2391` (whose functional
+constraints still held `ring_out` to -1.1 ns, which the flow's own -1.2 ns
+overrides), and the top's third layout from the flow of `f7ebb9d`, with the
+run named in each row below. The run table and its records are in `runs/`.
 
 Closed:
 
-- the plan, which is the specification with its floorplan and clocking,
-  the interface, the design review table and the integration notes (all in
-  `doc/`);
-- reference model with its tests and the bench's generated cases;
-- RTL of both levels, built with two lanes a tile as the first synthesis
-  decided, frozen at `bb78d2b`;
-- self-checking bench, 11 runs, mutants 27 of 30 and 16 of 20 at the top,
-  lines 98.7% and branches 96.8% at the top (97.8% and 92.2% at the tile),
-  with coverage in the landing check;
-- the tile: routed with no violation, DRC and LVS clean, timing met in both
-  modes at every corner, power 28.1 mW, drop 0.11%; its LEF and Liberty at
-  slow, typical and fast, one corner a session;
-- the top: clock trees by strip balanced to one arrival, SRAM interface
-  registers placed under their pins, routed with no violation, GDS, LVS
-  clean;
-- the own checks (reset X, scan flush, floorplan, channels, clock trees of
-  both levels, hold buffers, TopMetal2 spacing, flat timing, the tile model
-  against flat timing), each seen to fail on a bad input, and `make signoff`.
+- the plan, the interface, the design review table with four reviews and
+  the integration notes (all in `doc/`);
+- the reference model with its tests, among them the calibration's
+  convergence with column offsets and with an outlier column, and the
+  bench's generated cases;
+- RTL of both levels at two lanes, the lane count taken from one size
+  package by the RTL, both flows and the bench (`FIGURE lanes 2`);
+- the self-checking bench, 11 runs: coverage 99.7% of lines and 99.4% of
+  branches at the top (100% and 99.2% at the tile), mutants 28 of 30 and
+  19 of 20 at the top, 27 of 30 and 18 of 20 at the tile, both levels'
+  mutants in the landing check;
+- the tile: SIGNOFF PASS with setup +0.142 ns and hold +0.081 ns, its views
+  at slow, typical and fast written one corner a session behind the edge
+  of the top's pin buffers;
+- the top's third layout: routed with no violation and no overflow, LVS
+  clean, port skew met, the bank read-data select no longer in the setup
+  report;
+- the own checks that ran on the third layout each seen to fail on a bad
+  input, and `make signoff`.
 
 Open:
 
-- the top's setup at slow: -1.082 ns on 34 endpoints, all into the ring
-  core's read-data register through the 16-to-1 bank read-data select,
-  which crosses the die on weak gates (global routing showed it met, and
-  no repair runs after detailed routing);
-- the top's hold: -0.102 ns on the column-bus inputs in func and
-  -0.463 ns on six paths into the ring's synchronizers in shift;
-- the top's electrical limits: 25 pins over the slew limit (antenna diodes
-  on die-crossing nets) and 7 over the capacitance limit;
-- the top's port skew: two row-bus registers 0.76 ns after the mean,
-  against 0.5 ns;
-- the top's DRC: the second layout's deck had not ended when this landed,
-  and one of its parts that did found a Metal2 minimum-area shape at the
-  edge of a tile pin; the first layout's deck ran to its end with no
-  violation;
-- the top's clock skew over all core registers: 1.13 ns against 0.7 ns,
-  because the tiles' latency behind the slow edge at their pins is about
-  0.26 ns more than their view gives, and the groups were balanced before
-  routing; for the same reason the tile's Liberty view misses flat timing by
-  up to 0.29 ns (2,804 of 6,352 pin checks over 100 ps), and flat timing
-  itself misses (setup -0.497 ns, hold -0.524 ns);
-- the ECO stage: its script repairs a copy of the routed tile, but the
-  router then stops on wires of the routed database that it cannot read, so
-  no ECO has been applied;
-- the tile's own mutant draw: 25 of 30 against a bar of 26; the five
-  survivors change no output under any input the interface allows;
-- the top's sign-off record, which waits for its final layout, and the
-  three findings of the third design review (T1, T2, T6).
+- the top's setup at slow: -1.218 ns on 148 endpoints from the west strip
+  to the feeders across the die, because the west strip is clocked 0.9 ns
+  after strip A on the routed parasitics and hold delay cells sit at the
+  driver of the row-sync net;
+- the top's hold: -0.240 ns on six scan paths inside the ring core, in both
+  modes, and -0.113 ns at fast in shift into a ring synchronizer;
+- the top's electrical limits: 6 pins over the slew limit, 7 over the
+  capacitance limit and one over the fanout limit; one clock pin at 283 ps
+  of slew at typical against 150 ps;
+- the ECO stage: on the third layout it cleared hold and all but 7 setup
+  endpoints, but its full reroute left minimum-area shapes and overlapping
+  tie cells, so its layout is not used and `make signoff` does not run it;
+- the top's DRC: the third layout's deck had not ended when this landed
+  (no marker in the parts that had);
+- the top's clock check (skew 0.896 ns against 0.7 ns, tile clock pins
+  0.270 ns apart against 0.15 ns, SRAM pins up to 0.237 ns from their
+  tile's against 0.15 ns, ring 0.512 ns from the core mean in shift against
+  0.5 ns), flat timing (setup -0.898 ns, hold -0.296 ns) and the tile model
+  against flat timing (2,426 of 6,352 pin checks over 100 ps, worst
+  -0.581 ns, median +0.002 ns);
+- the top's sign-off record, the scan flush, layout checks and reset check
+  on the third layout, which were not run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.151 ns; top -1.082 ns | tile sign-off run 3; top sign-off run 2 |
-| Hold, slow and fast, both modes | at least 0 | tile +0.027 ns; top -0.102 ns in func, -0.463 ns in shift | as above |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top -1.218 ns | `tile_s8_record`; `top_s8` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top -0.240 ns | as above |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload, every sign-off run |
 | Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
-| Tile utilization at start | 62% | 61.8% | tile floorplan |
+| Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s8_record` |
+| Top outline | at most 3,745,000 um2 | 3,718,000 um2 (3,857.28 x 963.90 um) | top floorplan |
 | Clock insertion in the tile | at most 1.6 ns | 1.27 ns | `make clock-check-tile`, tile second pass |
-| Clock insertion from the clock port | at most 5.1 ns | 4.31 ns | `make clock-check-top`, top second pass |
-| Skew in the tile | at most 0.5 ns | 0.23 ns | `make clock-check-tile` |
-| Skew over all core registers | at most 0.7 ns | 1.13 ns | `make clock-check-top` |
-| Hold buffers | under 8% of tile cell area | none | `make hold-buffer-check` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check`, top second pass |
-| Static drop | 1% tile, 2% top | tile 0.11%, top 0.12% | tile sign-off run 3; top second pass |
-| Power, workload at 140 MHz | none | tile 28.1 mW, block 175.8 mW (typical) | as above |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check`, top second pass |
-| Tile model against flat timing | 100 ps at each boundary path | up to 0.291 ns | `make model-check`, top second pass |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC clean on the first layout, one M2.d shape found so far on the second | tile sign-off run 3; top sign-off run 2 |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 14,780 and 12,149 synthesized | sign-off size; `make count` |
+| Clock insertion from the clock port | at most 5.1 ns | 4.49 ns | `make clock-check-top`, top third layout |
+| Skew in the tile | at most 0.5 ns | 0.23 ns | `make clock-check-tile`, tile second pass |
+| Skew over all core registers | at most 0.7 ns | 0.896 ns | `make clock-check-top`, top third layout |
+| Port skew at port registers | 0.5 ns | met | `top_s8` |
+| Hold buffers | under 8% of tile cell area | none | `make hold-buffer-check`, tile second pass |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check`, top second layout |
+| Static drop | 1% tile, 2% top | tile and top pass | `tile_s8_record`; `top_s8` |
+| Power, workload at 140 MHz | none | tile 27.3 mW (typical) | `tile_s8_record` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check`, top second layout |
+| Tile model against flat timing | 100 ps at each boundary path | 2,426 of 6,352 over, worst 0.581 ns | `make model-check`, top third layout |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC deck not ended | `tile_s8_record`; `top_s8` |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s8_record` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles.
+and the model comparison expand the tiles. Rows that name an earlier layout
+were not run again on the third.
 
 ## Building and testing
 
 The test command is `make check`. CI runs it through `.ci/run` on a clean
 clone. It runs the model's tests, the reset check and its failing case,
-the bench with its coverage at both levels and its mutants at the top
+the bench with its coverage and mutants at both levels
 through `signoff`, the tile's flow to global placement with its constraint,
 supply and floorplan checks, and `signoff run --early` on the placed tile
 and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 8.5 minutes on a clean clone of `ad3ab9c` here |
+| `make check` | the landing check above, 13.6 minutes on a clean clone of `6a9b1f6` here |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

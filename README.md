@@ -113,7 +113,7 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 13.6 minutes on a clean clone of `6a9b1f6` here |
+| `make check` | the landing check above, 12.4 minutes on a clean clone of `384bfe9` here |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

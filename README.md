@@ -63,8 +63,9 @@ Open:
 - the ECO stage: on the third layout it cleared hold and all but 7 setup
   endpoints, but its full reroute left minimum-area shapes and overlapping
   tie cells, so its layout is not used and `make signoff` does not run it;
-- the top's DRC: the third layout's deck had not ended when this landed
-  (no marker in the parts that had);
+- the top's DRC: the third layout's deck had not ended when this landed;
+  eight of its nine parts ended with no marker, the longest after two
+  hours, and the last was still running after 2 hours 20 minutes;
 - the top's clock check (skew 0.896 ns against 0.7 ns, tile clock pins
   0.270 ns apart against 0.15 ns, SRAM pins up to 0.237 ns from their
   tile's against 0.15 ns, ring 0.512 ns from the core mean in shift against

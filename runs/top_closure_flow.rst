@@ -168,10 +168,93 @@ layout of the stage is not used. The base layout stays the best routed
 database, and ``make signoff`` judges it.
 
 
+ECO with its extraction apart
+-----------------------------
+
+Without an extraction in its session, the router read the second layout's
+routed database with no DRT-1010 (53 violations after one pass, as a plain
+``detailed_route`` on it). ``eco_extract.tcl`` now extracts the ECO's input
+in a session of its own, and ``eco.tcl`` reads those files and routes only
+the nets that it touched. On the copy of the second layout (``r0``, 6
+threads) the stage took 17 minutes with its report and GDS::
+
+   [INFO FLW-0991] ECO: 406 new or resized cells, 1276 nets to route again.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table:: Second layout and its ECO with the extraction apart (flow constraints, sign-off's scaling)
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - ECO, wire-load models
+     - ECO, placement estimate
+   * - setup, slow
+     - -1.083 ns, TNS -19.9 ns
+     - -1.239 ns, TNS -33.6 ns
+     - -1.298 ns, TNS -18.3 ns
+   * - hold, func and the crossings of shift
+     - -0.667 ns
+     - +0.002 ns
+     - +0.006 ns
+   * - slew pins over
+     - 25, worst 4.42 ns
+     - 14, worst 3.53 ns
+     - 2 (one net), worst 2.69 ns
+   * - capacitance pins over
+     - 6, worst 432 fF
+     - 13, worst 540 fF
+     - 2, worst 330 fF
+   * - own clock check, core skew
+     - 1.132 ns
+     - 0.564 ns
+     - not run
+   * - tile ``clk`` pins, spread
+     - 0.14 ns
+     - 0.020 ns
+     - not run
+   * - SRAM pins after their tile's
+     - -0.48 to -0.24 ns
+     - +0.13 to +0.22 ns (+0.05 ns in the flow's view)
+     - +0.05 ns in the flow's view
+
+With the nets that repair changed read as wire-load models (EST-0027), repair
+put in long-wire buffers whose routed nets came out slow. Repair now takes a
+placement estimate for them (``est::set_parasitics_src placement``), and that
+run left one net over the slew limit and two pins over the capacitance limit.
+It took 44 minutes, most of it in three antenna rounds whose reroutes spent
+several passes on 30 shorts, and the third round's result was not checked
+again before the fill. The setup misses are the read-data and access paths
+that the RTL change takes out.
+
+The routed ``e1`` (31 minutes of routing, no violation) shows why the ECO's
+trim is needed. Its balance at global routing did not hold, since wires came
+out faster than their estimate and delay cells did not: the own clock check
+gave core skew 0.972 ns, the tile ``clk`` pins 0.270 ns apart and the ring
+0.552 ns from the core in shift, as on the third layout. The trim alone, run
+on its extraction without routing, brought the register groups to 3.97 to
+4.04 ns, the tile registers to 4.00 ns, the tile pins to within 0.08 ns, the
+SRAM pins to 0.04 ns after them and hold to -0.006 ns.
+
+M2.d at the east edge of ``u_tile0``
+------------------------------------
+
+The second layout's 0.2 x 0.57 um Metal2 shape at (1017.02, 285.45) is
+neither a tile pin nor the top's wire to one. It is a minimum-area patch that
+the tile's router drew on its net ``g_slot[3].u_queue/entry[19]`` at tile
+coordinates (898.94, 251.43), 1.3 um inside the east edge, under a Via1 and
+Via2 stack. With the vias' pads the polygon is 0.1459 um2 in the tile's GDS and
+in the top's merged GDS, over the rule's 0.144 um2. Sign-off checks the tile as
+a black box and keeps only its metal near the top's own shapes (the top runs
+Metal2 in the channel within 3 um of that edge). In the layout that its decks
+read, the patch stands without the via pads, at 0.114 um2, and
+no other tile shows the marker. The margin in the tile is 1.3%.
+
 What was not run
 ----------------
 
 DRC was not run on either database of the third layout to its end before
-this landed. The ECO script's last edits were not run. The flow's antenna
-repair after the ECO's reroute, and a repair after it, were not tried.
+this landed. Neither sign-off nor DRC ran on an ECO layout with the
+extraction apart, and the ECO did not run on ``e1``, which would have routed
+it a second time.
 

@@ -152,6 +152,8 @@ proc clock_groups::sta_pin { iterm } {
 # The groups as built by the clock hooks, found by their root buffers:
 # a list of dicts with name, root (dbInst), pins (timing pins of its sinks) and offset
 proc clock_groups::find { } {
+  # Arrivals are read off pins, which crashes before the timing graph exists.
+  sta::worst_slack_cmd max
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp {^(?:ring_)?clock_root_([a-z_]+)$} [$inst getName] -> group] } {

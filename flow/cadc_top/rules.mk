@@ -120,14 +120,14 @@ cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VA
 cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
 	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) \
-	FLOW_VARIANT=$(cadc_top_ECO_VARIANT) NUM_CORES=$(NUM_CORES) CADC_HOME=$(CADC_HOME)
+	FLOW_VARIANT=$(cadc_top_ECO_VARIANT) NUM_CORES=$(cadc_top_CORES) CADC_HOME=$(CADC_HOME)
 
 .PHONY: cadc_top-eco cadc_top-eco-run
 cadc_top-eco: cadc_top-finish
@@ -144,10 +144,12 @@ cadc_top-eco: cadc_top-finish
 cadc_top-eco-run:
 	@mkdir -p $(cadc_top_ECO_RESULTS) $(cadc_top_ECO_LOGS)
 	@start=$$(date +%s); \
-	rm -f $(addprefix $(cadc_top_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.gds) && \
+	rm -f $(addprefix $(cadc_top_ECO_RESULTS)/,5_eco_in_slow.spef 5_eco_in_fast.spef 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.gds) && \
 	cp $(cadc_top_RESULTS)/6_final.odb $(cadc_top_ECO_RESULTS)/5_eco_in.odb && \
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(CADC_HOME)/constraints/cadc_top.flow.sdc \
 	  > $(cadc_top_ECO_RESULTS)/5_eco_in.sdc && \
+	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract > /dev/null && \
+	test -s $(cadc_top_ECO_RESULTS)/5_eco_in_fast.spef && \
 	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null && \
 	grep -q "FLW-0993" $(cadc_top_ECO_LOGS)/5_eco.log && \
 	cp $(cadc_top_ECO_RESULTS)/6_1_fill.sdc $(cadc_top_ECO_RESULTS)/6_final.sdc && \

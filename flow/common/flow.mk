@@ -36,11 +36,16 @@ PREVIOUS_grt := cts
 PREVIOUS_route := grt
 PREVIOUS_finish := route
 
+# Threads of each level's flow. The detailed router's result depends on the
+# thread count, so it is fixed per level for the layouts to repeat.
+cadc_tile_CORES ?= 6
+cadc_top_CORES ?= 8
+
 # $(call orfs,LEVEL): the ORFS make command for the level in its variant
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CADC_HOME)/flow/common/dump.mk \
 	DESIGN_CONFIG=$(CADC_HOME)/flow/$(1)/config.mk \
 	WORK_HOME=$($(1)_WORK) FLOW_VARIANT=$($(1)_VARIANT) \
-	NUM_CORES=$(NUM_CORES) CADC_HOME=$(CADC_HOME)
+	NUM_CORES=$($(1)_CORES) CADC_HOME=$(CADC_HOME)
 
 # $(call stamp,check|commit,LEVEL,STAGE,PREVIOUS)
 stamp = $(STAMP) $(1) $($(2)_STAMPS)/$(3).sha256 --stage $(3) \

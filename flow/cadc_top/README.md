@@ -103,16 +103,22 @@ delay cells and puts the `scan_mode` drivers in where they are missing.
 The router stops with DRT-1010 on a routed database once `extract_parasitics`
 has run in the same session, because extraction rewrites each net's wire as one
 path and a jog next to a pin end then reads as a diagonal (record "Tile views
-behind the top's clock buffers, and routing on the routed tile"). The ECO
-therefore clears every signal wire and routes the layout again along its global
-routes, then repairs slew, capacitance, setup and hold on that layout's
-extraction and routes the nets it touched again. On the third layout this
-reroute left thousands of minimum-area shapes and its tie cells overlapped
-bank registers (record "Top closure flow"), so `make signoff` does not run the
-ECO yet and judges the base layout. Reading the extraction from a separate
-session and rerouting only the touched nets is the next attempt.
-`make cadc_top-eco-run` runs the ECO alone on whatever routed layout the
-variant holds.
+behind the top's clock buffers, and routing on the routed tile"). So
+`eco_extract.tcl` extracts the input in a session of its own, and `eco.tcl`
+reads those files, repairs, and routes again only the nets it touched, with the
+other wires kept. Repair takes a placement estimate for the nets it changes.
+The final extraction comes after the last routing.
+
+Hold delay cells that the flow put in on the clock balance of its estimates
+can sit at the driver of a die-crossing net, where they cost setup once the
+routed clocks differ. Those whose path misses setup become plain buffers
+before repair, and hold repair then pads the loads that need it.
+`remove_buffers` stops on GRT-0703 inside the incremental global route, so the
+cells are swapped rather than removed.
+
+The ECO's layout is the top's final one: `make signoff` runs the stage, and
+sign-off and the own checks judge its database. `make cadc_top-eco-run` runs
+the ECO alone on whatever routed layout the variant holds.
 
 ## Results
 

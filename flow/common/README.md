@@ -24,7 +24,9 @@ Each target needs the one above it. ORFS runs with `WORK_HOME=build/LEVEL`,
 so a level's files land in `build/LEVEL/{results,reports,logs,objects}/ihp-sg13g2/LEVEL/VARIANT/`.
 The variant is `LEVEL_VARIANT` (default `base`), and `config.mk` may switch on
 `FLOW_VARIANT`. The tile is built with two lanes, and its four-lane form is the variant `lanes4`, used only by `make count`.
-`NUM_CORES` defaults to 4 and is passed to every ORFS call.
+ORFS runs the tile with 6 threads and the top with 8 (`cadc_tile_CORES`,
+`cadc_top_CORES`), because the detailed router's result depends on the thread
+count. `NUM_CORES` (default 4) sets the threads of the other OpenROAD sessions.
 
 ## Stamps
 

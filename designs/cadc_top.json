@@ -66,7 +66,8 @@
       "+test=both_resets +seed=8",
       "+test=rows +seed=9",
       "+test=ring_errors +seed=10",
-      "+test=saturation +seed=11"
+      "+test=saturation +seed=11",
+      "+test=carry +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,7 +57,9 @@ First review
      - high
      - S0, the queue, its credits and the row bus run on the free-running
        clock. Only S1 to S6 are gated.
-     - ``long_blank`` and ``workload`` (minimum blanking)
+     - ``model`` (``row_blank`` high throughout, so the gates are closed
+       when every row's prefetch arrives), ``long_blank`` and ``rows``
+       (``row_blank`` random)
    * - R4
      - A core reset alone returns the core's set to defaults and nothing
        resends it. A ring reset during a transfer resets the held data
@@ -96,14 +98,17 @@ First review
      - medium
      - The top's ``ring_clk`` tree is built to the core registers' arrival
        in both modes.
-     - Sign-off of ``cadc_top`` (clocks, output hold) in func and shift
+     - Sign-off of ``cadc_top`` (``clocks``, and ``slack`` for the
+       ``ring_out`` hold) in func and shift
    * - R9
      - At 3,790 um the east tile touched the die edge, and 152 um above the
        SRAMs could not hold two feeder strips with keep-outs.
      - medium
      - Margins, an east strip, a south strip and strips A and B sized in
        the plan (Floorplan).
-     - Floorplan check in CI and the top's first global route
+     - The top's floorplan check (``make cadc_top-check-floorplan``, run by
+       ``make signoff``), sign-off of ``cadc_top`` (``macros``) and the top's
+       first global route
    * - R10
      - Choosing the lane count by cell count can pick 2 and miss the row
        time, and reading the locked cell figure as a plan made the tile
@@ -189,23 +194,30 @@ Third review
        still more than 12 LSB off after 6,400 rows in a model of one lane
        (worst 33 LSB, 131 pixel LSB at full coarse range).
      - high
-     - Open. A wider term (clamp to 511 and add ``e >> 2``) keeps 64 terms
-       inside 14 bits and is the planned fix, in the model, RTL and bench
-       together.
-     - Model convergence test, worst column (to be tightened)
+     - Fixed at the RTL freeze, in the model, RTL and bench together. The
+       wider term first planned here (clamp to 511 and add ``e >> 2``) still
+       left 3 to 6% of the columns behind in the model. The deviation is now
+       taken in steps of 8 counts and clamps at 512 counts, and the
+       accumulator counts only terms of alternating dither (plan,
+       "Background calibration").
+     - Model spread test with offsets alone (at most 2 of 256 columns more
+       than 12 LSB off after 6,400 rows, none over 20), and ``workload`` and
+       ``model`` for the RTL
    * - T2
      - One column whose reset level sits a coarse step above its
        neighbours pulls ``m`` by 256 counts, and the next ten or so columns
        in lane order then see clipped deviations and stay 9 to 60 LSB off.
      - medium
-     - Open. Move ``m`` by the clamped deviation (``m + (e >> 4)``) so one
-       column shifts it by 7 counts at most.
-     - Model test with one outlier column (to be written)
+     - Fixed at the RTL freeze. ``m`` moves by half the clamped deviation,
+       so one column shifts it by 32 counts at most (plan, "Background
+       calibration").
+     - Model spread test with one column four coarse steps up (the same
+       bounds for the others), and ``workload`` and ``model`` for the RTL
    * - T3
-     - With the word update at S4, the last write-back of a row leaves the
-       tile at R+3 when the last signal sample is at R-1, and a drain that
-       looked only at ``coef_busy`` at R+4 could let a pending access to
-       the same word go first.
+     - With the word update four edges after its signal sample, the last
+       write-back of a row leaves the tile at R+3 when the last signal
+       sample is at R-1, and a drain that looked only at ``coef_busy`` at
+       R+4 could let a pending access to the same word go first.
      - medium
      - The RTL already holds ``coef_busy`` through the ``wb_valid`` cycle
        and the feeder's drain also waits for ``wb_valid``; the plan now
@@ -217,7 +229,8 @@ Third review
        saturate the accumulator without any host write.
      - low
      - The plan now states it. Saturation is handled, so no design change.
-     - ``saturation``
+     - ``carry`` (over 100 counted terms across a ``row_first`` saturate
+       the accumulators with no host write) and ``saturation``
    * - T5
      - The dither term uses ``G >> 2``, so the loop cannot tell ``G`` values
        apart in their two low bits and settles within four LSB of ``S``.
@@ -287,12 +300,14 @@ Fourth review
      - At the accumulator's clamp, bit 0 no longer records the dither.
      - low
      - The plan states the exception. The model and the RTL agree on it.
-     - ``saturation``
+     - ``saturation`` and ``carry``
    * - U7
      - A word that misses its step row keeps its sum for 64 more rows.
      - low
      - The plan states it. Saturation is handled.
-     - ``saturation``
+     - ``carry`` (a step row that ends before the word's column, and the
+       kept sum stepped 64 rows later) and ``config`` (a step row with the
+       calibration enable clear)
    * - U8
      - At two lanes the start of ``m`` was given per lane, not per slot.
      - low

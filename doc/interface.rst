@@ -54,15 +54,17 @@ row. The take rule below drops a valid cycle that follows a taken one.
 
 The timing generator must keep these rules:
 
-=========================================  =========
-Rule                                       Cycles
-=========================================  =========
-first sample of a row after ``row_sync``   at least 14 (cycle R+14)
-last sample of a row before next row_sync  at least 1
-blanking, last sample to next first one    at least 16
-cycles from one valid cycle to the next    at least 2
-row period at full rate                    1,040
-=========================================  =========
+==============================================================  ========================
+Rule                                                            Cycles
+==============================================================  ========================
+first sample of a row after ``row_sync``                        at least 14 (cycle R+14)
+last sample of a row before the next ``row_sync``               at least 1
+idle cycles from the last sample of a row to the next's first   at least 16
+cycles from one valid cycle to the next                         at least 2
+==============================================================  ========================
+
+At the full rate a ``row_sync`` comes every 1,040 cycles. The rules allow
+1,039 at the least.
 
 A sample at the pins in cycle ``c`` is taken into the lanes when all of the
 following hold. Otherwise it is dropped, and the drop raises a flag.
@@ -78,6 +80,11 @@ following hold. Otherwise it is dropped, and the drop raises a flag.
 
 A dropped sample raises the flag of the first rule in this list that it
 breaks, and only that one.
+
+A sample in the cycle of ``row_sync`` itself breaks the second rule of the
+table. The block takes it as the last sample of the row before and applies
+that row's rules to it, so it counts towards that row's 512 samples, and a
+signal sample gives its pixels with the usual latency.
 
 A sample in a row that was not accepted raises ``early_sample``. When a new
 ``row_sync`` ends an accepted row that took fewer than 512 samples,
@@ -188,7 +195,8 @@ Bit  Name                Meaning
 ===  ==================  ===================================================
 0    ``frame_error``     sticky, a frame failed its CRC or was cut
 1    ``core_ready``      level, banks initialized and a set received
-2    ``early_sample``    sticky, a sample was dropped before its row began
+2    ``early_sample``    sticky, a sample was dropped before R+14 or in a
+                         row that was not accepted
 3    ``short_row``       sticky, an accepted row ended with under 512 samples
 4    ``long_row``        sticky, a sample was dropped after 512 in a row
 5    ``commit_busy``     level, a set is waiting or in transfer to the core
@@ -201,12 +209,18 @@ live in the core domain, so a clear and the flag's new value reach
 ``STATUS`` within 6 ``ring_clk`` cycles after the frame ends. A flag event
 in the same core cycle as the clear's arrival wins, so the flag stays set.
 Levels from the core (bits 1 to 4 and 6) reach ``STATUS`` within 3
-``ring_clk`` cycles of changing in the core.
+``ring_clk`` cycles of changing in the core. A clear takes far less time
+than a frame, so a second ``CLEAR`` finds the first one done. Only while the
+core is held in reset or its clock is stopped can a clear wait, and a later
+one then joins it. Both are applied after the release, to flags that the
+reset has already cleared.
 
 A read frame returns the register's value at the moment its ``reg`` field
-has been received. When a write and a flag event meet on one register, the
-order is free: a read that follows after the write's frame has ended sees
-the write or a later value.
+has been received. A failing frame and a ``CLEAR`` never end in the same
+cycle, since the ring takes one frame at a time. Where a write meets a
+change from the core on one register, the outcome is given with that
+register: the flags above, and ``ACC_DATA_LO``, ``ACC_DATA_HI`` and
+``ACC_STATUS`` under "Bank access".
 
 Configuration set and commit
 ----------------------------
@@ -215,10 +229,13 @@ Configuration set and commit
 only after ``COMMIT``. A commit copies the staged set into a transfer
 register and passes it to the core once. A commit that arrives while an
 earlier transfer is still in progress is held and sent when that one ends,
-with the staged values at that moment. ``STATUS.commit_busy`` is high from a
-commit until its set has reached the core. It is high too while the defaults
-are sent after a ring reset, and while the set is sent again because the core
-asked for it after a core reset.
+with the staged values at that moment. Any number of commits held behind
+one transfer make one more transfer, and a commit that meets the core's
+request for a set after a core reset goes with it. ``STATUS.commit_busy``
+is high from a commit until its set has reached the core. It is high too
+while the defaults are sent after a ring reset, and while the set is sent
+again because the core asked for it after a core reset. A transfer waits
+while the core is held in reset and completes after the release.
 
 In the core, a set that has arrived is loaded onto the row bus at the next
 ``row_sync``. Every lane of every tile then uses it from the first pixel of
@@ -238,9 +255,20 @@ An access is set up in ``ACC_ADDR``, ``ACC_DATA_HI`` and ``ACC_DATA_LO`` and
 started by a write to ``ACC_CMD``. The access is accepted when
 ``ACC_STATUS.busy`` is low and ``STATUS.core_ready`` reads high at that
 moment. So commands are refused during a core reset and after it, until the
-set has arrived again.
-An accepted command clears ``done`` and ``refused`` and sets ``busy``. A
-command that is not accepted sets ``refused`` and changes nothing else.
+set has arrived again. ``STATUS.core_ready`` falls up to 3 ``ring_clk``
+cycles after the core reset begins, and a command accepted in that time ends
+as refused, as below for a busy access. An accepted command clears ``done``
+and ``refused`` and sets ``busy``. A command that is not accepted sets
+``refused`` and changes nothing else. One that comes in the ``ring_clk``
+cycle in which an access completes is not accepted either, so ``refused``
+rises together with ``done``.
+
+The command takes the address and write data with it. Writes to
+``ACC_ADDR``, ``ACC_DATA_LO`` and ``ACC_DATA_HI`` while ``busy`` is high do
+not change the access. A read that completes loads both data registers, so
+a write to either of them while a read is busy may be overwritten by the
+word or may stand. The order is free there, and the host should not write
+them then.
 
 The bank serves the access when it holds no word of the current row. That
 is after the last write-back of a full row, or between a ``row_sync`` and the
@@ -248,11 +276,10 @@ first read of the next row, or at any time after a full row while no new row
 has started. A row that stops before its 512th sample still holds words of
 its bank in the queues until the next ``row_sync`` ends it, so an access
 made then waits for that ``row_sync`` and is served before the new row's
-prefetch. A
-write stores both halves together. A read loads ``ACC_DATA_HI`` and
-``ACC_DATA_LO`` with the word. Then ``busy`` falls and ``done`` rises. While
-rows run at full rate an access is served in the first blanking after the
-core has taken it.
+prefetch. A write stores both halves together. A read loads
+``ACC_DATA_HI`` and ``ACC_DATA_LO`` with the word. Then ``busy`` falls and
+``done`` rises. While rows run at full rate an access is served in the first
+blanking after the core has taken it.
 
 The word comes back to the ring through one register stage above each tile
 (plan, "Banks and feeders"). The core acknowledges an access to a bank of
@@ -306,8 +333,9 @@ through a synchronizer in each level.
      - 4 ``clk`` cycles
      - Clears the core domain of every level: lanes, queues, feeders, row
        logic, pixel registers, the core's flags and its set. After release
-       the banks are written with gain 256.0 and a clear accumulator (512
-       write slots), then the core asks the ring for the set again.
+       the banks are written with gain 256.0 and a clear accumulator (one
+       write slot per word, 512 ``clk`` cycles), then the core asks the
+       ring for the set again unless one has reached it meanwhile.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Clears the ring domain: the staged set to its reset values, the
@@ -316,16 +344,41 @@ through a synchronizer in each level.
        once, as after a commit.
 
 A core reset alone leaves the ring registers as they are and ends a busy
-bank access as refused. The core takes no row until the set has arrived
-again. A ring reset alone leaves the banks, rows and pixels running. The set
-in use stays until the defaults arrive and a ``row_sync`` loads them.
-``ring_out_*`` is low during a ring reset, and stays low after the release
-until the first bit received after it comes out, 15 cycles later. ``pix_valid`` is low during a
-core reset and after it until the first accepted row gives pixels.
+bank access as refused. ``STATUS.core_ready`` and the core's flags read 0
+within 3 ``ring_clk`` cycles. A set transfer or a flag clear that the reset
+meets ends after the release, and the core has a set again either way. The
+core takes no row until then. ``pix_valid`` is low during a core reset and
+after it until the first accepted row gives pixels.
+
+A ring reset alone leaves the banks, rows and pixels running. The set in use
+stays until the defaults arrive and a ``row_sync`` loads them. The core's
+flags and ``core_ready`` are kept, and ``STATUS`` shows them again within 3
+``ring_clk`` cycles of the release. A busy bank access is forgotten as given
+under "Bank access". A flag clear that the ring reset meets is either applied
+or lost, and the order is free there. ``ring_out_*`` is low during a ring
+reset, and stays low after the release until the first bit received after
+it comes out, 15 cycles later.
+
+When both resets are asserted together, each domain restarts as after its
+own reset, and each needs only its own least length. The defaults that the
+ring sends after its release wait while the core is still held in reset.
+The core takes them after its release, as a rule during bank
+initialization, so one transfer serves both resets, and ``STATUS`` reads
+0x0002 once ``core_ready`` is back.
+
+After ``rst_n`` rises, the core is initialized at the 514th ``clk`` edge
+(plan, "Bank initialization"). ``core_ready`` follows one edge later when a
+set has reached the core during initialization, and up to 4 ``ring_clk``
+cycles later when the core has to ask for it. Until then no row is
+accepted, its samples raise ``early_sample``, and every bank command is
+refused. This includes a ``row_sync`` in the first ``clk`` cycle after
+``rst_n`` rises. A timing generator that starts rows once
+``STATUS.core_ready`` reads high is always in time, because the level
+reaches ``STATUS`` after the core has started to accept rows.
 
 A ring frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
-rises. A ``row_sync`` in the first ``clk`` cycle after ``rst_n`` rises, and
-any sample of its row, is dropped and raises ``early_sample``.
+rises. With the core running, the defaults reach it before that frame
+ends, so a ``COMMIT`` or an ``ACC_CMD`` in it is served as usual.
 
 Test mode
 ---------

@@ -11,8 +11,9 @@ coarse count by the column's inter-step gain, removes the dither, adds the
 residue, subtracts reset from signal, applies black level and digital gain,
 and saturates. A background loop tracks each column's gain.
 
-The design has two levels. ``cadc_tile`` holds four lanes and is hardened
-once and placed four times (``u_tile0`` to ``u_tile3``, west to east).
+The design has two levels. ``cadc_tile`` serves four bank slots with two
+lanes (section "Two-lane form") and is hardened once and placed four times
+(``u_tile0`` to ``u_tile3``, west to east).
 ``cadc_top`` holds the tiles, sixteen 256x32 SRAM banks with their feeders,
 the port registers and the ring controller. The ports and registers are
 specified in the interface page, which this plan does not repeat.
@@ -169,21 +170,24 @@ S0     tile input register, free-running clock           1
 S1     ``c * G``, residue and dither term as partial     2
        products, reduced to two rows
 S2     final add, ``v``                                  3
-S3     ``v_s - v_r - B``, and for a reset sample its     4
-       term ``t`` with the reference ``m``
-S4     ``p * K``, first half, and the column's word      5
-       update into the write-back register
+S3     ``v_s - v_r - B``, or ``v_r - m`` for a reset     4
+       sample, and the column's word update into the
+       write-back register
+S4     ``p * K``, first half, and for a reset sample     5
+       its term ``t`` and the step of ``m``
 S5     ``p * K``, second half                            6
 S6     round, saturate, pixel register                   7
 T1     pixel relay register in the top, strip B          8
 T2     pixel port register                               9
 =====  ================================================  ======
 
-A signal sample that is on the pins in cycle ``X`` gives its pixel on
+The edges are those of a lane's first sample in a bus cycle. At four lanes
+a signal sample that is on the pins in cycle ``X`` gives its pixel on
 ``pix_data`` in cycle X+9, against the limit of 13. Its column's reset
-sample came in cycle X-1 or earlier and had its term in S3 by edge X+3, so
-the updated word leaves the tile at edge X+4, once the signal sample has
-been taken.
+sample came in cycle X-1 or earlier, so ``v_r - m`` was in S3 by edge X+3
+and the term can be formed from it there. The word update reads the term
+as the signal sample enters S3, and the updated word leaves the tile at
+edge X+4. The two-lane form adds a cycle (section "Two-lane form").
 
 A lane takes its word from the queue with the reset sample, holds it for the
 signal sample and updates it as soon as the term is known. The reset and
@@ -193,13 +197,15 @@ queue, credits, phase, the row bus and the pending set) run on the
 free-running clock. S1 to S6 run on the lane's gated clock.
 
 A ``row_sync`` loads the set of its row into a pending register in each
-tile. When the row's first sample is taken, the pending set moves into an
-active set, and every stage that uses a field loads it from the active set
-when that first sample enters the stage. So black level switches at S3,
-digital gain at S4, and the calibration enable and ``cal_step`` at S4 for
-the word update. The active set is needed because a very short row can be
+tile. When the row's first sample is taken into S0, the pending set moves
+into an active set, which every stage reads from then on: black level in
+S3, the calibration enable and ``cal_step`` in the word update and digital
+gain in S4. The take rule leaves at least 14 cycles between the last sample
+of one row and the first of the next, and a sample has left S6 eight cycles
+after it was taken, so the active set never changes under a sample of the
+row before. The active set is needed because a very short row can be
 followed so soon by the next ``row_sync`` that the pending register changes
-before the row's first sample has passed S4.
+before the row's last sample has passed S6.
 
 The lane's clock gate is open while ``row_blank`` is low or any of S0 to S6
 holds a sample. It is closed in blanking once the pipeline is empty. The
@@ -227,8 +233,10 @@ miss. The four-lane form stays in the RTL and elaborates, but it is not
 the design that is hardened or signed off.
 
 At 2 lanes a bank gives a word at most every fourth cycle, so the credit
-loop of the next section has eight cycles to spare, and the pixel of the first sample
-of a lane waits one cycle for the second, so the 16 pixels still leave
+loop of the next section has eight cycles to spare. The second sample of a
+lane runs one edge behind the table above, so the updated words of a
+lane's two slots leave the tile at X+4 and X+5. The pixel of the first
+sample waits one cycle for the second, so the 16 pixels still leave
 together, at X+10 on the pins.
 
 Banks and feeders
@@ -239,10 +247,11 @@ Bank ``b`` is one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the wrapper
 masks set. Its read data is captured by a register beside the pins with no
 logic between. The bank serves tile ``t = b / 4`` and slot ``k = b mod 4``.
 
-A global slot bit in the top alternates every cycle. A bank starts a read
-only in a read slot and a write only in a write slot, so each bank moves one
-word each way every second cycle, which is a lane's rate. The feeder drives
-the macro from registers.
+A slot bit alternates every cycle. Each feeder keeps its own copy, and all
+copies leave reset together, so every bank reads in the same cycles. A bank
+starts a read only in a read slot and a write only in a write slot, so each
+bank moves one word each way every second cycle, which is a lane's rate.
+The feeder drives the macro from registers.
 
 The feeder keeps a queue of four words in the lane full. It starts with four
 credits, spends one per read and gets one back with each ``coef_credit``. A
@@ -307,18 +316,23 @@ The least lead of ``row_sync`` follows from the worst case, tile 3 with a
 pending access: restart at R+7, access at R+8 or R+9, first read address at
 R+10 or R+11, queue at R+13. The first sample must be in S0 no earlier than
 R+14, so the first sample may be on the pins at R+13. We require R+14 to keep
-one cycle of margin. At minimum blanking the last write-back of the previous
-row leaves the tile at X+4 and is written at X+8 at the latest (last signal
-sample at X), the access goes at X+9 or X+10, and word 0 is in the queue by
-X+14, well before the first sample enters S0 at X+18.
+one cycle of margin. At minimum blanking (last signal sample at X, 16 idle
+cycles, so ``row_sync`` at X+3 at the latest) the last write-back of the
+previous row leaves the tile at X+5 and is written at X+9 at the latest. A
+pending access goes at X+9 to X+12, the latest in tile 3, whose drain ends
+at R+7. Word 0 is then in the queue by X+16, two cycles before the first
+sample enters S0 at X+18.
 
 Bank initialization
 -------------------
 
 After a core reset the feeders write ``{4096, 0}`` (gain 256.0, clear
-accumulator) to all 256 words of every bank, one write slot per word. Only
-then does the core raise its initialized level. Rows are accepted once this
-level and a received configuration set are both high at a ``row_sync``.
+accumulator) to all 256 words of every bank, one write slot per word, which
+takes 512 cycles. Only then does the core raise its initialized level, at
+the 514th edge after ``rst_n`` rises: two edges for the reset synchronizer,
+511 for the 256 writes at every second edge and one for the level's
+register. Rows are accepted once this level and a received configuration
+set are both high at a ``row_sync``.
 
 Configuration ring controller
 -----------------------------
@@ -461,25 +475,25 @@ control 3.9 ns in, pixels 3.6 ns out, ring and scan 20 ns in and out. All
 count from the mean clock arrival at the registers. The tile's budgets are
 derived from them:
 
-==================  =======  =========  ==========================================
-Tile port           Delay    Value ns   Derivation
-==================  =======  =========  ==========================================
-``col_*``           input    4.4        3.2 at the die pin, 1.2 for the buffer and
-                                        up to 2 mm of wire to the tile
-``row_in_*``        input    3.6, 0.05  a hop between tiles, below the table
+==================  =======  ==========  ==========================================
+Tile port           Delay    Value ns    Derivation
+==================  =======  ==========  ==========================================
+``col_*``           input    4.4         3.2 at the die pin, 1.2 for the buffer and
+                                         up to 2 mm of wire to the tile
+``row_in_*``        input    3.6, 0.05   a hop between tiles, below the table
 ``row_out_*``       output   3.7, -0.2
-``coef_*``          input    3.0        the feeders' registers sit above the tile
-``coef_credit``,    output   3.0        and leave 3.9 ns inside the top
+``coef_*``          input    3.0         the feeders' registers sit above the tile
+``coef_credit``,    output   3.0         and leave 3.9 ns inside the top
 ``coef_busy``,
 ``wb_*``
-``pix_*``           output   3.0        the relay register sits in strip B
-``ring_in_*``       input    25.6, 0.1  a hop between tiles, below the table
+``pix_*``           output   3.0         the relay register sits in strip B
+``ring_in_*``       input    25.6, 0.1   a hop between tiles, below the table
 ``ring_out_*``      output   25.6, -0.6
-``scan_*``          in, out  as ring    above the 20 ns at the die pins plus
-                                        the wire to tile 0 or 3; in func the
-                                        four core chains' ports are timed as
-                                        the row hop against ``clk``
-==================  =======  =========  ==========================================
+``scan_*``          in, out  as ring     above the 20 ns at the die pins plus
+                                         the wire to tile 0 or 3; in func the
+                                         four core chains' ports are timed as
+                                         the row hop against ``clk``
+==================  =======  ==========  ==========================================
 
 Where a row shows two values, they are the maximum and the minimum delay.
 The hop budgets allow for the offset between two tiles' mean clock

@@ -32,6 +32,9 @@
 //   +test=saturation     accumulator, gain and pixel saturation, rounding ties, the row
 //                        count of the first row after a core reset, an idle cycle between
 //                        reset and signal sample, the carry of q's lowest bits into rounding
+//   +test=carry          T4 and U7, over 100 counted terms across a row_first saturating the
+//                        accumulators, a sum kept past a step row that ends early, and a
+//                        sample in the cycle of the next row_sync
 //
 // Every run toggles scan_in in functional mode, which must change nothing. scan_out
 // is not checked there, since the stitched netlist shows its last chain flop on it.
@@ -3160,6 +3163,120 @@ module cadc_tb;
       stimulus_error("a saturation or rounding case was not reached");
   endtask
 
+  // T4 and U7: terms carried past a step. Each row takes groups 0 to 2, and
+  // the dither of their reset samples flips from row to row, so every row
+  // counts a clamped term, +127 in even banks and -127 in odd ones.
+  bit carry_dither = 1'b1;
+
+  task automatic carry_row(int samples, bit first);
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      for (int group = 0; group < 3; group++) begin
+        bit high;
+        // v_r of 4,800 or 3,200 at G = 4096, 800 counts either side of where m settles
+        high = carry_dither ^ lane[0];
+        craft_sample[0][lane][group] = {carry_dither, 9'(high ? (carry_dither ? 364 : 236) : (carry_dither ? 264 : 136)),
+                                        7'd0};
+        craft_sample[1][lane][group] = {carry_dither, 9'(200 + 20 * group), 7'(8 + lane)};
+      end
+    drive_row(SCENE_CRAFT, MIN_LEAD, samples, first);
+    drive_idle(MIN_BLANK_TAIL);
+    carry_dither = !carry_dither;
+  endtask
+
+  // The rows hold their queues, so a read is served at the next row_sync
+  task automatic carry_read(int bank_index, int word_index, int samples, logic [31:0] expected, string what);
+    logic [31:0] word;
+    ring_write(REG_ACC_ADDR, {4'h0, 4'(bank_index), 8'(word_index)});
+    ring_write(REG_ACC_CMD, 16'h0000);
+    drive_idle(160);
+    carry_row(samples, 1'b0);
+    acc_wait(3'b010, 3'b111, what);
+    ring_read(REG_ACC_DATA_LO, word[15:0]);
+    ring_read(REG_ACC_DATA_HI, word[31:16]);
+    if (word !== expected) report_error($sformatf("%s: bank %0d word %0d is %08h, expected %08h", what, bank_index,
+                                                  word_index, word, expected));
+  endtask
+
+  bit carry_watch = 1'b0;
+  logic [223:0] carry_pixels [$];
+  longint carry_pixel_cycles [$];
+
+  always @(negedge clk) begin
+    if (carry_watch && pix_valid === 1'b1) begin
+      carry_pixels.push_back(pix_data);
+      carry_pixel_cycles.push_back(cycle);
+    end
+  end
+
+  task automatic test_carry();
+    int high_before;
+    int low_before;
+    longint sync_cycle;
+    transfer_t entry;
+    set_t row_set;
+
+    start_up(16'h0000, 12'h400, 1'b1);
+    high_before = count_acc_high;
+    low_before = count_acc_low;
+
+    // 41 rows, then 63 more after the row_first, so the words take over 100
+    // terms before their first step and saturate without any host write
+    carry_row(6, 1'b1);
+    for (int row = 1; row <= 40; row++) carry_row(6, 1'b0);
+    carry_row(6, 1'b1);
+    for (int row = 1; row <= 62; row++) carry_row(6, 1'b0);
+    if (row_index != 62) stimulus_error($sformatf("row index %0d ahead of the step row", row_index));
+    carry_read(0, 1, 2, {18'd4096, 14'sd8191}, "sum across a row_first");
+    if (count_acc_high == high_before || count_acc_low == low_before)
+      stimulus_error("the accumulators did not reach both limits");
+
+    // The step row took group 0 only, so words 1 and 2 kept their sums
+    carry_read(1, 2, 6, {18'd4096, -14'sd8192}, "sum kept past a short step row");
+    for (int row = 1; row <= 62; row++) carry_row(6, 1'b0);
+    carry_row(6, 1'b0);
+    if (row_index != 63) stimulus_error($sformatf("row index %0d in the second step row", row_index));
+    carry_read(0, 1, 6, {18'd4097, 14'd1}, "kept sum stepped 64 rows later");
+    carry_read(1, 2, 6, {18'd4095, 14'd0}, "kept sum stepped 64 rows later");
+    drain(30);
+
+    // The last sample of a row in the cycle of the next row_sync belongs to
+    // the row before. The bench's own take model would give it to the new
+    // row, so this part is checked here, with that model off, and comes last.
+    checks_on = 1'b0;
+    carry_watch = 1'b1;
+    drive_row(SCENE_CRAFT, MIN_LEAD, 3, 1'b0);
+    @(negedge clk);
+    @(negedge clk);
+    #1;
+    sync_cycle = cycle;
+    row_sync = 1'b1;
+    row_first = 1'b0;
+    col_valid = 1'b1;
+    col_data = make_bus(SCENE_CRAFT, 3);
+    drive_idle(30);
+    carry_watch = 1'b0;
+
+    row_set.black = 16'h0000;
+    row_set.dgain = 12'h400;
+    row_set.cal = 1'b1;
+    if (carry_pixels.size() != 2) begin
+      report_error($sformatf("a sample in the row_sync cycle: %0d transfers, expected 2", carry_pixels.size()));
+    end else begin
+      for (int group = 0; group < 2; group++) begin
+        entry.group = group;
+        entry.reset_bus = make_bus(SCENE_CRAFT, 2 * group);
+        entry.signal_bus = make_bus(SCENE_CRAFT, 2 * group + 1);
+        if (carry_pixels[group] !== predict_pixels(entry, row_set))
+          report_error($sformatf("a sample in the row_sync cycle: group %0d pixels %056h, expected %056h", group,
+                                 carry_pixels[group], predict_pixels(entry, row_set)));
+      end
+      if (carry_pixel_cycles[1] - sync_cycle != PIXEL_LATENCY)
+        report_error($sformatf("a sample in the row_sync cycle: latency %0d cycles", carry_pixel_cycles[1] - sync_cycle));
+    end
+    ring_idle(8);
+    expect_status(16'h0044, 16'h0000, "a sample in the row_sync cycle");
+  endtask
+
   //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
@@ -3244,6 +3361,7 @@ module cadc_tb;
       "rows": test_rows();
       "ring_errors": test_ring_errors();
       "saturation": test_saturation();
+      "carry": test_carry();
       default: report_error({"unknown test ", test_name});
     endcase
 

@@ -13,6 +13,7 @@ include flow/common/flow.mk
 include flow/cadc_tile/rules.mk
 -include flow/cadc_top/rules.mk
 include checks/rules.mk
+include flow/common/views.mk
 
 .PHONY: help
 help:
@@ -21,6 +22,7 @@ help:
 	@echo "make early-check   sign-off's early checks on the placed tile and the top's netlist"
 	@echo "make LEVEL-timing-cts, LEVEL-timing-final   timing after the tree and on the final layout"
 	@echo "make cadc_tile-abstract   the tile's LEF and Liberty views for the top, from its final layout"
+	@echo "make views         hand-off views of both levels with their manifest in build/views; -o cadc_tile-abstract -o cadc_top-eco takes the results as they are"
 	@echo "make count         cell counts of the tile at 4 and 2 lanes and of the top"
 	@echo "make signoff       every level rebuilt to GDS, its sign-off run and the own checks (hours)"
 
@@ -69,10 +71,14 @@ early-check: cadc_tile-gp cadc_top-netlist
 	exit $$status
 
 # Full sign-off, outside CI: every level rebuilt to GDS from this checkout, the
-# tile's hand-off views, sign-off of the tile and then the top, and the project's
-# own checks. Every step runs even when one before it fails, so that one run
-# shows every miss. It takes a few hours on 8 cores.
+# tile's views for the top, the top's ECO stage, sign-off of both levels, the
+# project's own checks and the hand-off views. The tile's sign-off runs beside
+# the top's flow, and the top's beside the own checks, whose sessions are short
+# next to its DRC. Every
+# step runs even when one before it fails, so that one run shows every miss.
+# Each sign-off run's output is in its log beside its folder.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 4
 OWN_CHECKS = reset-check reset-check-bad \
 	scan-check-tile scan-check-tile-bad scan-check-top scan-check-top-bad \
 	cadc_tile-check-floorplan cadc_tile-check-floorplan-bad \
@@ -80,12 +86,20 @@ OWN_CHECKS = reset-check reset-check-bad \
 
 .PHONY: signoff own-checks
 signoff:
-	@status=0; \
+	@mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); status=0; \
 	$(MAKE) cadc_tile-abstract || status=1; \
-	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_tile || status=1; \
-	$(MAKE) cadc_top-finish || status=1; \
-	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top || status=1; \
+	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_OUT)/cadc_tile \
+	  > $(SIGNOFF_OUT)/cadc_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) cadc_top-eco || status=1; \
+	echo "make signoff: top layout done after $$(( $$(date +%s) - start )) s"; \
+	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top \
+	  > $(SIGNOFF_OUT)/cadc_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -o cadc_tile-abstract -o cadc_top-eco views || status=1; \
+	wait $$tile || status=1; \
+	wait $$top || status=1; \
+	tail -1 $(SIGNOFF_OUT)/cadc_tile.log $(SIGNOFF_OUT)/cadc_top.log; \
+	echo "make signoff: done after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)

@@ -19,13 +19,17 @@ reset-check-bad:
 	@! grep "^FAIL" $(CHECKS_OUT)/reset_bad/reset_check.log | grep -v ring_out_sync
 	@echo "the reset check failed the patched RTL on ring_out_sync, as it must"
 
+# The top's final layout is the one that its ECO stage writes.
+TOP_FINAL = $(cadc_top_ECO_RESULTS)/6_final
+
 # Scan flush of the stitched netlists
-# Each level's newest stage database from global placement on is taken, unless
-# SCAN_TILE_DB or SCAN_TOP_DB names one. The chains are stitched at global placement.
+# Each level's newest stage database from global placement on is taken (for the
+# top, its final layout once it exists), unless SCAN_TILE_DB or SCAN_TOP_DB
+# names one. The chains are stitched at global placement.
 SCAN_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place 3_3_place_gp
 newest_db = $(firstword $(shell ls -t $(foreach stage,$(SCAN_STAGES),$($(1)_RESULTS)/$(stage).odb) 2>/dev/null))
 SCAN_TILE_DB ?= $(call newest_db,cadc_tile)
-SCAN_TOP_DB ?= $(call newest_db,cadc_top)
+SCAN_TOP_DB ?= $(firstword $(wildcard $(TOP_FINAL).odb) $(call newest_db,cadc_top))
 SCAN_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 scan_check = PYTHON=$(PYTHON) SCAN_CELL_LIB=$(SCAN_CELL_LIB) \
@@ -69,14 +73,15 @@ scan-check-top-bad: scan-check-top-build
 
 # Layout checks of the placed and final databases
 # Each reads copies of its inputs and ends with one verdict line. The top is
-# taken at its newest stage, from placement on for the channels and from the
-# floorplan on for the grid, unless LAYOUT_TOP_DB or GRID_TOP_DB names one.
+# taken at its final layout, or before that at its newest stage, from
+# placement on for the channels and from the floorplan on for the grid, unless
+# LAYOUT_TOP_DB or GRID_TOP_DB names one.
 LAYOUT_CHECKS_OUT ?= $(CHECKS_OUT)/layout
 LAYOUT_PLACED_STAGES := 6_final 5_route 5_1_grt 4_cts 3_place
 LAYOUT_GRID_STAGES := $(LAYOUT_PLACED_STAGES) 3_3_place_gp 2_floorplan
 newest_stage_db = $(firstword $(shell ls -t $(foreach stage,$(2),$($(1)_RESULTS)/$(stage).odb) 2>/dev/null))
-LAYOUT_TOP_DB ?= $(call newest_stage_db,cadc_top,$(LAYOUT_PLACED_STAGES))
-GRID_TOP_DB ?= $(call newest_stage_db,cadc_top,$(LAYOUT_GRID_STAGES))
+LAYOUT_TOP_DB ?= $(firstword $(wildcard $(TOP_FINAL).odb) $(call newest_stage_db,cadc_top,$(LAYOUT_PLACED_STAGES)))
+GRID_TOP_DB ?= $(firstword $(wildcard $(TOP_FINAL).odb) $(call newest_stage_db,cadc_top,$(LAYOUT_GRID_STAGES)))
 LAYOUT_SLOW_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LAYOUT_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -148,8 +153,8 @@ tm2-check-bad:
 # The three checks share their sessions under FLAT_OUT. Each level's SPEF is
 # extracted from its database, unless FLAT_TOP_SPEF or FLAT_TILE_SPEF names one.
 FLAT_OUT ?= build/flat
-FLAT_TOP_DB ?= $(cadc_top_RESULTS)/6_final.odb
-FLAT_TOP_V ?= $(cadc_top_RESULTS)/6_final.v
+FLAT_TOP_DB ?= $(TOP_FINAL).odb
+FLAT_TOP_V ?= $(TOP_FINAL).v
 FLAT_TILE_DB ?= $(cadc_tile_RESULTS)/6_final.odb
 FLAT_TILE_V ?= $(cadc_tile_RESULTS)/6_final.v
 FLAT_TILE_VIEWS ?= $(cadc_tile_RESULTS)

@@ -10,18 +10,83 @@ what is not yet delivered.
 Views
 -----
 
-=====================  ===========================  ============================
-View                   Made by                      State
-=====================  ===========================  ============================
-tile GDS               ``make cadc_tile-finish``    routed, DRC and LVS clean
-tile LEF and Liberty   ``make cadc_tile-abstract``  from the routed tile, one
-(slow, typical, fast)                               corner a session
-top GDS, netlist,      ``make cadc_top-finish``     routed, LVS clean, timing
-SPEF and SDC                                        not met (below)
-=====================  ===========================  ============================
+One command, ``make views``, builds every view from the final layouts and
+writes them into ``build/views/``, with ``MANIFEST.txt`` beside them. The
+manifest gives each file's size, sha256 and source, and the commit of the
+checkout, marked when it had uncommitted changes. Figures and the commit of
+a set of views are those in the ``MANIFEST.txt`` of the run that built it,
+and this page quotes none. A sign-off result holds for a view only when that
+run's report lists the same sha256 among its inputs.
 
-The views are written under ``build/``. None are committed, and every one
-is rebuilt from the repository by make.
+The target first brings the tile's abstract and the top's ECO stage up to
+date. ``make -o cadc_tile-abstract -o cadc_top-eco views`` takes the results
+as they are. The top comes from the ECO stage's layout, and
+``VIEWS_TOP_RESULTS`` can name another folder, such as the routed base
+layout. The run fails when a source is missing or a written file is empty.
+The manifest is written last, so a folder without one is not a set of views.
+None of the views are committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 26 22
+
+   * - View
+     - File under ``build/views``
+     - Made by
+     - Checked
+     - Not checked
+   * - tile GDS
+     - ``cadc_tile/cadc_tile.gds``
+     - ``make cadc_tile-finish``
+     - DRC and LVS clean in the tile's sign-off (``tile_s8_record``)
+     - nothing beyond the tile's sign-off
+   * - tile LEF
+     - ``cadc_tile/cadc_tile.lef``
+     - ``make cadc_tile-abstract``
+     - the top is placed and routed on it, and the top's LVS with the tile
+       GDS merged is clean (``top_s8``)
+     - pins and blockages are not compared with the GDS directly
+   * - tile Liberty
+     - ``cadc_tile/cadc_tile_{slow,typ,fast}.lib``
+     - ``make cadc_tile-abstract``, one corner a session
+     - slow and fast against flat timing, pin by pin (``make model-check``),
+       with the result still open (below)
+     - typical is compared with nothing
+   * - tile SDC
+     - ``cadc_tile/cadc_tile.{func,shift}.sdc``
+     - copied from ``constraints/``
+     - the tile's sign-off modes (``tile_s8_record``)
+     - see the note on ``sdc.tcl`` below
+   * - top GDS
+     - ``cadc_top/cadc_top.gds``
+     - ``make cadc_top-eco``
+     - sign-off's DRC and LVS, where a top sign-off run lists it (the base
+       layout in ``top_s8``: LVS clean, DRC deck not ended)
+     - DRC and LVS of the ECO stage's layout, until a sign-off run reads it
+   * - top netlist
+     - ``cadc_top/cadc_top.v``
+     - ``make cadc_top-eco``
+     - none on the file itself, which the flow writes from the database
+       that the SPEF comes from
+     - not simulated or compared on its own, because sign-off reads the
+       database
+   * - top SPEF
+     - ``cadc_top/cadc_top_{slow,typ,fast}.spef``
+     - ``make views``, one OpenROAD session a corner
+     - read back against the database in the same session, with every net
+       and pin found
+     - it is the flow's OpenRCX extraction with sign-off's capacitance
+       scale (1.12 at slow, 0.88 at fast), not sign-off's own parasitics,
+       and was never compared with them
+   * - top SDC
+     - ``cadc_top/cadc_top.{func,shift}.sdc``
+     - copied from ``constraints/``
+     - sign-off's two modes, read by every top sign-off run
+     - see the note on ``sdc.tcl`` below
+
+Note that the SDC files of both levels source ``sdc.tcl`` from the sign-off
+install for ``at_mean_arrival``, and that file is not among the views, so
+a tool that reads them needs it as well.
 
 Placement
 ---------

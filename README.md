@@ -122,9 +122,12 @@ and on the top's synthesized netlist.
 | `make count` | the first-synthesis cell count at four and two lanes |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
-The hand-off views are written under `build/`: the tile's `6_final.gds`,
-`cadc_tile.lef` and `cadc_tile_{slow,typ,fast}.lib`, and the top's
-`6_final.gds`, `6_final.v`, `6_final.spef` and `6_final.sdc`.
+The hand-off views are written by `make views` into `build/views/`: the
+tile's GDS, LEF and Liberty at slow, typical and fast, and the top's GDS,
+netlist, SPEF at each sign-off corner and SDC for `func` and `shift`, with
+`MANIFEST.txt` giving each file's sha256, source and commit.
+`make -o cadc_tile-abstract -o cadc_top-eco views` takes the results as they
+are, without running the final stages again.
 
 The tools are those installed on the build machine: the `signoff` command,
 which is the project's sign-off, OpenROAD-flow-scripts at `$FLOW_HOME` with

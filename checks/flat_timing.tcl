@@ -13,8 +13,10 @@ puts "tiles: [llength $tiles] ([join [lmap tile $tiles { get_full_name $tile }] 
 # Parasitics
 # The tile's SPEF is read once for each instance, under that instance's path.
 # The top's nets end at the tiles' pins, where the two levels join.
+restore_diodes $::input(top_spef)
 read_spef $::input(top_spef)
 foreach tile $tiles {
+  restore_diodes $::input(tile_spef) [get_full_name $tile]/
   read_spef -path [get_full_name $tile] $::input(tile_spef)
 }
 

@@ -6,6 +6,7 @@ read_libraries [list cells_$::corner sram_$::corner model_$::corner]
 read_verilog $::input(top_v)
 link_design cadc_top
 puts "tiles: [llength [tile_instances]]"
+restore_diodes $::input(top_spef)
 read_spef $::input(top_spef)
 read_constraints
 

@@ -258,3 +258,157 @@ this landed. Neither sign-off nor DRC ran on an ECO layout with the
 extraction apart, and the ECO did not run on ``e1``, which would have routed
 it a second time.
 
+Tile model against flat timing
+------------------------------
+
+The model check times every path through a tile pin twice, once through the
+tile's Liberty view and once through the tile's netlist and parasitics, and
+compares the worst slack at each pin. On the third layout (run
+``build/flat3``, base layouts of both levels) 2,426 of 6,352 pin checks were
+more than 0.1 ns apart, worst -0.581 ns at ``u_tile2/row_out_black[11]``
+(setup, func, slow). We compared the full path reports of
+``u_tile2/row_out_black[11]``, ``u_tile1/coef_word[38]`` and
+``u_tile2/col_valid`` in both views, setup and hold at slow (sessions in
+``build/hmodel/debug``). Two faults were in the check and one in the views,
+and one effect is beyond what the views can carry.
+
+The final netlists leave out the physical-only cells, the antenna diodes
+among them (270 in the tile, 1,496 in the top), but the SPEF joins each
+diode's pin into the RC tree of its net. ``read_spef`` drops those nodes and
+the wire behind them. In flat timing the register behind
+``row_out_black[11]`` drove 0.068 pF, where the session that writes the
+view, which reads the database, has 0.172 pF::
+
+   flat   3  0.068  0.436  0.614  4.610 ^ u_tile2/row_out_black[11]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   view  12  0.172  1.090  1.056  2.179 ^ row_out_black[11]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+
+The sessions of the check now put each diode back from the SPEF before they
+read it, in both views. The partly annotated drivers of flat timing went from
+73 to 0, and the SPEF lines that name missing objects from 14,087 to 14.
+
+The check also took the slack of the leaf pins behind each tile pin. OpenSTA
+takes a pin's required time from the worst path into each endpoint, with that path's
+clock reconvergence credit, and a path from inside the tile shares more of the
+clock tree with the capture register than one from the top. Behind
+``u_tile1/coef_word[38]`` the pin slack was 3.306 ns and the worst path
+through the pin 3.089 ns (0.110 ns of credit, against 0.326 ns on the tile's
+own path into the same register). The check now takes the worst path through
+those pins, in both views.
+
+``write_timing_model`` sets the SDC's derates aside, and the views come out
+the same with and without them. The top derates the clock-to-output arcs as
+cell delays but not the setup and hold values, so each input check missed the
+tile's own on-chip variation, 0.06 to 0.18 ns at slow (median 0.075 ns). With
+the derates taken out of both views, ``u_tile3/row_in_black[11]`` read
++0.055 ns instead of +0.116 ns. ``abstract.tcl`` now finds each setup and hold
+value again from the paths of its input, with and without the derates. The
+pass without them gave back all 966 written values at each corner, and the
+derated values replace them, so the top's own timing now asks that much more
+at each tile input, as flat timing already did. The trial views in
+``build/hmodel/views`` were written from the tile's final layout with the
+flow's settings, and the tile was not rebuilt.
+
+What remains is the transition at the tile pins. The checks in the view are
+single values taken at the ideal edge that the constraints give with
+``CADC_ABSTRACT`` set. The top drives the coefficient words straight from the
+banks' registers (0.35 pF behind ``u_tile1/coef_word[38]``), with up to
+2.28 ns at the tile pins::
+
+   flat  2.269  0.256  5.975 ^ u_tile1/input71/A (sg13g2_buf_4)
+         0.122  0.637  6.612 ^ u_tile1/input71/X (sg13g2_buf_4)
+   view  0.000  0.000  3.000 v input71/A (sg13g2_buf_4)
+         0.027  0.088  3.088 v input71/X (sg13g2_buf_4)
+
+Every pin still over the limit has 0.16 ns or more at its input. The row bus
+and scan hops, at 0.07 to 0.13 ns, read about 0.05 ns optimistic from the same
+effect. A single value cannot follow the edge, so these pins lie outside the
+view's tables. The tile was closed with a sg13g2_buf_2 at each input, and the
+top has to bring its edges at the tile pins near that, with buffers next to
+the tiles on the coefficient, ``col_valid`` and ring nets. That is a change to
+the top's flow and was not made here.
+
+.. list-table:: Model check on the third layout, setup at slow and hold at fast, func and shift
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Views
+     - Checks over 0.1 ns
+     - Worst
+     - Median, setup and hold
+   * - ``build/flat3``
+     - as it was
+     - the flow's
+     - 2,426 of 6,352
+     - -0.581 ns, ``u_tile2/row_out_black[11]``
+     - +0.002, +0.004 ns
+   * - ``build/hmodel/check_fix``
+     - diodes, worst paths
+     - the flow's
+     - 1,600
+     - +0.687 ns, ``u_tile1/coef_word[38]``
+     - +0.103, +0.004 ns
+   * - ``build/hmodel/check``
+     - diodes, worst paths
+     - derated checks
+     - 1,108
+     - +0.604 ns, ``u_tile1/coef_word[38]``
+     - +0.045, -0.011 ns
+
+The worst moved from a row hop to a coefficient word because the pin slack had
+hidden 0.22 ns at that pin. In the last run the pins over the limit are these,
+in func (shift repeats them):
+
+.. list-table:: Pins over 0.1 ns in ``build/hmodel/check``, func
+   :header-rows: 1
+
+   * - Pins
+     - Over, setup and hold
+     - Worst, setup and hold
+     - Transition at the pin, slow
+   * - ``coef_word``
+     - 505 and 16 of 512
+     - +0.604, -0.124 ns
+     - 0.10 to 2.28 ns
+   * - ``coef_valid``
+     - 16 and 1 of 16
+     - +0.506, -0.108 ns
+     - 0.46 to 1.74 ns
+   * - ``col_valid``
+     - 3 and 0 of 4
+     - +0.355 ns
+     - 0.07 to 0.90 ns
+   * - ring hops (``ring_out`` to ``ring_in``)
+     - 6 hops, setup
+     - +0.183 ns
+     - 0.24 and 0.55 ns
+   * - ``u_tile0/row_in_sync``
+     - setup only
+     - +0.311 ns
+     - 0.80 ns
+   * - row bus and scan hops, other pins
+     - none
+     - +0.072, -0.023 ns
+     - 0.07 to 0.13 ns
+   * - outputs into the top's registers
+     - none
+     - -0.019, -0.028 ns
+     -
+
+The bad cases still fail on the changed sessions: ``model-check-bad`` found
+``u_tile2/coef_word[40]`` +1.395 ns apart, and ``flat-timing-bad`` and both
+runs of ``clock-check-top-bad`` failed as they must (all under
+``build/hmodel/check/bad``). Flat timing moved little with the diodes (setup
+-0.898 to -0.901 ns, hold -0.296 to -0.291 ns, func at slow), and the top's
+clock check kept its verdict.
+
+The views under the tile's results were then written again by ``make
+cadc_tile-abstract`` (966 values derated at each corner, the LEF unchanged),
+and the top's sign-off reads them from then on. The top's third layout and
+its ECO were built on the views without derated checks, and its flow reads
+the views' content, so ``make`` builds the top again on the new ones. The
+typical view was written but not checked. Apart
+from ``model-check-bad``, which extracted its own, the runs in
+``build/hmodel`` read the SPEFs that ``build/flat3`` extracted from the same
+databases. Views characterized at an input transition were not tried, and
+the top's buffers at the tile pins were not made.

@@ -43,8 +43,82 @@ if { $::env(CADC_ABSTRACT_TREE) } {
 
 # write_timing_model counts the source latency into the model.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $::env(CADC_ABSTRACT_DIR)/${design}_$corner.lib
+set view $::env(CADC_ABSTRACT_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+# Derates on the checks
+# write_timing_model sets the SDC's derates aside. The top derates the view's
+# clock-to-output arcs as cell delays but leaves its setup and hold values
+# alone, so those would miss the tile's own on-chip variation (0.06 to 0.18 ns
+# at slow). Each value is found again as write_timing_model finds it, from the
+# paths of its input: data delay less capture latency plus the register's
+# setup, or capture latency less data delay plus its hold, the largest over
+# the registers. This is done once with the derates and once without. The
+# pass without must give back the written value, and the derated one replaces it.
+proc check_margins { } {
+  set margins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        set ends [find_timing_paths -${rf}_from $port -path_delay $side \
+          -group_path_count 100000 -endpoint_path_count 1]
+        foreach end $ends {
+          set edge [$end target_clk_edge]
+          if { $edge eq "NULL" || [$end is_output_delay] } {
+            continue
+          }
+          set start [get_property [lindex [get_property $end points] 0] arrival]
+          set data [expr { [sta::time_sta_ui [$end data_arrival_time]] - $start }]
+          set latency [sta::time_sta_ui [$end target_clk_delay]]
+          set check [sta::time_sta_ui [$end margin]]
+          set margin [expr { $side eq "max" ? $data - $latency + $check : $latency - $data + $check }]
+          set key [list [get_name $port] $rf $side [get_name [$edge clock]] [$edge transition]]
+          if { ![dict exists $margins $key] || $margin > [dict get $margins $key] } {
+            dict set margins $key $margin
+          }
+        }
+      }
+    }
+  }
+  return $margins
+}
+
+set derated [check_margins]
+unset_timing_derate
+set plain [check_margins]
+
+set check_kinds {setup_rising {max ^} hold_rising {min ^} setup_falling {max v} hold_falling {min v}}
+set channel [open $view r]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set patched {}
+set replaced 0
+set kind ""
+foreach line $lines {
+  if { [regexp {^\s*pin\("(.+)"\) \{} $line -> pin] } {
+    set kind ""
+  } elseif { [regexp {related_pin : "(\S+)";} $line -> clock] } {
+  } elseif { [regexp {timing_type : (\S+);} $line -> type] } {
+    set kind [expr { [dict exists $check_kinds $type] ? [dict get $check_kinds $type] : "" }]
+  } elseif { [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> rf] } {
+  } elseif { $kind ne "" && [regexp {^(\s*values\(")([-0-9.e]+)("\);)$} $line -> head written tail] } {
+    set key [list $pin $rf {*}[linsert $kind 1 $clock]]
+    if { ![dict exists $plain $key] } {
+      utl::error FLW 923 "No path found again for the $type value of $pin ($rf) against $clock."
+    }
+    if { abs([dict get $plain $key] - $written) > 0.001 } {
+      utl::error FLW 924 [format "The %s value of %s (%s) against %s came out %.5f, not the written %s." \
+        $type $pin $rf $clock [dict get $plain $key] $written]
+    }
+    set line $head[format %.5f [dict get $derated $key]]$tail
+    incr replaced
+  }
+  lappend patched $line
+}
+set channel [open $view w]
+puts $channel [join $patched \n]
+close $channel
+utl::info FLW 925 "$replaced setup and hold values of $view derated."
 
 if { $::env(CADC_ABSTRACT_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(CADC_ABSTRACT_DIR)/$design.lef

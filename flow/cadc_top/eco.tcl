@@ -13,6 +13,7 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
 source $::env(CADC_HOME)/flow/cadc_top/scan_mode.tcl
+source $::env(CADC_HOME)/flow/cadc_top/clock_sinks.tcl
 set block [ord::get_db_block]
 
 proc report_state { label } {
@@ -39,15 +40,23 @@ proc masters { } {
 }
 
 # Cells that are new or of another master since SINCE are the only ones the
-# detailed placer may move. Returns them.
+# detailed placer may move. Returns them. The bank registers beside the SRAM
+# pins are FIRM, and one that repair sized up must move too, or it overlaps its
+# neighbours. It keeps its status after the move.
 proc place_touched { since } {
   set touched {}
   set locked {}
+  set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
     if { ![dict exists $since $name] || [dict get $since $name] ne [[$inst getMaster] getName] } {
       lappend touched $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      if { $status eq "FIRM" || $status eq "LOCKED" } {
+        lappend held $inst $status
+        $inst setPlacementStatus PLACED
+      }
+    } elseif { $status eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -55,6 +64,9 @@ proc place_touched { since } {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
   }
   return $touched
 }
@@ -69,7 +81,15 @@ report_clocks
 set before [masters]
 remove_fillers
 source $::env(FASTROUTE_TCL)
-source $::env(CADC_HOME)/flow/cadc_top/route_layers.tcl
+
+# The ECO's global routing sees the whole capacity of every layer. With the
+# flow's adjustments, the channels between the SRAMs read full, and a
+# die-crossing net that the ECO routed again went round through a channel
+# 800 um away (567 fF where the flow's route had 126 fF). The nets routed
+# again are a few hundred, and the detailed router finds them room.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -start_incremental
 
 # scan_mode drivers, where the layout was routed without them
@@ -80,6 +100,10 @@ foreach pin {clk ring_clk} {
   clock_balance::level [clock_groups::tile_pin_drivers $pin] {} trim
 }
 clock_balance::trim [clock_groups::find]
+
+# Clock pins at the far end of a tree wire
+# The sign-off limit is 150 ps at typical, and the slow edge is the slower.
+clock_sinks::buffer [clock_sinks::slow_pins 0.15]
 
 # Hold cells that now cost setup
 # The flow's hold repair worked on the clock balance of its estimates, which the
@@ -105,11 +129,14 @@ utl::info FLW 990 "ECO: $hold_cells hold cells on paths that miss setup made pla
 # Nets that repair changes get a placement estimate, and the others keep their
 # extraction. Left without an estimate, they read as wire-load models
 # (EST-0027), and repair put in long-wire buffers whose routed nets then broke
-# the slew and capacitance limits. The margins are those of the flow's own
-# repair, unless CADC_ECO_MARGIN sets both.
+# the slew and capacitance limits. The parasitics are extracted here, so
+# repair_design takes no margin: with the flow's, it touched 193 nets, and
+# several of those that cross the SRAM rows came back from the router three
+# to four times as long, round through a far channel. The timing margins are
+# those of the flow's own repair, unless CADC_ECO_MARGIN sets both.
 est::set_parasitics_src placement
 set margin $setup_margin
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 repair_timing -setup -setup_margin $margin -verbose
 repair_timing -hold -hold_margin $margin -verbose
 report_state "Repaired, before routing"
@@ -148,8 +175,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 source $::env(CADC_HOME)/flow/common/supplies.tcl
 
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Timing after the ECO, with fresh parasitics
-# No routing follows, so the extraction can run in this session.
+# Extraction rewrites the wires and drops the router's minimum-area patches, so
+# it comes after the database is written.
 define_process_corner -ext_model_index 0 X
 foreach {corner factor} {slow 1.12 fast 0.88} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -159,7 +190,4 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 }
 report_state "After the ECO"
 report_clocks
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 993 "ECO finished."

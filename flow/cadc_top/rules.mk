@@ -120,7 +120,7 @@ cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VA
 cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
@@ -139,20 +139,31 @@ cadc_top-eco: cadc_top-finish
 
 # The ECO alone, on whatever routed layout the variant's results hold. It reads
 # the flow's constraints afresh, so that the port budgets follow the layout's
-# clock arrivals, and the log must end on FLW-0993, since the flow's run
-# target does not pass on the tool's exit code.
+# clock arrivals, and each round's log must end on FLW-0993, since the flow's
+# run target does not pass on the tool's exit code. The second round starts
+# from the first one's routed layout and its extraction: nets that the first
+# round routed again can come out longer than their estimate, and only the
+# extraction shows it.
+cadc_top_ECO_ROUNDS ?= 1
+
 cadc_top-eco-run:
 	@mkdir -p $(cadc_top_ECO_RESULTS) $(cadc_top_ECO_LOGS)
-	@start=$$(date +%s); \
-	rm -f $(addprefix $(cadc_top_ECO_RESULTS)/,5_eco_in_slow.spef 5_eco_in_fast.spef 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.gds) && \
-	cp $(cadc_top_RESULTS)/6_final.odb $(cadc_top_ECO_RESULTS)/5_eco_in.odb && \
+	@start=$$(date +%s); results=$(cadc_top_ECO_RESULTS); \
+	rm -f $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds) && \
+	cp $(cadc_top_RESULTS)/6_final.odb $$results/5_eco_in.odb && \
 	printf 'set ::clock_tree_built 1\nsource %s\n' $(CADC_HOME)/constraints/cadc_top.flow.sdc \
-	  > $(cadc_top_ECO_RESULTS)/5_eco_in.sdc && \
-	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract > /dev/null && \
-	test -s $(cadc_top_ECO_RESULTS)/5_eco_in_fast.spef && \
-	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null && \
-	grep -q "FLW-0993" $(cadc_top_ECO_LOGS)/5_eco.log && \
-	cp $(cadc_top_ECO_RESULTS)/6_1_fill.sdc $(cadc_top_ECO_RESULTS)/6_final.sdc && \
+	  > $$results/5_eco_in.sdc || exit 1; \
+	for round in $$(seq 1 $(cadc_top_ECO_ROUNDS)); do \
+	  rm -f $$results/5_eco_in_slow.spef $$results/5_eco_in_fast.spef $$results/6_1_fill.odb $$results/6_1_fill.sdc; \
+	  $(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract_$$round > /dev/null && \
+	  test -s $$results/5_eco_in_fast.spef && \
+	  $(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$round > /dev/null && \
+	  grep -q "FLW-0993" $(cadc_top_ECO_LOGS)/5_eco_$$round.log || \
+	  { tail -20 $(cadc_top_ECO_LOGS)/5_eco_$$round.log; echo "cadc_top eco: round $$round failed"; exit 1; }; \
+	  echo "cadc_top eco: round $$round done after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$round -lt $(cadc_top_ECO_ROUNDS) ]; then cp $$results/6_1_fill.odb $$results/5_eco_in.odb || exit 1; fi; \
+	done; \
+	cp $$results/6_1_fill.sdc $$results/6_final.sdc && \
 	$(orfs_eco) do-6_report do-gds && \
 	echo "cadc_top eco: done in $$(( $$(date +%s) - start )) s" || \
-	{ tail -20 $(cadc_top_ECO_LOGS)/5_eco.log; echo "cadc_top eco: failed"; false; }
+	{ echo "cadc_top eco: report or GDS failed"; false; }

@@ -36,6 +36,48 @@ with the tile's west and east edges, and slots 1 and 2 above them. The middle
 channel between two banks is 67.20 um. A 40 um placement blockage stands at the
 south face of every SRAM.
 
+## Tile inputs
+
+The tile was closed with a `sg13g2_buf_2` driving each input, and its views
+hold their input checks only for an edge that sharp. The top drove the
+coefficient words straight from the bank registers, and `coef_valid`,
+`col_valid`, the resets and `scan_en` from feeders and buffers up to 1.9 mm
+away. The ring hops came at up to 0.58 ns from the previous tile's ring outputs
+across the channel. On the third layout the edges reached 2.28 ns at the tile
+pins, and the views then read up to 0.6 ns away from flat timing (record "Top
+closure flow", section "Tile model against flat timing").
+
+Before placement repair (`PRE_RESIZE_TCL`) `tile_inputs.tcl` gives a tile input
+a `sg13g2_buf_4` of its own when its driver stands more than 20 um from the pin
+or the edge there is slower than 0.15 ns at slow on the placement estimate. The
+row and scan hops from the neighbouring tile arrive at about 0.1 ns, so a tile output
+counts by its edge only. The clock pins have their own buffers and `scan_mode`
+gets its drivers before global routing, so both are left out. Each buffer
+(`u_tile1_coef_word_38_driver` for `u_tile1/coef_word[38]`) is put in the row
+next to its pin, outside the tile, and detailed placement legalizes it there.
+The net from the buffer to the pin is dont-touch, so setup repair cannot take
+the buffer out and hold repair pads the long net ahead of it. The buffer itself
+stays free, because a dont-touch load stops `repair_design` with RSZ-3006.
+
+On the global routes of variant `tb4`, against `tb4ref` built by the same flow
+without the buffers (`PRE_RESIZE_TCL` empty), the transition at slow was:
+
+| Tile inputs | Without buffers, max | With buffers, max |
+|---|---|---|
+| `coef_word` (512) | 1.08 ns | 0.11 ns |
+| `coef_valid` (16) | 0.94 ns | 0.09 ns |
+| `col_valid`, `rst_n`, `ring_rst_n`, `scan_en` (16) | 1.33 ns | 0.10 ns |
+| `ring_in_data`, `ring_in_sync` of tiles 1 to 3 | 0.58 ns | 0.08 ns |
+| `col_data` (272) | 0.37 ns | 0.15 ns |
+| row and scan hops | 0.18 ns | 0.13 ns |
+
+The flow put in 574 buffers, and 424 of them ended within 20 um of their pin
+(51 um at most). Global routing had no overflow either way, with 1.2% more
+wire. Both variants met setup after repair (+0.027 and +0.037 ns). Hold repair
+had left tile 0's ring-clocked inputs (`scan_in[4]`, `ring_in_data`,
+`ring_in_sync`) at down to -0.16 ns without the buffers, and with them hold
+closed at +0.030 ns.
+
 ## Clock tree
 
 The tree is built by strip (`clock_groups.tcl`). `clock_pre.tcl` puts every

@@ -163,6 +163,51 @@ The record beside a row gives the cause and the fix.
      - 0
      - 9,974 routing rule markers, 27 overlaps
      - not used
+   * - ECO with its extraction apart, first run (``top_s9_t``)
+     - top
+     - sign-off without DRC
+     - +0.101
+     - 0
+     - +0.031
+     - 0
+     - 9,970 minimum-area shapes, 9 overlaps, 1 LVS short
+     - not used
+   * - ECO, fourth run, whole capacity in its global route (``top_s12_t``)
+     - top
+     - sign-off without DRC
+     - +0.066
+     - 0
+     - -0.002
+     - 0
+     - clean, LVS clean; 9 slew and 8 capacitance pins
+     - not used
+   * - ECO, fifth run, repair without margins (``top_s13_t``)
+     - top
+     - sign-off without DRC
+     - -0.293
+     - -0.29
+     - -0.031
+     - 0
+     - clean
+     - not used
+   * - ECO as committed, on derated tile views (``top_s14``)
+     - top
+     - sign-off
+     - +0.055
+     - 0
+     - -0.032
+     - 0
+     - LVS clean; DRC in the record
+     - 417,503 um2 of cells, 3,857.28 x 956.34 um
+   * - Tile at ``d4ed515`` (``tile_s14``)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +0.142
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 255,957 um2 of cells, the same layout
 
 Records
 -------
@@ -180,6 +225,7 @@ Records
 * Third pass of the tile: signed off
 * Top closure flow: tile clock pins, two-mode hold, diodes and the ECO stage
 * Third layout of the top
+* ECO on the top's third layout
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

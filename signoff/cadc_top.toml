@@ -1,11 +1,11 @@
 include = "signoff/cadc_top.limits.toml"
 design = "designs/cadc_top.json"
-patience = 6
+patience = 10
 
 [files]
 synth = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/1_2_yosys.v"
-odb = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/6_final.odb"
-gds = "build/cadc_top/results/ihp-sg13g2/cadc_top/base/6_final.gds"
+odb = "build/cadc_top/results/ihp-sg13g2/cadc_top/eco/6_final.odb"
+gds = "build/cadc_top/results/ihp-sg13g2/cadc_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -15,93 +15,95 @@ full scan.
 
 ## Status
 
-Not signed off. The tile is: its third-pass layout gives SIGNOFF PASS, and
-its figures are recorded in `runs/signoff.csv` (sign-off run
-`tile_s8_record`). The top's third layout misses the items below, each in
-`signoff/pending` with its figure. The RTL is frozen at `ca25cf6` after three
-changes made on reasons from reports and reviews (plan, "RTL freeze"). The
-tile's layout was built from the RTL and flow of `54c2391` (whose functional
-constraints still held `ring_out` to -1.1 ns, which the flow's own -1.2 ns
-overrides), and the top's third layout from the flow of `f7ebb9d`, with the
-run named in each row below. The run table and its records are in `runs/`.
+Not signed off. The tile is: its layout gives SIGNOFF PASS (sign-off run
+`tile_s14` at `d4ed515`, figures recorded in `runs/signoff.csv` by
+`tile_s8_record`), and built again from this checkout it came out bit for bit
+the same. The top is not. Its final layout is the third layout (flow
+`f7ebb9d`, also rebuilt bit for bit at `315620a`) after the ECO stage of
+`4db5d7f` on the tile views with derated checks (sign-off run `top_s14`,
+record "ECO on the top's third layout"). Each open item below stands in
+`signoff/pending` with its figure. The RTL is frozen at `ca25cf6` (plan, "RTL
+freeze").
+
+The top's flow has changed since that layout: its input views now carry the
+tile's derates, and a buffer now drives each tile input (`d4ed515`). So
+`make signoff` from this checkout builds a fourth layout, which had reached
+global routing with no overflow and was not signed off when this was
+written.
 
 Closed:
 
-- the plan, the interface, the design review table with four reviews and
-  the integration notes (all in `doc/`);
+- the plan, the interface (every reset alone and together, the first
+  access after each reset, every case where requests meet on one bank or
+  register), the design review table with four reviews, each row naming
+  the run that covers it, and the integration notes (all in `doc/`);
 - the reference model with its tests, among them the calibration's
   convergence with column offsets and with an outlier column, and the
   bench's generated cases;
 - RTL of both levels at two lanes, the lane count taken from one size
   package by the RTL, both flows and the bench (`FIGURE lanes 2`);
-- the self-checking bench, 11 runs: coverage 99.7% of lines and 99.4% of
-  branches at the top (100% and 99.2% at the tile), mutants 28 of 30 and
-  19 of 20 at the top, 27 of 30 and 18 of 20 at the tile, both levels'
-  mutants in the landing check;
+- the self-checking bench, 12 runs, on the RTL and on the final netlists:
+  coverage 99.7% of lines and 99.4% of branches at the top (100% and 99.2%
+  at the tile), mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18
+  of 20 at the tile, both levels' mutants in the landing check;
 - the tile: SIGNOFF PASS with setup +0.142 ns and hold +0.081 ns, its views
-  at slow, typical and fast written one corner a session behind the edge
-  of the top's pin buffers;
-- the top's third layout: routed with no violation and no overflow, LVS
-  clean, port skew met, the bank read-data select no longer in the setup
-  report;
-- on the third layout, the scan flush through all 8 chains of the top and
-  the tile's chains, the channels, the tile's clock tree, the hold buffers
-  and the TopMetal2 spacing, each check seen to fail on a bad input, and
-  `make signoff`.
+  at slow, typical and fast written one corner a session with the tile's
+  derates in their setup and hold values;
+- on the top's final layout: setup at slow (+0.055 ns), routing, antennas,
+  placement, LVS, the clock trees' slew and port skew, static drop, power,
+  equivalence and the bench on its netlist; the scan flush through all 8
+  chains of the top and the tile's chains, the channels, the tile's clock
+  tree, the hold buffers and the TopMetal2 spacing, each own check seen to
+  fail on a bad input;
+- the hand-off views from one target, `make views`, with a manifest.
 
 Open:
 
-- the top's setup at slow: -1.218 ns on 148 endpoints from the west strip
-  to the feeders across the die, because the west strip is clocked 0.9 ns
-  after strip A on the routed parasitics and hold delay cells sit at the
-  driver of the row-sync net;
-- the top's hold: -0.240 ns on six scan paths inside the ring core, in both
-  modes, and -0.113 ns at fast in shift into a ring synchronizer;
-- the top's electrical limits: 6 pins over the slew limit, 7 over the
-  capacitance limit and one over the fanout limit; one clock pin at 283 ps
-  of slew at typical against 150 ps;
-- the ECO stage: on the third layout it cleared hold and all but 7 setup
-  endpoints, but its full reroute left minimum-area shapes and overlapping
-  tie cells, so its layout is not used and `make signoff` does not run it;
-- the top's DRC: the third layout's deck had not ended when this landed;
-  eight of its nine parts ended with no marker, the longest after two
-  hours, and the last was still running after 2 hours 20 minutes;
-- the top's clock check (skew 0.896 ns against 0.7 ns, tile clock pins
-  0.270 ns apart against 0.15 ns, SRAM pins up to 0.237 ns from their
-  tile's against 0.15 ns, ring 0.512 ns from the core mean in shift against
-  0.5 ns), flat timing (setup -0.898 ns, hold -0.296 ns) and the tile model
-  against flat timing (2,426 of 6,352 pin checks over 100 ps, worst
-  -0.581 ns, median +0.002 ns);
-- the top's sign-off record, which waits for its final layout.
+- the top's hold: -0.032 ns at fast on three scan paths inside the ring
+  controller;
+- the top's electrical limits: one pin 33 ps over the slew limit, and six
+  bank registers beside the SRAM pins over their capacitance limit (worst
+  395 fF against 300 fF), which the ECO's repair reported and left;
+- the top's DRC: the deck of `top_s14` had not ended when this was written
+  (see the run table for its parts);
+- flat timing (hold -0.043 ns at fast; setup met by +0.079 ns) and the
+  top's clock check (core skew 0.742 ns against 0.7 ns; insertion, tile
+  pins, SRAM pins and the ring pass);
+- the tile model against flat timing: 1,110 of 6,352 pin checks over
+  100 ps, worst +0.604 ns, all at tile inputs with slow edges, which the
+  fourth layout's buffers are for;
+- the top's sign-off record, which waits for its final layout;
+- the release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top -1.218 ns | `tile_s8_record`; `top_s8` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top -0.240 ns | as above |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.055 ns | `tile_s14`; `top_s14` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top -0.032 ns | as above |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload, every sign-off run |
-| Latency, signal sample to pixel | at most 13 cycles | 10 | bench, every run |
-| Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s8_record` |
-| Top outline | at most 3,745,000 um2 | 3,718,000 um2 (3,857.28 x 963.90 um) | top floorplan |
-| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile`, tile third pass |
-| Clock insertion from the clock port | at most 5.1 ns | 4.49 ns | `make clock-check-top`, top third layout |
-| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile`, tile third pass |
-| Skew over all core registers | at most 0.7 ns | 0.896 ns | `make clock-check-top`, top third layout |
-| Port skew at port registers | 0.5 ns | met | `top_s8` |
-| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check`, tile third pass |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check`, top third layout |
-| Static drop | 1% tile, 2% top | tile and top pass | `tile_s8_record`; `top_s8` |
-| Power, workload at 140 MHz | none | tile 27.3 mW (typical) | `tile_s8_record` |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check`, top third layout |
-| Tile model against flat timing | 100 ps at each boundary path | 2,426 of 6,352 over, worst 0.581 ns | `make model-check`, top third layout |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC deck not ended | `tile_s8_record`; `top_s8` |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s8_record` |
+| Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s14` |
+| Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s14` |
+| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s14` |
+| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s14`) |
+| Clock insertion from the clock port | at most 5.1 ns | 4.501 ns | `make clock-check-top`, `build/flat_s14` |
+| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s14`) |
+| Skew over all core registers | at most 0.7 ns | 0.742 ns | `make clock-check-top`, `build/flat_s14` |
+| Port skew at port registers | 0.5 ns | met | `top_s14` |
+| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s14`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s14`) |
+| Static drop | 1% tile, 2% top | tile 0.125%; top passes | `tile_s14`; `top_s14` |
+| Power, workload at 140 MHz | none | tile 27.3 mW (typical) | `tile_s14` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s14`) |
+| Tile model against flat timing | 100 ps at each boundary path | 1,110 of 6,352 over, worst 0.604 ns | `make model-check`, `build/flat_s14` |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC see the run table | `tile_s14`; `top_s14` |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s14` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. Rows that name an earlier layout
-were not run again on the third.
+and the model comparison expand the tiles. `own_s14` is the run of
+`make own-checks` on the top's final layout at `4db5d7f`, with its flat
+checks in `build/flat_s14`.
 
 ## Building and testing
 

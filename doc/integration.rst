@@ -91,7 +91,7 @@ a tool that reads them needs it as well.
 Placement
 ---------
 
-The die is about 3,857 by 964 um, with the column bus along the south edge
+The die is 3,857.28 by 956.34 um, with the column bus along the south edge
 and the pixel stream along the north edge. ``col_data`` bits sit directly
 under the tile that takes them, and ``pix_data`` bits directly over the
 tile that makes them, so the converters and the serializer can abut with
@@ -135,17 +135,76 @@ other nodes can share the ring. After power-up the host must wait for
 (``BLACK``, ``DGAIN``, ``CAL``, then ``COMMIT``). A core reset clears the
 calibration state of every column back to a gain of 256.0.
 
+Tile model against flat timing
+------------------------------
+
+The top times each tile through its Liberty view, so the view must give the
+same slack at the tile's pins as the tile's own netlist and parasitics.
+``make model-check`` times every path through each of the 1,588 signal pins
+of the four tiles both ways, in one session each: the top with the views,
+and the top with every tile expanded (the tiles' final netlist and SPEF,
+antenna diodes put back from the SPEF). For each pin it takes the worst path
+through the pin, setup at slow and hold at fast, in func and shift, and
+compares the slacks against a limit of 100 ps. The clock pins are compared
+in the top's clock check instead. 332 pins carry no timed path in either
+view in a scene and are counted apart; which paths they lack was not looked
+into. The typical view and crosstalk are not compared.
+
+On the top's final layout (run ``build/flat_s14``, ``make own-checks`` at
+``4db5d7f``) 555 pins differ by more than 100 ps in func, and shift repeats
+them. The median difference is +0.045 ns for setup and -0.011 ns for hold,
+the view reading the larger slack.
+
+.. list-table:: Tile pins over 100 ps, func (``build/flat_s14``)
+   :header-rows: 1
+
+   * - Pins
+     - Setup, over
+     - Hold, over
+     - Worst difference
+   * - ``coef_word`` (512)
+     - 505
+     - 17
+     - +0.604 ns setup, -0.124 ns hold
+   * - ``coef_valid`` (16)
+     - 16
+     - 1
+     - +0.504 ns setup
+   * - ``col_valid`` (4)
+     - 3
+     - 0
+     - +0.227 ns
+   * - ring hops, ``ring_out_*`` to ``ring_in_*``
+     - 12
+     - 0
+     - +0.183 ns
+   * - ``u_tile0/row_in_sync``
+     - 1
+     - 0
+     - +0.130 ns
+   * - every other pin
+     - 0
+     - 0
+     - within 0.1 ns
+
+Every pin over the limit sees an input transition of 0.16 ns or more, up to
+2.3 ns on the coefficient words, which come straight from the bank registers
+beside the SRAM pins. The tile's views were written with a buffer driving
+each input, and a view's check is one value, so it cannot follow a slow edge.
+The top's flow now puts a buffer beside every tile input that a far or slow
+net reaches (``flow/cadc_top/tile_inputs.tcl``), which brought every tile
+input to 0.15 ns or less at global routing. That layout has not been routed
+and compared yet. Until it is, the slack at these pins should be read from
+flat timing (``make flat-timing``).
+
 Open for integration
 --------------------
 
-* The top misses setup at slow by 1.08 ns inside the block, at the ring
-  core's read-data register. It affects only ring reads of the banks, but
-  the block is not signed off until it is fixed.
-* The top misses hold by 0.10 ns on the column-bus inputs against the
-  specification's minimum input delay of 0 ns, and by 0.46 ns in shift on
-  six paths into the ring's synchronizers.
-* Skew over all core registers is 1.13 ns against 0.7 ns, and the tile's
-  Liberty view reads up to 0.29 ns off flat timing, so the top-level timing
-  of the tiles' pins should be taken from flat timing (``make flat-timing``)
-  until this is fixed.
+* The top misses hold at fast by 0.032 ns on three scan paths inside the
+  ring controller, and flat timing by 0.043 ns.
+* One pin is 33 ps over the slew limit, and six bank registers drive up to
+  395 fF against their 300 fF limit.
+* Skew over all core registers is 0.742 ns against 0.7 ns.
+* The top's DRC deck had not ended on its final layout when this was
+  written.
 * The full list, with figures, is in ``signoff/pending`` and the README.

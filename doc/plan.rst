@@ -465,7 +465,36 @@ the SRAMs to their Metal4 pins. TopMetal2 lines wider than 5 um keep 5 um
 apart where they run side by side for over 50 um (the kit's TM2.bR). The
 tile's grid is Metal1 rails, vertical Metal4 straps that join them and
 horizontal Metal5 stripes, with its supply pins on Metal5. The drop budget
-is 1% in the tile and 2% in the top, 3% in all.
+is 1% in the tile and 2% in the top, 3% in all, because a tile's drop adds
+to the top's at its supply pins.
+
+Sign-off computes the static drop of each rail from the power of the
+sustained workload at typical (``workload``, seed 1, 140 MHz), with the
+supplies ideal at the level's pins. The top counts each tile with the power
+of the tile's own run.
+
+.. list-table:: Power and static drop (sign-off runs ``tile_s14`` and ``top_s14_p``)
+   :header-rows: 1
+
+   * - Level
+     - Power, typical
+     - VDD drop
+     - VSS drop
+     - Share of the 3%
+   * - ``cadc_tile``
+     - 27.3 mW
+     - 0.125% (1.50 mV)
+     - 0.102% (1.23 mV)
+     - 1%
+   * - ``cadc_top``, tiles included
+     - 175.8 mW
+     - 0.099% (1.18 mV)
+     - 0.106% (1.27 mV)
+     - 2%
+
+The worst path from a pad to a tile's cell is then about 0.23% on either
+rail. The supplies are ideal at the top's TopMetal2 pins, so the package and
+the chip's own grid come on top of these figures.
 
 Timing budgets
 --------------

@@ -92,8 +92,8 @@ Open:
 | Port skew at port registers | 0.5 ns | met | `top_s14` |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s14`) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s14`) |
-| Static drop | 1% tile, 2% top | tile 0.125%; top passes | `tile_s14`; `top_s14` |
-| Power, workload at 140 MHz | none | tile 27.3 mW (typical) | `tile_s14` |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.106% | `tile_s14`; `top_s14_p` |
+| Power, workload at 140 MHz | none | tile 27.3 mW; top 175.8 mW with its tiles (typical) | `tile_s14`; `top_s14_p` |
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s14`) |
 | Tile model against flat timing | 100 ps at each boundary path | 1,110 of 6,352 over, worst 0.604 ns | `make model-check`, `build/flat_s14` |
 | DRC and LVS | clean | tile clean; top LVS clean, DRC see the run table | `tile_s14`; `top_s14` |
@@ -116,7 +116,7 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 12.4 minutes on a clean clone of `384bfe9` here |
+| `make check` | the landing check above, 13.2 minutes on a clean clone of `d4ed515` here |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

@@ -38,31 +38,30 @@ None of the views are committed.
    * - tile GDS
      - ``cadc_tile/cadc_tile.gds``
      - ``make cadc_tile-finish``
-     - DRC and LVS clean in the tile's sign-off (``tile_s8_record``)
+     - DRC and LVS clean in the tile's sign-off (``tile_s14``)
      - nothing beyond the tile's sign-off
    * - tile LEF
      - ``cadc_tile/cadc_tile.lef``
      - ``make cadc_tile-abstract``
      - the top is placed and routed on it, and the top's LVS with the tile
-       GDS merged is clean (``top_s8``)
+       GDS merged is clean (``top_s15_t``)
      - pins and blockages are not compared with the GDS directly
    * - tile Liberty
      - ``cadc_tile/cadc_tile_{slow,typ,fast}.lib``
      - ``make cadc_tile-abstract``, one corner a session
      - slow and fast against flat timing, pin by pin (``make model-check``),
-       with the result still open (below)
+       every compared pin within 74 ps on the final layout (below)
      - typical is compared with nothing
    * - tile SDC
      - ``cadc_tile/cadc_tile.{func,shift}.sdc``
      - copied from ``constraints/``
-     - the tile's sign-off modes (``tile_s8_record``)
+     - the tile's sign-off modes (``tile_s14``)
      - see the note on ``sdc.tcl`` below
    * - top GDS
      - ``cadc_top/cadc_top.gds``
      - ``make cadc_top-eco``
-     - sign-off's DRC and LVS, where a top sign-off run lists it (the base
-       layout in ``top_s8``: LVS clean, DRC deck not ended)
-     - DRC and LVS of the ECO stage's layout, until a sign-off run reads it
+     - LVS clean on the final layout (``top_s15_t``)
+     - sign-off's DRC deck, not run on the final layout
    * - top netlist
      - ``cadc_top/cadc_top.v``
      - ``make cadc_top-eco``
@@ -150,61 +149,62 @@ in the top's clock check instead. 332 pins carry no timed path in either
 view in a scene and are counted apart; which paths they lack was not looked
 into. The typical view and crosstalk are not compared.
 
-On the top's final layout (run ``build/flat_s14``, ``make own-checks`` at
-``4db5d7f``) 555 pins differ by more than 100 ps in func, and shift repeats
-them. The median difference is +0.045 ns for setup and -0.011 ns for hold,
-the view reading the larger slack.
+On the top's final layout (run ``build/flat_s15``, ``make own-checks`` at
+``d4ed515``) every compared pin agrees within 74 ps. The view reads the
+larger setup slack by a median of 0.027 ns and the smaller hold slack by a
+median of 0.011 ns. Shift gives the same figures.
 
-.. list-table:: Tile pins over 100 ps, func (``build/flat_s14``)
+.. list-table:: View less flat slack at the tile pins, func (``build/flat_s15``)
    :header-rows: 1
 
-   * - Pins
-     - Setup, over
-     - Hold, over
-     - Worst difference
+   * - Pins (all four tiles)
+     - Setup at slow
+     - Hold at fast
    * - ``coef_word`` (512)
-     - 505
-     - 17
-     - +0.604 ns setup, -0.124 ns hold
+     - +0.030 to +0.074 ns
+     - -0.018 to -0.011 ns
    * - ``coef_valid`` (16)
-     - 16
-     - 1
-     - +0.504 ns setup
+     - +0.047 to +0.069 ns
+     - -0.017 to -0.013 ns
+   * - ``coef_busy``, ``coef_credit`` (32)
+     - -0.010 to -0.006 ns
+     - +0.001 to +0.005 ns
+   * - ``wb_*`` outputs (528)
+     - -0.019 to -0.001 ns
+     - -0.006 to +0.007 ns
+   * - ``pix_*`` outputs (228)
+     - -0.012 to +0.004 ns
+     - -0.022 to +0.026 ns
+   * - row bus hops (256)
+     - +0.027 to +0.063 ns
+     - -0.020 to -0.010 ns
+   * - ring hops (20)
+     - -0.001 to +0.046 ns
+     - -0.018 to -0.001 ns
+   * - scan hops (48)
+     - -0.001 to +0.055 ns
+     - -0.015 to -0.001 ns
    * - ``col_valid`` (4)
-     - 3
-     - 0
-     - +0.227 ns
-   * - ring hops, ``ring_out_*`` to ``ring_in_*``
-     - 12
-     - 0
-     - +0.183 ns
-   * - ``u_tile0/row_in_sync``
-     - 1
-     - 0
-     - +0.130 ns
-   * - every other pin
-     - 0
-     - 0
-     - within 0.1 ns
+     - +0.028 to +0.041 ns
+     - -0.012 to -0.010 ns
 
-Every pin over the limit sees an input transition of 0.16 ns or more, up to
-2.3 ns on the coefficient words, which come straight from the bank registers
-beside the SRAM pins. The tile's views were written with a buffer driving
-each input, and a view's check is one value, so it cannot follow a slow edge.
-The top's flow now puts a buffer beside every tile input that a far or slow
-net reaches (``flow/cadc_top/tile_inputs.tcl``), which brought every tile
-input to 0.15 ns or less at global routing. That layout has not been routed
-and compared yet. Until it is, the slack at these pins should be read from
-flat timing (``make flat-timing``).
+The check sets the paths from the top's input ports aside, since the port
+budgets count from each view's own mean clock arrival, so ``col_data`` and
+the resets, which the ports drive through one buffer, are not compared.
+
+On the third layout the same check found 1,110 checks over the limit, worst
++0.604 ns at ``u_tile1/coef_word[38]`` (``build/flat_s14``). Every one of
+those pins saw an input transition of 0.16 ns or more, up to 2.3 ns on the
+coefficient words, which came straight from the bank registers. The tile's
+views were written with a buffer driving each input, and a view's check is
+one value, so it cannot follow a slow edge. The fourth layout puts a buffer
+beside every tile input that a far or slow net reaches
+(``flow/cadc_top/tile_inputs.tcl``), and the pins now see 0.15 ns or less.
 
 Open for integration
 --------------------
 
-* The top misses hold at fast by 0.032 ns on three scan paths inside the
-  ring controller, and flat timing by 0.043 ns.
-* One pin is 33 ps over the slew limit, and six bank registers drive up to
-  395 fF against their 300 fF limit.
-* Skew over all core registers is 0.742 ns against 0.7 ns.
-* The top's DRC deck had not ended on its final layout when this was
-  written.
+* The top misses setup at slow by 0.004 ns on one die-crossing path inside
+  the block, from the ring core's access data to bank 9's feeder.
+* The top's DRC deck has not been run on its final layout.
 * The full list, with figures, is in ``signoff/pending`` and the README.

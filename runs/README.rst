@@ -199,6 +199,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - LVS clean; DRC in the record
      - 417,503 um2 of cells, 3,857.28 x 956.34 um
+   * - Top fourth layout after its ECO (``top_s15_t``)
+     - top
+     - sign-off without DRC
+     - -0.004
+     - -0.004
+     - +0.023
+     - 0
+     - clean, LVS clean; deck not run
+     - 419,440 um2 of cells, 3,857.28 x 956.34 um
    * - Tile at ``d4ed515`` (``tile_s14``)
      - tile
      - sign-off, SIGNOFF PASS
@@ -226,6 +235,7 @@ Records
 * Top closure flow: tile clock pins, two-mode hold, diodes and the ECO stage
 * Third layout of the top
 * ECO on the top's third layout
+* Fourth layout of the top
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

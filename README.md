@@ -18,18 +18,15 @@ full scan.
 Not signed off. The tile is: its layout gives SIGNOFF PASS (sign-off run
 `tile_s14` at `d4ed515`, figures recorded in `runs/signoff.csv` by
 `tile_s8_record`), and built again from this checkout it came out bit for bit
-the same. The top is not. Its final layout is the third layout (flow
-`f7ebb9d`, also rebuilt bit for bit at `315620a`) after the ECO stage of
-`4db5d7f` on the tile views with derated checks (sign-off run `top_s14`,
-record "ECO on the top's third layout"). Each open item below stands in
-`signoff/pending` with its figure. The RTL is frozen at `ca25cf6` (plan, "RTL
-freeze").
+the same. The top misses setup by 4 ps on one endpoint, its DRC deck has
+not been run on its final layout, and its record waits for both. Each open
+item stands in `signoff/pending` with its figure.
 
-The top's flow has changed since that layout: its input views now carry the
-tile's derates, and a buffer now drives each tile input (`d4ed515`). So
-`make signoff` from this checkout builds a fourth layout, which had reached
-global routing with no overflow and was not signed off when this was
-written.
+The top's final layout is the fourth, built by `make cadc_top-eco` at
+`d4ed515`: the tile views with derated checks, a buffer beside every tile
+input, and the ECO stage (sign-off run `top_s15_t`, own checks `own_s15`,
+record "Fourth layout of the top"). The RTL is frozen at `ca25cf6` (plan,
+"RTL freeze").
 
 Closed:
 
@@ -42,68 +39,67 @@ Closed:
   bench's generated cases;
 - RTL of both levels at two lanes, the lane count taken from one size
   package by the RTL, both flows and the bench (`FIGURE lanes 2`);
-- the self-checking bench, 12 runs, on the RTL and on the final netlists:
-  coverage 99.7% of lines and 99.4% of branches at the top (100% and 99.2%
-  at the tile), mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18
-  of 20 at the tile, both levels' mutants in the landing check;
+- the self-checking bench, 12 runs, on the RTL and on the final netlists
+  (latency 10 cycles on every pixel, row time 1,040 cycles): coverage
+  99.7% of lines and 99.4% of branches at the top (100% and 99.2% at the
+  tile), mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 at
+  the tile, both levels' mutants in the landing check;
 - the tile: SIGNOFF PASS with setup +0.142 ns and hold +0.081 ns, its views
   at slow, typical and fast written one corner a session with the tile's
   derates in their setup and hold values;
-- on the top's final layout: setup at slow (+0.055 ns), routing, antennas,
-  placement, LVS, the clock trees' slew and port skew, static drop, power,
-  equivalence and the bench on its netlist; the scan flush through all 8
-  chains of the top and the tile's chains, the channels, the tile's clock
-  tree, the hold buffers and the TopMetal2 spacing, each own check seen to
-  fail on a bad input;
+- on the top's final layout: hold, the slew, capacitance and fanout limits,
+  placement, routing, antennas, LVS, the clock trees' slew and port skew;
+  flat timing, the tile model against flat timing (every boundary path
+  within 74 ps), the top's clock check (skew 0.325 ns), the scan flush
+  through all 8 chains, the channels;
+- on the tile's layout and the top's third layout: the tile's clock tree,
+  the hold buffers, the TopMetal2 spacing, static drop and power, each own
+  check seen to fail on a bad input;
 - the hand-off views from one target, `make views`, with a manifest.
 
 Open:
 
-- the top's hold: -0.032 ns at fast on three scan paths inside the ring
-  controller;
-- the top's electrical limits: one pin 33 ps over the slew limit, and six
-  bank registers beside the SRAM pins over their capacitance limit (worst
-  395 fF against 300 fF), which the ECO's repair reported and left;
-- the top's DRC: the deck of `top_s14` had not ended when this was written
-  (see the run table for its parts);
-- flat timing (hold -0.043 ns at fast; setup met by +0.079 ns) and the
-  top's clock check (core skew 0.742 ns against 0.7 ns; insertion, tile
-  pins, SRAM pins and the ring pass);
-- the tile model against flat timing: 1,110 of 6,352 pin checks over
-  100 ps, worst +0.604 ns, all at tile inputs with slow edges, which the
-  fourth layout's buffers are for;
-- the top's sign-off record, which waits for its final layout;
+- the top's setup at slow: -0.004 ns on one die-crossing access path
+  (`u_ring_core.acc_pending_wdata[8]` into bank 9's feeder);
+- the top's DRC on its final layout, not run: the deck takes more than
+  two hours. On the third layout after its ECO (`top_s14`), eight of its nine
+  parts ended with no marker, and the last had not ended at landing;
+- the top's sign-off record and a `make signoff` run from a clean checkout
+  of one commit, neither run yet;
 - the release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.055 ns | `tile_s14`; `top_s14` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top -0.032 ns | as above |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top -0.004 ns (1 endpoint) | `tile_s14`; `top_s15_t` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.023 ns | as above |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload, every sign-off run |
 | Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s14` |
 | Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s14` |
-| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s14` |
+| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s15_t` |
 | Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s14`) |
-| Clock insertion from the clock port | at most 5.1 ns | 4.501 ns | `make clock-check-top`, `build/flat_s14` |
+| Clock insertion from the clock port | at most 5.1 ns | 4.275 ns | `make clock-check-top` (`own_s15`) |
 | Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s14`) |
-| Skew over all core registers | at most 0.7 ns | 0.742 ns | `make clock-check-top`, `build/flat_s14` |
-| Port skew at port registers | 0.5 ns | met | `top_s14` |
+| Skew over all core registers | at most 0.7 ns | 0.325 ns | `make clock-check-top` (`own_s15`) |
+| Port skew at port registers | 0.5 ns | met | `top_s15_t` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.070 ns, hold +0.009 ns | `make flat-timing` (`own_s15`) |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.074 ns of 6,352 checks | `make model-check` (`own_s15`) |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s14`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s14`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s15`) |
 | Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.106% | `tile_s14`; `top_s14_p` |
 | Power, workload at 140 MHz | none | tile 27.3 mW; top 175.8 mW with its tiles (typical) | `tile_s14`; `top_s14_p` |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s14`) |
-| Tile model against flat timing | 100 ps at each boundary path | 1,110 of 6,352 over, worst 0.604 ns | `make model-check`, `build/flat_s14` |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC see the run table | `tile_s14`; `top_s14` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s15`) |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC not run on the final layout | `tile_s14`; `top_s15_t` |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s14` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. `own_s14` is the run of
-`make own-checks` on the top's final layout at `4db5d7f`, with its flat
-checks in `build/flat_s14`.
+and the model comparison expand the tiles. `own_s14` and `own_s15` are runs
+of the own checks on the top's third layout after its ECO (`4db5d7f`) and
+on its fourth (`d4ed515`), with their flat checks in `build/flat_s14` and
+`build/flat_s15`. Rows that name `top_s14` or `own_s14` were not run again
+on the fourth layout.
 
 ## Building and testing
 

@@ -8,8 +8,8 @@ extracted in a session of its own (``eco_extract.tcl``), since the router
 stops on DRT-1010 once extraction has run in its session. Seven runs were
 made on the same input. Each is signed off with the top's configuration
 pointed at its layout, timing and layout groups first (the runs named below,
-under ``build/signoff``). The seventh is the stage as committed, and its
-layout is the top's final one.
+under ``build/signoff``). The seventh is the stage as committed, and the
+fourth layout then took its place (record "Fourth layout of the top").
 
 Base layout and first run
 -------------------------

@@ -113,9 +113,11 @@ and on the top's synthesized netlist.
 | Command | What it does |
 |---|---|
 | `make check` | the landing check above, 13.2 minutes on a clean clone of `d4ed515` here |
-| `make signoff` | both levels rebuilt to GDS, sign-off of the tile and the top, and every own check (hours) |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (hours, the top's DRC deck alone over two) |
+| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |
+| `make views` | the hand-off views of both levels from their final layouts, with a manifest |
 | `make own-checks` | the own checks of `checks/` on the final layouts |
 | `make count` | the first-synthesis cell count at four and two lanes |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |

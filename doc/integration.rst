@@ -206,5 +206,6 @@ Open for integration
 
 * The top misses setup at slow by 0.004 ns on one die-crossing path inside
   the block, from the ring core's access data to bank 9's feeder.
-* The top's DRC deck has not been run on its final layout.
+* The top's DRC deck has not been run on its final layout. It ran clean
+  on the third layout after its ECO.
 * The full list, with figures, is in ``signoff/pending`` and the README.

@@ -197,7 +197,7 @@ The record beside a row gives the cause and the fix.
      - 0
      - -0.032
      - 0
-     - LVS clean; DRC in the record
+     - 0, LVS clean
      - 417,503 um2 of cells, 3,857.28 x 956.34 um
    * - Top fourth layout after its ECO (``top_s15_t``)
      - top

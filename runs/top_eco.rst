@@ -135,11 +135,15 @@ The fourth run was signed off again on the tile views with derated checks
 (``top_s12_v``, record "Top closure flow", section "Tile model against flat
 timing"), with the same setup, hold and electrical figures.
 
+The whole sign-off of the seventh run (``top_s14``, patience 10) ran the
+DRC deck to its end in 7,211 s: 862 rules and no marker, and the GDS held
+every shape and cell of the database. The extra rules' first part took
+nearly all of that time.
+
 What was not run
 ----------------
 
-DRC was not run to its end on any ECO layout before the results above were
-written. The cause of the detours was not found: the ECO's global routing
+DRC was run on the seventh run's layout only. The cause of the detours was not found: the ECO's global routing
 starts from a fresh route of every net, and we did not check whether it
 sees the channels between the SRAMs as full where the routed layout has
 room. The own checks ran on the first and fourth runs only (flat timing

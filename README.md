@@ -61,9 +61,9 @@ Open:
 
 - the top's setup at slow: -0.004 ns on one die-crossing access path
   (`u_ring_core.acc_pending_wdata[8]` into bank 9's feeder);
-- the top's DRC on its final layout, not run: the deck takes more than
-  two hours. On the third layout after its ECO (`top_s14`), eight of its nine
-  parts ended with no marker, and the last had not ended at landing;
+- the top's DRC on its final layout, not run: the deck takes two hours.
+  On the third layout after its ECO (`top_s14`) it ran its 862 rules to
+  the end in 7,211 s with no marker;
 - the top's sign-off record and a `make signoff` run from a clean checkout
   of one commit, neither run yet;
 - the release.
@@ -90,7 +90,7 @@ Open:
 | Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.106% | `tile_s14`; `top_s14_p` |
 | Power, workload at 140 MHz | none | tile 27.3 mW; top 175.8 mW with its tiles (typical) | `tile_s14`; `top_s14_p` |
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s15`) |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC not run on the final layout | `tile_s14`; `top_s15_t` |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC clean on the third layout after its ECO and not run on the fourth | `tile_s14`; `top_s15_t`, `top_s14` |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s14` |
 
 Figures from placement and global routing use estimated parasitics. The

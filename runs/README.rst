@@ -208,6 +208,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - clean, LVS clean; deck not run
      - 419,440 um2 of cells, 3,857.28 x 956.34 um
+   * - Top fourth layout, ECO with 0.1 ns margins (``top_s16_t``)
+     - top
+     - sign-off without DRC
+     - +0.004
+     - 0
+     - +0.049
+     - 0
+     - clean, LVS clean; 2 slew pins; deck not run
+     - not used
    * - Tile at ``d4ed515`` (``tile_s14``)
      - tile
      - sign-off, SIGNOFF PASS

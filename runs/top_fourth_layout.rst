@@ -54,9 +54,16 @@ extraction found more wire behind them.
      - 417,503 um2
      - 419,440 um2
 
+The same stage with both repair margins at 0.1 ns instead of 0.03
+(``CADC_ECO_MARGIN=0.1``, variant ``eco5``, sign-off run ``top_s16_t``)
+put in hold fixes at 165 endpoints and touched 181 cells and 360 nets. Setup
+came out at +0.004 ns and hold at +0.049 ns, but two pins of one rerouted
+net went over the slew limit (3.094 ns at ``_15684_/A`` against 2.507 ns).
+So each margin leaves one miss, and the committed stage keeps 0.03.
+
 What was not run
 ----------------
 
-DRC was not run on the fourth layout, since the deck takes longer than was
-left. A second ECO round for the 4 ps was not tried, because one such round
-on the third layout went to -1.580 ns.
+DRC was not run on the fourth layout, since the deck takes two hours. A
+second ECO round for the 4 ps was not tried, because one such round on the
+third layout went to -1.580 ns. The own checks were not run on ``eco5``.

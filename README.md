@@ -112,7 +112,7 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 13.2 minutes on a clean clone of `d4ed515` here |
+| `make check` | the landing check above, 11.4 minutes on a clean clone of `de9e1bc` here |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (hours, the top's DRC deck alone over two) |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

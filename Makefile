@@ -79,6 +79,7 @@ early-check: cadc_tile-gp cadc_top-netlist
 # Each sign-off run's output is in its log beside its folder.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = reset-check reset-check-bad \
 	scan-check-tile scan-check-tile-bad scan-check-top scan-check-top-bad \
 	cadc_tile-check-floorplan cadc_tile-check-floorplan-bad \
@@ -88,11 +89,11 @@ OWN_CHECKS = reset-check reset-check-bad \
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); status=0; \
 	$(MAKE) cadc_tile-abstract || status=1; \
-	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_OUT)/cadc_tile \
+	signoff run signoff/cadc_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_OUT)/cadc_tile \
 	  > $(SIGNOFF_OUT)/cadc_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) cadc_top-eco || status=1; \
 	echo "make signoff: top layout done after $$(( $$(date +%s) - start )) s"; \
-	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top \
+	signoff run signoff/cadc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top \
 	  > $(SIGNOFF_OUT)/cadc_top.log 2>&1 & top=$$!; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -o cadc_tile-abstract -o cadc_top-eco views || status=1; \

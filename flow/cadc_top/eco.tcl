@@ -134,10 +134,15 @@ utl::info FLW 990 "ECO: $hold_cells hold cells on paths that miss setup made pla
 # several of those that cross the SRAM rows came back from the router three
 # to four times as long, round through a far channel. The timing margins are
 # those of the flow's own repair, unless CADC_ECO_MARGIN sets both.
+#
+# Setup repair swaps no pins. On the fourth layout a swap was taken for at
+# least 0.221 ns on its estimate and gave 0.113 ns once its nets were routed
+# again, so the path stayed 4 ps short. Sizing up the inverter at the head of
+# the same path instead gave 0.544 ns after routing.
 est::set_parasitics_src placement
 set margin $setup_margin
 repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin $margin -verbose
+repair_timing -setup -setup_margin $margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $margin -verbose
 report_state "Repaired, before routing"
 set touched [place_touched $before]

@@ -61,9 +61,62 @@ came out at +0.004 ns and hold at +0.049 ns, but two pins of one rerouted
 net went over the slew limit (3.094 ns at ``_15684_/A`` against 2.507 ns).
 So each margin leaves one miss, and the committed stage keeps 0.03.
 
+Setup repair by sizing
+----------------------
+
+The ECO's log shows what its setup repair did with the 4 ps path. It found
+it at -0.117 ns on the routed layout and fixed it with one pin swap, which
+it counted at +0.104 ns at least, where the next endpoint stopped the
+report::
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -0.117 | ... | g_bank\[9\].u_feeder.bank_din\[8\]...
+   2* | 0 | 0 | 0 | 0 | 1 | +0.0% |  0.104 | ... | u_tile2/col_valid
+   [INFO RSZ-0043] Swapped pins on 1 instances.
+
+The swap was on ``_13886_``, and it moved both of its input nets, one of
+them the five-load net from ``place7544`` that runs 1,200 um along strip A.
+Both were routed again, and after routing the swap had given 0.113 ns, half
+its estimate. The same stage with ``-skip_pin_swap`` sized up the inverter
+at the head of the path instead (``_13057_``, ``sg13g2_inv_1`` to
+``sg13g2_inv_2``, 850 um of wire behind it), and the path came out at
++0.427 ns::
+
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0991] ECO: 108 new or resized cells, 214 nets to route again.
+
+The stage now swaps no pins. A trial variant on 7 threads (``ecoA``,
+sign-off timing run ``top_s17A_t``) and ``make cadc_top-eco`` on 8 threads
+gave the same database, byte for byte.
+
+.. list-table:: Fourth layout, ECO with a pin swap and with sizing
+   :header-rows: 1
+
+   * - Figure
+     - Pin swap (``top_s15_t``)
+     - Sizing (``top_s17A_t``)
+   * - setup, slow
+     - -0.004 ns, ``bank_din[8]`` of bank 9
+     - +0.060 ns, ``col_valid`` into ``u_tile2``
+   * - ``bank_din[8]`` of bank 9, slow
+     - -0.004 ns
+     - +0.427 ns
+   * - hold, fast
+     - +0.023 ns
+     - +0.023 ns
+   * - slew, capacitance and fanout
+     - clean
+     - clean
+
+A second variant kept the pin swap and estimated the nets that repair
+touches from their global routes, after a global route of the whole layout.
+Repair stopped at once on RSZ-0074, since the global route of net
+``_06282_`` reached only one of its two pins, so the variant gave no result
+and was left.
+
 What was not run
 ----------------
 
-DRC was not run on the fourth layout, since the deck takes two hours. A
-second ECO round for the 4 ps was not tried, because one such round on the
-third layout went to -1.580 ns. The own checks were not run on ``eco5``.
+DRC was not run on the fourth layout with the pin swap, since the deck
+takes two hours. A second ECO round for the 4 ps was not tried, because one
+such round on the third layout went to -1.580 ns. The own checks were not
+run on ``eco5``.

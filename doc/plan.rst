@@ -473,7 +473,7 @@ sustained workload at typical (``workload``, seed 1, 140 MHz), with the
 supplies ideal at the level's pins. The top counts each tile with the power
 of the tile's own run.
 
-.. list-table:: Power and static drop (sign-off runs ``tile_s14`` and ``top_s14_p``)
+.. list-table:: Power and static drop (sign-off runs ``tile_s14`` and ``top_s19_rec``)
    :header-rows: 1
 
    * - Level
@@ -487,12 +487,12 @@ of the tile's own run.
      - 0.102% (1.23 mV)
      - 1%
    * - ``cadc_top``, tiles included
-     - 175.8 mW
-     - 0.099% (1.18 mV)
-     - 0.106% (1.27 mV)
+     - 173.8 mW
+     - 0.096% (1.15 mV)
+     - 0.105% (1.26 mV)
      - 2%
 
-The worst path from a pad to a tile's cell is then about 0.23% on either
+The worst path from a pad to a tile's cell is then about 0.22% on either
 rail. The supplies are ideal at the top's TopMetal2 pins, so the package and
 the chip's own grid come on top of these figures.
 

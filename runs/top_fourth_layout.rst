@@ -116,7 +116,7 @@ and was left.
 What was not run
 ----------------
 
-DRC was not run on the fourth layout with the pin swap, since the deck
-takes two hours. A second ECO round for the 4 ps was not tried, because one
+DRC was not run on the fourth layout, since the deck takes two hours, and
+the fifth layout then took its place (record "Fifth layout of the top"). A second ECO round for the 4 ps was not tried, because one
 such round on the third layout went to -1.580 ns. The own checks were not
 run on ``eco5``.

@@ -15,6 +15,7 @@ source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
 source $::env(CADC_HOME)/flow/cadc_top/scan_mode.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_sinks.tcl
 set block [ord::get_db_block]
+set dbu_per_um [$block getDbUnitsPerMicron]
 
 proc report_state { label } {
   puts "\n== $label"
@@ -142,6 +143,42 @@ utl::info FLW 990 "ECO: $hold_cells hold cells on paths that miss setup made pla
 est::set_parasitics_src placement
 set margin $setup_margin
 repair_design -slew_margin 0 -cap_margin 0 -verbose
+
+# Slew and capacitance that repair leaves
+# repair_design buffers a net on its own estimate of the wire, and a routed
+# net that crosses an SRAM row is longer than that. On the fifth layout it
+# found two such nets and changed neither (a feeder gate at 2.52 ns of slew, a
+# bank's read register at 356 fF). The driver of each net still over a limit
+# gets a buffer beside it, which takes the routed wire. Clock nets are left to
+# the clock steps above.
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set slow_nets {}
+foreach line [split $violators "\n"] {
+  if { ![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name] } {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 988 "ECO: no instance $inst_name for the violation at $inst_name/$pin_name."
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if { [$net getSigType] ne "CLOCK" && [$net getFirstOutput] ne "NULL" } {
+    dict set slow_nets [$net getName] $net
+  }
+}
+set count 0
+foreach net [dict values $slow_nets] {
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -location [list [expr { double($x) / $dbu_per_um }] [expr { double($y) / $dbu_per_um }]] \
+    -buffer_name eco_wire_buffer_$count -net_name eco_wire_net_$count
+  incr count
+}
+utl::info FLW 985 "ECO: [dict size $slow_nets] nets over the slew or capacitance limit after repair get a buffer at their driver."
 repair_timing -setup -setup_margin $margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $margin -verbose
 report_state "Repaired, before routing"

@@ -57,6 +57,27 @@ foreach inst [scan::scan_flops $block] {
 }
 utl::info FLW 941 "Top scan flops: [llength $core_flops] on clk, [llength $ring_flops] on ring_clk."
 
+# Synchronizer stages side by side
+# Global placement pulls a first stage toward its source in the other domain,
+# and on the fourth layout it left u_core_ready_sync's first stage 850 um from
+# its second. Each first stage is put beside its second stage before the chains
+# are ordered, and detailed placement legalizes it.
+set farthest 0.0
+set moved 0
+foreach unit [scan::sync_units [concat $core_flops $ring_flops] $sync_rules] {
+  if { [llength $unit] != 2 } {
+    continue
+  }
+  lassign $unit first second
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] x y
+  set farthest [expr { max($farthest, (abs($first_x - $x) + abs($first_y - $y)) / double($dbu)) }]
+  $first setOrient [$second getOrient]
+  $first setLocation [expr { $x + [[$second getMaster] getWidth] }] $y
+  incr moved
+}
+utl::info FLW 986 [format "%d synchronizer first stages put beside their second, the farthest %.1f um away." $moved $farthest]
+
 # Core chains 4 to 6
 set units [scan::sync_units $core_flops $sync_rules]
 set bands [scan::bands $units 3]

@@ -217,6 +217,42 @@ The record beside a row gives the cause and the fix.
      - 0
      - clean, LVS clean; 2 slew pins; deck not run
      - not used
+   * - Fourth layout, ECO sizing instead of pin swap (``top_s17A_t``, ``top_s17_rec``)
+     - top
+     - sign-off without the decks
+     - +0.060
+     - 0
+     - +0.023
+     - 0
+     - clean, deck not run; top floorplan check 1 failure (``own_s17``)
+     - 419,448 um2 of cells
+   * - Fifth layout, synchronizer stages side by side (``top_s18_rec``)
+     - top
+     - sign-off without the decks
+     - +0.076
+     - 0
+     - +0.067
+     - 0
+     - 2 slew pins and 1 capacitance pin over, deck not run
+     - not used
+   * - Fifth layout, ECO buffers on routed nets over the limits (``top_s19_rec``)
+     - top
+     - sign-off without the decks, 28 of 28 passed
+     - +0.076
+     - 0
+     - +0.067
+     - 0
+     - clean, deck not run
+     - 420,600 um2 of cells, 3,857.28 x 956.34 um
+   * - Tile under ``--release`` at ``eac548b`` (``tile_s17_rel``)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +0.142
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 255,957 um2 of cells, the same layout
    * - Tile at ``d4ed515`` (``tile_s14``)
      - tile
      - sign-off, SIGNOFF PASS
@@ -245,6 +281,7 @@ Records
 * Third layout of the top
 * ECO on the top's third layout
 * Fourth layout of the top
+* Fifth layout of the top
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in
@@ -253,5 +290,5 @@ its configuration. It passed 24 checks where run 1 passed 20.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by ``signoff run ... --record``. The tile's come from its
 record run on the second-pass layout, which repeated sign-off run 3 with the
-same figures.
+same figures, and the top's from ``top_s19_rec`` on the fifth layout.
 

@@ -15,18 +15,21 @@ full scan.
 
 ## Status
 
-Not signed off. The tile is: its layout gives SIGNOFF PASS (sign-off run
-`tile_s14` at `d4ed515`, figures recorded in `runs/signoff.csv` by
-`tile_s8_record`), and built again from this checkout it came out bit for bit
-the same. The top misses setup by 4 ps on one endpoint, its DRC deck has
-not been run on its final layout, and its record waits for both. Each open
-item stands in `signoff/pending` with its figure.
+Not signed off yet. The tile is: its layout gives SIGNOFF PASS (sign-off run
+`tile_s14` at `d4ed515`, and `tile_s17_rel` under `signoff run --release` at
+`eac548b`), and built again from a clean checkout it came out bit for bit
+the same. The top's fifth layout passed all 28 checks of a sign-off run
+without the DRC and LVS decks, whose figures are recorded in
+`runs/signoff.csv` (`top_s19_rec` at `c4b5130`). `signoff/pending` is empty.
+What remains is the closing run: one `make signoff` from a clean checkout,
+with the top's DRC and LVS decks and the own checks on the fifth layout.
 
-The top's final layout is the fourth, built by `make cadc_top-eco` at
-`d4ed515`: the tile views with derated checks, a buffer beside every tile
-input, and the ECO stage (sign-off run `top_s15_t`, own checks `own_s15`,
-record "Fourth layout of the top"). The RTL is frozen at `ca25cf6` (plan,
-"RTL freeze").
+The top's final layout is the fifth, built by `make cadc_top-eco` at
+`c4b5130`: the tile views with derated checks, a buffer beside every tile
+input, synchronizer stages placed side by side, and the ECO stage, which
+sizes gates for setup and buffers the drivers of routed nets over the slew
+or capacitance limit (records "Fourth layout of the top" and "Fifth layout
+of the top"). The RTL is frozen at `ca25cf6` (plan, "RTL freeze").
 
 Closed:
 
@@ -47,59 +50,50 @@ Closed:
 - the tile: SIGNOFF PASS with setup +0.142 ns and hold +0.081 ns, its views
   at slow, typical and fast written one corner a session with the tile's
   derates in their setup and hold values;
-- on the top's final layout: hold, the slew, capacitance and fanout limits,
-  placement, routing, antennas, LVS, the clock trees' slew and port skew;
-  flat timing, the tile model against flat timing (every boundary path
-  within 74 ps), the top's clock check (skew 0.325 ns), the scan flush
-  through all 8 chains, the channels;
-- on the tile's layout and the top's third layout: the tile's clock tree,
-  the hold buffers, the TopMetal2 spacing, static drop and power, each own
-  check seen to fail on a bad input;
+- on the top's fifth layout: timing in both modes at every corner (setup
+  +0.076 ns, hold +0.067 ns), the electrical limits, placement, routing,
+  antennas, power and static drop, the clock trees and port skew, the bench
+  on its netlist, and the floorplan check;
 - the hand-off views from one target, `make views`, with a manifest.
 
 Open:
 
-- the top's setup at slow: -0.004 ns on one die-crossing access path
-  (`u_ring_core.acc_pending_wdata[8]` into bank 9's feeder);
-- the top's DRC on its final layout, not run: the deck takes two hours.
-  On the third layout after its ECO (`top_s14`) it ran its 862 rules to
-  the end in 7,211 s with no marker;
-- the top's sign-off record and a `make signoff` run from a clean checkout
-  of one commit, neither run yet;
+- the closing `make signoff` from a clean checkout of `c4b5130`, which
+  runs the top's DRC and LVS decks and the own checks on the fifth layout
+  (the fourth layout's own checks passed in `own_s17`, but for the floorplan
+  check that the fifth layout fixes, and the deck ran clean on the third);
 - the release.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top -0.004 ns (1 endpoint) | `tile_s14`; `top_s15_t` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.023 ns | as above |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.076 ns | `tile_s14`; `top_s19_rec` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.067 ns | as above |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload, every sign-off run |
-| Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s14` |
+| Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s19_rec` |
 | Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s14` |
-| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s15_t` |
-| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s14`) |
-| Clock insertion from the clock port | at most 5.1 ns | 4.275 ns | `make clock-check-top` (`own_s15`) |
-| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s14`) |
-| Skew over all core registers | at most 0.7 ns | 0.325 ns | `make clock-check-top` (`own_s15`) |
-| Port skew at port registers | 0.5 ns | met | `top_s15_t` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.070 ns, hold +0.009 ns | `make flat-timing` (`own_s15`) |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.074 ns of 6,352 checks | `make model-check` (`own_s15`) |
-| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s14`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s15`) |
-| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.106% | `tile_s14`; `top_s14_p` |
-| Power, workload at 140 MHz | none | tile 27.3 mW; top 175.8 mW with its tiles (typical) | `tile_s14`; `top_s14_p` |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s15`) |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC clean on the third layout after its ECO and not run on the fourth | `tile_s14`; `top_s15_t`, `top_s14` |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile | `tile_s14` |
+| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s19_rec` |
+| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s17`) |
+| Clock insertion from the clock port | at most 5.1 ns | 4.275 ns on the fourth layout | `make clock-check-top` (`own_s17`) |
+| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s17`) |
+| Skew over all core registers | at most 0.7 ns | 0.325 ns on the fourth layout | `make clock-check-top` (`own_s17`) |
+| Port skew at port registers | 0.5 ns | met | `top_s19_rec` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.070 ns, hold +0.009 ns on the fourth layout | `make flat-timing` (`own_s17`) |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.075 ns of 6,352 checks on the fourth layout | `make model-check` (`own_s17`) |
+| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s17`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s17`) |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | `tile_s14`; `top_s19_rec` |
+| Power, workload at 140 MHz | none | tile 27.3 mW; top 173.8 mW with its tiles (typical) | `tile_s14`; `top_s19_rec` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s17`) |
+| DRC and LVS | clean | tile clean; top clean on the third layout, not yet run on the fifth | `tile_s14`; `top_s14` |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile, 13,475 in the top (synthesized) | `tile_s14`; `top_s19_rec` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. `own_s14` and `own_s15` are runs
-of the own checks on the top's third layout after its ECO (`4db5d7f`) and
-on its fourth (`d4ed515`), with their flat checks in `build/flat_s14` and
-`build/flat_s15`. Rows that name `top_s14` or `own_s14` were not run again
-on the fourth layout.
+and the model comparison expand the tiles. `own_s17` is a run of every own
+check (`make -k own-checks`) on the fourth layout after its sizing ECO, at
+`eac548b`, with its flat checks in `build/flat_s17`.
 
 ## Building and testing
 
@@ -113,8 +107,8 @@ and on the top's synthesized netlist.
 | Command | What it does |
 |---|---|
 | `make check` | the landing check above, 11.4 minutes on a clean clone of `de9e1bc` here |
-| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (hours, the top's DRC deck alone over two) |
-| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (hours, the top's DRC deck alone over two); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads (40 from global placement) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |
 | `make views` | the hand-off views of both levels from their final layouts, with a manifest |

@@ -244,7 +244,7 @@ The record beside a row gives the cause and the fix.
      - 0
      - clean, deck not run
      - 420,600 um2 of cells, 3,857.28 x 956.34 um
-   * - Tile under ``--release`` at ``eac548b`` (``tile_s17_rel``)
+   * - Tile under ``--release`` at ``462aca5`` (``tile_s17_rel``)
      - tile
      - sign-off, SIGNOFF PASS
      - +0.142

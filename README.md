@@ -17,7 +17,7 @@ full scan.
 
 Not signed off yet. The tile is: its layout gives SIGNOFF PASS (sign-off run
 `tile_s14` at `d4ed515`, and `tile_s17_rel` under `signoff run --release` at
-`eac548b`), and built again from a clean checkout it came out bit for bit
+`462aca5`), and built again from a clean checkout it came out bit for bit
 the same. The top's fifth layout passed all 28 checks of a sign-off run
 without the DRC and LVS decks, whose figures are recorded in
 `runs/signoff.csv` (`top_s19_rec` at `c4b5130`). `signoff/pending` is empty.

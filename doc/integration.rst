@@ -44,7 +44,7 @@ None of the views are committed.
      - ``cadc_tile/cadc_tile.lef``
      - ``make cadc_tile-abstract``
      - the top is placed and routed on it, and the top's LVS with the tile
-       GDS merged is clean (``top_s15_t``)
+       GDS merged is clean (``top_s19_rel``)
      - pins and blockages are not compared with the GDS directly
    * - tile Liberty
      - ``cadc_tile/cadc_tile_{slow,typ,fast}.lib``
@@ -60,8 +60,9 @@ None of the views are committed.
    * - top GDS
      - ``cadc_top/cadc_top.gds``
      - ``make cadc_top-eco``
-     - LVS clean on the final layout (``top_s15_t``)
-     - sign-off's DRC deck, not run on the final layout
+     - DRC and LVS clean on the final layout (``top_s19_rel``)
+     - the kit's extra DRC rules, which a release run of over 10,000 cells
+       leaves out
    * - top netlist
      - ``cadc_top/cadc_top.v``
      - ``make cadc_top-eco``
@@ -149,44 +150,44 @@ in the top's clock check instead. 332 pins carry no timed path in either
 view in a scene and are counted apart; which paths they lack was not looked
 into. The typical view and crosstalk are not compared.
 
-On the top's final layout (run ``build/flat_s15``, ``make own-checks`` at
-``d4ed515``) every compared pin agrees within 74 ps. The view reads the
-larger setup slack by a median of 0.027 ns and the smaller hold slack by a
-median of 0.011 ns. Shift gives the same figures.
+On the top's final layout (the own checks ``own_s19`` at ``c4b5130``, flat
+checks in ``build/flat_s19``) every compared pin agrees within 76 ps. The
+view reads the larger setup slack by a median of 0.027 ns and the smaller
+hold slack by a median of 0.011 ns. Shift gives the same figures.
 
-.. list-table:: View less flat slack at the tile pins, func (``build/flat_s15``)
+.. list-table:: View less flat slack at the tile pins, func (``build/flat_s19``)
    :header-rows: 1
 
-   * - Pins (all four tiles)
+   * - Pins compared (all four tiles)
      - Setup at slow
      - Hold at fast
    * - ``coef_word`` (512)
-     - +0.030 to +0.074 ns
+     - +0.029 to +0.076 ns
      - -0.018 to -0.011 ns
    * - ``coef_valid`` (16)
-     - +0.047 to +0.069 ns
-     - -0.017 to -0.013 ns
+     - +0.045 to +0.066 ns
+     - -0.016 to -0.012 ns
    * - ``coef_busy``, ``coef_credit`` (32)
      - -0.010 to -0.006 ns
-     - +0.001 to +0.005 ns
+     - +0.002 to +0.005 ns
    * - ``wb_*`` outputs (528)
      - -0.019 to -0.001 ns
-     - -0.006 to +0.007 ns
-   * - ``pix_*`` outputs (228)
-     - -0.012 to +0.004 ns
-     - -0.022 to +0.026 ns
-   * - row bus hops (256)
-     - +0.027 to +0.063 ns
+     - -0.004 to +0.007 ns
+   * - ``pix_*`` outputs (225)
+     - -0.014 to +0.021 ns
+     - -0.042 to +0.025 ns
+   * - row bus hops (224)
+     - +0.026 to +0.063 ns
      - -0.020 to -0.010 ns
-   * - ring hops (20)
+   * - ring hops (16)
      - -0.001 to +0.046 ns
-     - -0.018 to -0.001 ns
-   * - scan hops (48)
+     - -0.017 to -0.001 ns
+   * - scan hops (31)
      - -0.001 to +0.055 ns
      - -0.015 to -0.001 ns
    * - ``col_valid`` (4)
-     - +0.028 to +0.041 ns
-     - -0.012 to -0.010 ns
+     - +0.029 to +0.038 ns
+     - -0.011 to -0.010 ns
 
 The check sets the paths from the top's input ports aside, since the port
 budgets count from each view's own mean clock arrival, so ``col_data`` and
@@ -204,8 +205,10 @@ beside every tile input that a far or slow net reaches
 Open for integration
 --------------------
 
-* The top misses setup at slow by 0.004 ns on one die-crossing path inside
-  the block, from the ring core's access data to bank 9's feeder.
-* The top's DRC deck has not been run on its final layout. It ran clean
-  on the third layout after its ECO.
-* The full list, with figures, is in ``signoff/pending`` and the README.
+* The block is built with two lanes a tile, so it needs the longer row
+  time above. The four-lane form of the RTL has not been laid out.
+* The 332 tile pins that carry no timed path in either view in a scene,
+  among them ``col_data`` and the resets, are not compared by the model
+  check.
+* The top's SPEF in the views is the flow's extraction, and was never
+  compared with sign-off's own parasitics.

@@ -244,6 +244,24 @@ The record beside a row gives the cause and the fix.
      - 0
      - clean, deck not run
      - 420,600 um2 of cells, 3,857.28 x 956.34 um
+   * - Top fifth layout under ``--release`` (``top_s19_rel``)
+     - top
+     - sign-off, SIGNOFF PASS
+     - +0.076
+     - 0
+     - +0.067
+     - 0
+     - 0 without the kit's extra rules, LVS clean
+     - 420,600 um2 of cells, 3,857.28 x 956.34 um
+   * - Tile under ``--release`` at ``c237e4f`` (``tile_s19_rel``)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +0.142
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 255,957 um2 of cells, the same layout
    * - Tile under ``--release`` at ``462aca5`` (``tile_s17_rel``)
      - tile
      - sign-off, SIGNOFF PASS

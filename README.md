@@ -15,14 +15,14 @@ full scan.
 
 ## Status
 
-Not signed off yet. The tile is: its layout gives SIGNOFF PASS (sign-off run
-`tile_s14` at `d4ed515`, and `tile_s17_rel` under `signoff run --release` at
-`462aca5`), and built again from a clean checkout it came out bit for bit
-the same. The top's fifth layout passed all 28 checks of a sign-off run
-without the DRC and LVS decks, whose figures are recorded in
-`runs/signoff.csv` (`top_s19_rec` at `c4b5130`). `signoff/pending` is empty.
-What remains is the closing run: one `make signoff` from a clean checkout,
-with the top's DRC and LVS decks and the own checks on the fifth layout.
+Not signed off yet by a clean run. Both levels give SIGNOFF PASS under
+`signoff run --release` (`top_s19_rel` at `c4b5130`, and `tile_s19_rel` at
+`c237e4f`, which changes only documents after it), with every own check
+passing on the same layouts (`own_s19`). The tile's layout has not changed
+since `d4ed515`. `signoff/pending` is empty.
+What remains is the closing run: one `make signoff` from a clean checkout of
+`c4b5130`, whose DRC also runs the kit's extra rules, which a release of
+over 10,000 cells leaves out.
 
 The top's final layout is the fifth, built by `make cadc_top-eco` at
 `c4b5130`: the tile views with derated checks, a buffer beside every tile
@@ -52,17 +52,17 @@ Closed:
   derates in their setup and hold values;
 - on the top's fifth layout: timing in both modes at every corner (setup
   +0.076 ns, hold +0.067 ns), the electrical limits, placement, routing,
-  antennas, power and static drop, the clock trees and port skew, the bench
-  on its netlist, and the floorplan check;
+  antennas, DRC, LVS, power and static drop, the clock trees and port skew,
+  the bench on its netlist; and every own check: the floorplan, flat timing,
+  the tile model against flat timing (every boundary path within 76 ps), the
+  clock check (skew 0.595 ns), the scan flush through every chain, the
+  reset check, channels, hold buffers and TopMetal2 spacing;
 - the hand-off views from one target, `make views`, with a manifest.
 
 Open:
 
-- the closing `make signoff` from a clean checkout of `c4b5130`, which
-  runs the top's DRC and LVS decks and the own checks on the fifth layout
-  (the fourth layout's own checks passed in `own_s17`, but for the floorplan
-  check that the fifth layout fixes, and the deck ran clean on the third);
-- the release.
+- the closing `make signoff` from a clean checkout of `c4b5130`;
+- the release statement, which waits for it.
 
 ## Targets and results
 
@@ -74,26 +74,27 @@ Open:
 | Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s19_rec` |
 | Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s14` |
 | Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s19_rec` |
-| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s17`) |
-| Clock insertion from the clock port | at most 5.1 ns | 4.275 ns on the fourth layout | `make clock-check-top` (`own_s17`) |
-| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s17`) |
-| Skew over all core registers | at most 0.7 ns | 0.325 ns on the fourth layout | `make clock-check-top` (`own_s17`) |
+| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s19`) |
+| Clock insertion from the clock port | at most 5.1 ns | 4.474 ns | `make clock-check-top` (`own_s19`) |
+| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s19`) |
+| Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` (`own_s19`) |
 | Port skew at port registers | 0.5 ns | met | `top_s19_rec` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.070 ns, hold +0.009 ns on the fourth layout | `make flat-timing` (`own_s17`) |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.075 ns of 6,352 checks on the fourth layout | `make model-check` (`own_s17`) |
-| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s17`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s17`) |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` (`own_s19`) |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks | `make model-check` (`own_s19`) |
+| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s19`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s19`) |
 | Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | `tile_s14`; `top_s19_rec` |
 | Power, workload at 140 MHz | none | tile 27.3 mW; top 173.8 mW with its tiles (typical) | `tile_s14`; `top_s19_rec` |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s17`) |
-| DRC and LVS | clean | tile clean; top clean on the third layout, not yet run on the fifth | `tile_s14`; `top_s14` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s19`) |
+| DRC and LVS | clean | tile clean; top clean, with the kit's extra DRC rules left out as in every release of over 10,000 cells | `tile_s14`; `top_s19_rel` |
 | Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile, 13,475 in the top (synthesized) | `tile_s14`; `top_s19_rec` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. `own_s17` is a run of every own
-check (`make -k own-checks`) on the fourth layout after its sizing ECO, at
-`eac548b`, with its flat checks in `build/flat_s17`.
+and the model comparison expand the tiles. `own_s19` is a run of every own
+check (`make -k own-checks`) on the fifth layout at `c4b5130`, with its flat
+checks in `build/flat_s19`. `top_s19_rel` is `signoff run --release` on the
+same layout.
 
 ## Building and testing
 

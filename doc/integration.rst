@@ -60,9 +60,9 @@ None of the views are committed.
    * - top GDS
      - ``cadc_top/cadc_top.gds``
      - ``make cadc_top-eco``
-     - DRC and LVS clean on the final layout (``top_s19_rel``)
-     - the kit's extra DRC rules, which a release run of over 10,000 cells
-       leaves out
+     - DRC, with the kit's extra rules, and LVS clean on the final layout
+       (the closing ``make signoff`` run at ``c4b5130``, and ``top_s19_rel``)
+     - nothing beyond the top's sign-off
    * - top netlist
      - ``cadc_top/cadc_top.v``
      - ``make cadc_top-eco``

@@ -244,6 +244,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - clean, deck not run
      - 420,600 um2 of cells, 3,857.28 x 956.34 um
+   * - Closing run: ``make signoff`` on a clean clone of ``c4b5130``
+     - both
+     - sign-off, SIGNOFF PASS at both levels, every own check passing
+     - tile +0.142, top +0.076
+     - 0
+     - tile +0.081, top +0.067
+     - 0
+     - 0 with the kit's extra rules, LVS clean
+     - the same databases as ``top_s19_rel`` and ``tile_s14``, byte for byte
    * - Top fifth layout under ``--release`` (``top_s19_rel``)
      - top
      - sign-off, SIGNOFF PASS

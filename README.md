@@ -15,14 +15,14 @@ full scan.
 
 ## Status
 
-Not signed off yet by a clean run. Both levels give SIGNOFF PASS under
-`signoff run --release` (`top_s19_rel` at `c4b5130`, and `tile_s19_rel` at
-`c237e4f`, which changes only documents after it), with every own check
-passing on the same layouts (`own_s19`). The tile's layout has not changed
-since `d4ed515`. `signoff/pending` is empty.
-What remains is the closing run: one `make signoff` from a clean checkout of
-`c4b5130`, whose DRC also runs the kit's extra rules, which a release of
-over 10,000 cells leaves out.
+Signed off. One `make signoff` on a clean clone of `c4b5130`, the closing
+run, gave SIGNOFF PASS at `cadc_tile` and `cadc_top`, passed every own
+check and built the hand-off views in 3 h 45 min (13,504 s, of which the
+top's DRC deck took 8,717 s). Both levels also give SIGNOFF PASS under `signoff run --release` (`top_s19_rel` at `c4b5130`, and
+`tile_s19_rel` at `c237e4f`, which changes only documents after it).
+`signoff/pending` is empty. The top's databases from the closing run are
+byte for byte those of the release runs and of `own_s19`, so the figures
+below hold for all of them.
 
 The top's final layout is the fifth, built by `make cadc_top-eco` at
 `c4b5130`: the tile views with derated checks, a buffer beside every tile
@@ -61,40 +61,78 @@ Closed:
 
 Open:
 
-- the closing `make signoff` from a clean checkout of `c4b5130`;
-- the release statement, which waits for it.
+- a second `make signoff` from a clean checkout of `c4b5130`, to compare
+  its figures with these (see "Release 1.0").
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+Every figure below comes from the closing run (`make signoff` on a clean
+clone of `c4b5130`): the sign-off runs of both levels, and the own checks
+of `checks/` on the same layouts.
+
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.076 ns | `tile_s14`; `top_s19_rec` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.067 ns | as above |
-| Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload, every sign-off run |
-| Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs, `tile_s14`, `top_s19_rec` |
-| Tile outline | at most 370,000 um2 | 360,804 um2 | `tile_s14` |
-| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | `top_s19_rec` |
-| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` (`own_s19`) |
-| Clock insertion from the clock port | at most 5.1 ns | 4.474 ns | `make clock-check-top` (`own_s19`) |
-| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` (`own_s19`) |
-| Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` (`own_s19`) |
-| Port skew at port registers | 0.5 ns | met | `top_s19_rec` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` (`own_s19`) |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks | `make model-check` (`own_s19`) |
-| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` (`own_s19`) |
-| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` (`own_s19`) |
-| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | `tile_s14`; `top_s19_rec` |
-| Power, workload at 140 MHz | none | tile 27.3 mW; top 173.8 mW with its tiles (typical) | `tile_s14`; `top_s19_rec` |
-| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` (`own_s19`) |
-| DRC and LVS | clean | tile clean; top clean, with the kit's extra DRC rules left out as in every release of over 10,000 cells | `tile_s14`; `top_s19_rel` |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile, 13,475 in the top (synthesized) | `tile_s14`; `top_s19_rec` |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.076 ns | sign-off `slack` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.067 ns | sign-off `slack` |
+| Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload |
+| Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs |
+| Tile outline | at most 370,000 um2 | 360,804 um2 | sign-off `goals` |
+| Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | sign-off `goals` |
+| Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` |
+| Clock insertion from the clock port | at most 5.1 ns | 4.474 ns | `make clock-check-top` |
+| Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` |
+| Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` |
+| Port skew at port registers | 0.5 ns | met | sign-off `clocks` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks | `make model-check` |
+| Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | sign-off `ir` |
+| Power, workload at 140 MHz | none | tile 27.3 mW; top 173.8 mW with its tiles (typical) | sign-off `power` |
+| Channels between tiles | at most 30 um | 29.76 um | `make channel-check` |
+| Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make scan-check-tile`, `scan-check-top` |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile, 13,475 in the top (synthesized) | sign-off `size` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. `own_s19` is a run of every own
-check (`make -k own-checks`) on the fifth layout at `c4b5130`, with its flat
-checks in `build/flat_s19`. `top_s19_rel` is `signoff run --release` on the
-same layout.
+and the model comparison expand the tiles. The release runs and `own_s19`
+gave the same figures on the same databases. The clean clone lay outside
+the project's folder, so its sign-off runs had no lock to compare and gave
+`lock` as not applicable; the release runs compared it and passed.
+
+## Release 1.0
+
+Release 1.0 is commit `c4b5130`: the RTL frozen at `ca25cf6`, the tile's
+layout of `d4ed515` and the top's fifth layout. The commits after it change
+only documents.
+
+- Closing run: `make signoff` on a clean clone of `c4b5130`, SIGNOFF PASS at
+  both levels, every own check passing, 13,504 s on this machine.
+- Release runs: `signoff run --release`, SIGNOFF PASS at both levels
+  (`top_s19_rel`, `tile_s19_rel`).
+- Views: `make views` in the closing run wrote the tile's GDS, LEF and
+  Liberty at slow, typical and fast, and the top's GDS, netlist, SPEF at
+  slow, typical and fast and SDC for `func` and `shift`, with
+  `MANIFEST.txt` (commit `c4b5130`). The integration notes say what was
+  checked on each view and what was not.
+
+Open items:
+
+- The second `make signoff` from a clean clone of `c4b5130`, to compare its
+  figures with the table above, has not been run. The top's and the tile's
+  databases built by the closing run were compared byte for byte with those
+  built in the working checkout, and were the same.
+- The release DRC of the top leaves out the kit's extra rules, as `signoff`
+  does for every release of over 10,000 cells. The closing run ran them
+  and found nothing.
+- The model check does not compare 332 tile pins that carry no timed path
+  in either view (`col_data` and the resets among them), and the top's SPEF
+  among the views is the flow's extraction, never compared with sign-off's
+  own parasitics.
+- The four-lane form, which the specification's row time of 528 cycles
+  needs, has not been laid out; the built two-lane form meets the
+  specification's formula at 1,040 cycles.
 
 ## Building and testing
 
@@ -107,8 +145,8 @@ and on the top's synthesized netlist.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 11.4 minutes on a clean clone of `de9e1bc` here |
-| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (hours, the top's DRC deck alone over two); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make check` | the landing check above, 12.6 minutes on a clean clone of `246a6b5` here |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (3 h 45 min on a clean clone of `c4b5130`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads (40 from global placement) |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

@@ -23,6 +23,7 @@ help:
 	@echo "make LEVEL-timing-cts, LEVEL-timing-final   timing after the tree and on the final layout"
 	@echo "make cadc_tile-abstract   the tile's LEF and Liberty views for the top, from its final layout"
 	@echo "make views         hand-off views of both levels with their manifest in build/views; -o cadc_tile-abstract -o cadc_top-eco takes the results as they are"
+	@echo "make spef-compare  the top's SPEF views against the parasitics of its sign-off run"
 	@echo "make count         cell counts of the tile at 4 and 2 lanes and of the top"
 	@echo "make signoff       every level rebuilt to GDS, its sign-off run and the own checks (hours)"
 
@@ -72,7 +73,7 @@ early-check: cadc_tile-gp cadc_top-netlist
 
 # Full sign-off, outside CI: every level rebuilt to GDS from this checkout, the
 # tile's views for the top, the top's ECO stage, sign-off of both levels, the
-# project's own checks and the hand-off views. The tile's sign-off runs beside
+# project's own checks, the hand-off views and their SPEF against sign-off's. The tile's sign-off runs beside
 # the top's flow, and the top's beside the own checks, whose sessions are short
 # next to its DRC. Every
 # step runs even when one before it fails, so that one run shows every miss.
@@ -99,7 +100,8 @@ signoff:
 	$(MAKE) -o cadc_tile-abstract -o cadc_top-eco views || status=1; \
 	wait $$tile || status=1; \
 	wait $$top || status=1; \
-	tail -1 $(SIGNOFF_OUT)/cadc_tile.log $(SIGNOFF_OUT)/cadc_top.log; \
+	$(MAKE) spef-compare spef-compare-bad || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/cadc_tile.log $(SIGNOFF_OUT)/cadc_top.log; \
 	echo "make signoff: done after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

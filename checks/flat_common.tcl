@@ -130,12 +130,68 @@ proc write_summary { file } {
   close $out
 }
 
+# Port budgets against the ideal clock edge
+# The SDC counts each port budget from the register clock pin nearest the mean
+# arrival. The model view does not see the tiles' registers, so it picks an
+# earlier pin, and every port path would differ by that offset whatever the
+# view does. So each budget is stated again without its reference pin, the
+# same in both views. Ports bounded by set_max_delay -ignore_clock_latency
+# (resets, and the scan or functional ports of the other mode) are cut: a
+# view's check values already hold the tile's own clock latency, which such a
+# bound leaves out of the flat view.
+proc restate_port_budgets { } {
+  set sdc [file join $::out ports.sdc]
+  write_sdc -no_timestamp -digits 6 $sdc
+  set channel [open $sdc r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set budgeted {}
+  set restated {}
+  foreach line $lines {
+    if { ![regexp {^set_(input|output)_delay .* \[get_ports \{(.+)\}\]$} $line -> direction names] } {
+      continue
+    }
+    if { ![regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $line {} line] } {
+      error "port budget without a reference pin: $line"
+    }
+    lappend restated $line
+    foreach name $names {
+      dict set budgeted $name $direction
+    }
+  }
+  if { [llength $restated] == 0 } {
+    error "no port budget found in the constraints"
+  }
+  foreach name [dict keys $budgeted] {
+    unset_[dict get $budgeted $name]_delay [get_ports $name]
+  }
+  foreach line $restated {
+    eval $line
+  }
+  set cut_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![dict exists $budgeted [get_name $port]] } {
+      lappend cut_inputs $port
+    }
+  }
+  set cut_outputs {}
+  foreach port [all_outputs] {
+    if { ![dict exists $budgeted [get_name $port]] } {
+      lappend cut_outputs $port
+    }
+  }
+  if { [llength $cut_inputs] > 0 } {
+    set_false_path -from $cut_inputs
+  }
+  if { [llength $cut_outputs] > 0 } {
+    set_false_path -to $cut_outputs
+  }
+  puts "port budgets restated on [dict size $budgeted] ports, [llength $cut_inputs] inputs and [llength $cut_outputs] outputs cut"
+}
+
 # Worst slack through each tile pin
-# Paths from the die's input ports and to its output ports are cut first, in
-# both views. Their budgets count from the mean clock arrival of the registers,
-# and the model view does not see the tiles' registers, so its mean is earlier
-# and every port path would differ by that offset. This changes the
-# constraints, so it runs last in a session.
+# The port budgets are restated first, which changes the constraints, so this
+# runs last in a session.
 # In the flat view a tile pin is hierarchical and has no timing node. The
 # paths through it are those through the leaf pins on its net that lie on the
 # far side: the loads inside the tile for an input, outside it for an output.
@@ -145,8 +201,7 @@ proc write_summary { file } {
 # more of the clock tree with the capture register than one from the top. So
 # the pin slack behind an input came out optimistic by up to 0.2 ns.
 proc write_tile_pins { file } {
-  set_false_path -from [all_inputs -no_clocks]
-  set_false_path -to [all_outputs]
+  restate_port_budgets
   set out [open $file w]
   foreach tile [tile_instances] {
     set tile_name [get_full_name $tile]

@@ -71,7 +71,7 @@ if { $::corner eq "slow" } {
   source [file join [file dirname [info script]] clock_check_top.tcl]
 }
 
-# Tile pins for model-check, last since it cuts the port paths
+# Tile pins for model-check, last since it restates the port budgets
 write_tile_pins $::out/pins.tsv
 
 set done [open $::out/done w]

@@ -196,16 +196,19 @@ flat-timing-bad:
 model-check:
 	@$(flat_check) model-check $(FLAT_OUT) $(flat_inputs)
 
-# The check must find u_tile2/coef_word[40] off by the 1 ns that the fault
-# puts on its net in the flat view alone, for setup and for hold.
+# The check must find u_tile2/coef_word[40] and u_tile1/col_data[5] off by the
+# 1 ns that the fault puts on their nets in the flat view alone, for setup and
+# for hold.
 model-check-bad:
 	@rc=0; $(flat_check) model-check $(FLAT_OUT)/bad/model_check tests/cases/model_check_bad.tcl \
 		$(flat_inputs) "scenes=func:slow func:fast" || rc=$$?; \
 	if [ $$rc -ne 1 ]; then echo "the model check did not fail the delayed net (exit $$rc)"; exit 1; fi
 	@grep -q '^  u_tile2/coef_word\[40\] *setup func slow .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q '^  u_tile2/coef_word\[40\] *hold func fast .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q '^  u_tile1/col_data\[5\] *setup func slow .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q '^  u_tile1/col_data\[5\] *hold func fast .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q "^FAIL model-check: " $(FLAT_OUT)/bad/model_check/model-check.log
-	@echo "the model check failed the delayed net into u_tile2, as it must"
+	@echo "the model check failed the delayed nets into u_tile2 and u_tile1, as it must"
 
 # Insertion, skew, SRAM clocks and the ring tree of the flat top at slow
 .PHONY: clock-check-top clock-check-top-bad
@@ -228,3 +231,25 @@ clock-check-top-bad:
 	if [ $$rc -ne 1 ]; then echo "the top's clock check did not fail the late tile pin (exit $$rc)"; exit 1; fi
 	@grep -q "^  tile clk pins, spread .* over$$" $(FLAT_OUT)/bad/clock_check_pins/clock-check-top.log
 	@echo "the top's clock check failed the spread of the tile pins behind the weak driver, as it must"
+
+# The top's SPEF views against the parasitics of the top's sign-off run, value
+# for value in the units that each file states, at each corner
+SPEF_VIEWS ?= $(VIEWS_OUT)/cadc_top
+SPEF_SIGNOFF ?= $(SIGNOFF_OUT)/cadc_top/parasitics
+spef_corners = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: spef-compare spef-compare-bad
+spef-compare:
+	@status=0; for pair in $(spef_corners); do \
+	  $(PYTHON) checks/spef_compare.py $${pair%%:*} $(SPEF_VIEWS)/cadc_top_$${pair%%:*}.spef \
+	    $(SPEF_SIGNOFF)/$${pair#*:}.spef || status=1; \
+	done; exit $$status
+
+# The fast view must fail against the slow corner's parasitics.
+spef-compare-bad:
+	@mkdir -p $(CHECKS_OUT); rc=0; \
+	$(PYTHON) checks/spef_compare.py fast $(SPEF_VIEWS)/cadc_top_fast.spef $(SPEF_SIGNOFF)/slow_1p08V_125C.spef \
+	  > $(CHECKS_OUT)/spef_compare_bad.log || rc=$$?; \
+	if [ $$rc -ne 1 ]; then cat $(CHECKS_OUT)/spef_compare_bad.log; echo "the SPEF comparison did not fail the fast view against slow parasitics (exit $$rc)"; exit 1; fi
+	@grep -q "^FAIL spef-compare fast: " $(CHECKS_OUT)/spef_compare_bad.log
+	@echo "the SPEF comparison failed the fast view against the slow parasitics, as it must"

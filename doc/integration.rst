@@ -16,7 +16,9 @@ manifest gives each file's size, sha256 and source, and the commit of the
 checkout, marked when it had uncommitted changes. Figures and the commit of
 a set of views are those in the ``MANIFEST.txt`` of the run that built it,
 and this page quotes none. A sign-off result holds for a view only when that
-run's report lists the same sha256 among its inputs.
+run's report lists the same sha256 among its inputs. The closing run is
+``make signoff`` on a clean clone of the release commit ``c4b5130``
+(README, "Release 1.0").
 
 The target first brings the tile's abstract and the top's ECO stage up to
 date. ``make -o cadc_tile-abstract -o cadc_top-eco views`` takes the results
@@ -38,30 +40,31 @@ None of the views are committed.
    * - tile GDS
      - ``cadc_tile/cadc_tile.gds``
      - ``make cadc_tile-finish``
-     - DRC and LVS clean in the tile's sign-off (``tile_s14``)
+     - DRC, with the kit's extra rules, and LVS clean in the tile's
+       sign-off of the closing run, whose report lists this file's sha256
      - nothing beyond the tile's sign-off
    * - tile LEF
      - ``cadc_tile/cadc_tile.lef``
      - ``make cadc_tile-abstract``
-     - the top is placed and routed on it, and the top's LVS with the tile
-       GDS merged is clean (``top_s19_rel``)
+     - the top is placed and routed on it, and the top's LVS, which takes
+       the tile as a black box checked at its edge, is clean (closing run)
      - pins and blockages are not compared with the GDS directly
    * - tile Liberty
      - ``cadc_tile/cadc_tile_{slow,typ,fast}.lib``
      - ``make cadc_tile-abstract``, one corner a session
      - slow and fast against flat timing, pin by pin (``make model-check``),
-       every compared pin within 74 ps on the final layout (below)
+       every compared pin within 88 ps on the final layout (below)
      - typical is compared with nothing
    * - tile SDC
      - ``cadc_tile/cadc_tile.{func,shift}.sdc``
      - copied from ``constraints/``
-     - the tile's sign-off modes (``tile_s14``)
+     - the tile's sign-off modes (closing run)
      - see the note on ``sdc.tcl`` below
    * - top GDS
      - ``cadc_top/cadc_top.gds``
      - ``make cadc_top-eco``
      - DRC, with the kit's extra rules, and LVS clean on the final layout
-       (the closing ``make signoff`` run at ``c4b5130``, and ``top_s19_rel``)
+       (the closing run)
      - nothing beyond the top's sign-off
    * - top netlist
      - ``cadc_top/cadc_top.v``
@@ -74,10 +77,9 @@ None of the views are committed.
      - ``cadc_top/cadc_top_{slow,typ,fast}.spef``
      - ``make views``, one OpenROAD session a corner
      - read back against the database in the same session, with every net
-       and pin found
-     - it is the flow's OpenRCX extraction with sign-off's capacitance
-       scale (1.12 at slow, 0.88 at fast), not sign-off's own parasitics,
-       and was never compared with them
+       and pin found, and compared value for value with the parasitics of
+       the top's sign-off run (``make spef-compare``, below)
+     - no crosstalk analysis was run with it
    * - top SDC
      - ``cadc_top/cadc_top.{func,shift}.sdc``
      - copied from ``constraints/``
@@ -99,7 +101,7 @@ straight wiring. ``col_valid`` is at the middle of the south edge. The
 clocks, resets, row control, ring input and the scan inputs enter on the
 west edge, and the ring output and scan outputs leave on the east edge.
 
-Signals route on Metal1 to Metal5. The supply grid is a TopMetal1 and
+Signals route on Metal2 to Metal5. The supply grid is a TopMetal1 and
 TopMetal2 mesh with a core ring. No TopMetal2 line is wider than 4.5 um, so
 the kit's wide-line spacing rule (TM2.bR) does not apply to it. The block's
 share of the static drop is 2% in the top and 1% in each tile.
@@ -112,7 +114,7 @@ Clocks and modes
 mux in the top, so the chip must keep ``ring_clk`` running for scan. The
 port budgets count from the mean clock arrival at the block's registers.
 The top's clock trees are built by strip, and the registers of both levels
-meet one mean arrival of about 4.2 ns at the slow corner after the tree
+meet one mean arrival of about 4.1 ns at the slow corner after the tree
 (plan, "Timing budgets"). The limit from the clock port is 5.1 ns.
 
 Rows and throughput
@@ -120,9 +122,9 @@ Rows and throughput
 
 The block is built with two lanes a tile, so the timing generator must
 never drive ``col_valid`` in two cycles in a row, and a row takes at least
-1,040 cycles (about 43 frames a second at 3,072 rows). The specification's
-row time of 528 cycles needs the four-lane form, which the first synthesis
-did not choose. ``row_sync`` must lead the first sample of its row by at
+1,040 cycles (about 43 frames a second at 3,072 rows), which is the
+specification's 2,048/L + 16 cycles at two lanes. The planned 528 cycles
+needs the four-lane form, which the first synthesis did not choose. ``row_sync`` must lead the first sample of its row by at
 least 14 cycles, and the blanking between rows must be at least 16 cycles.
 
 Configuration
@@ -140,22 +142,38 @@ Tile model against flat timing
 
 The top times each tile through its Liberty view, so the view must give the
 same slack at the tile's pins as the tile's own netlist and parasitics.
-``make model-check`` times every path through each of the 1,588 signal pins
+``make model-check`` times every path through each of the 1,920 signal pins
 of the four tiles both ways, in one session each: the top with the views,
 and the top with every tile expanded (the tiles' final netlist and SPEF,
 antenna diodes put back from the SPEF). For each pin it takes the worst path
 through the pin, setup at slow and hold at fast, in func and shift, and
 compares the slacks against a limit of 100 ps. The clock pins are compared
-in the top's clock check instead. 332 pins carry no timed path in either
-view in a scene and are counted apart; which paths they lack was not looked
-into. The typical view and crosstalk are not compared.
+in the top's clock check instead. The typical view and crosstalk are not
+compared.
 
-On the top's final layout (the own checks ``own_s19`` at ``c4b5130``, flat
-checks in ``build/flat_s19``) every compared pin agrees within 76 ps. The
-view reads the larger setup slack by a median of 0.027 ns and the smaller
-hold slack by a median of 0.011 ns. Shift gives the same figures.
+The port budgets in the SDC count from the register clock pin nearest the
+mean arrival, which differs between the two views, so before the pins are
+read the check states each budget again against the ideal clock edge, the
+same in both. That moves the port paths' slacks by the clock's mean
+arrival, so only their difference counts here. Ports bounded only by ``set_max_delay -ignore_clock_latency``
+(the resets in both modes, the scan ports in func, the column, row and pixel
+ports in shift) are cut, since a view's check values already hold the
+tile's own clock latency, which such a bound leaves out of the flat view.
+In func that leaves 60 pins untimed in both views: the tiles' resets (8),
+``scan_mode`` and ``scan_en`` (8, constants), the scan inputs of
+``u_tile0`` (5) and scan outputs of ``u_tile3`` (4), and the outputs that
+the top leaves unconnected (``pix_valid`` of ``u_tile1`` to ``u_tile3`` and
+the row bus out of ``u_tile3``, 35).
 
-.. list-table:: View less flat slack at the tile pins, func (``build/flat_s19``)
+On the top's final layout (``flat_s20``, run after the release on the
+databases of ``c4b5130``, in ``build/flat_s20``) every compared pin agrees
+within 88 ps: 1,869 pins in 6,914 checks, worst +0.088 ns at
+``u_tile2/col_data[30]`` for setup. The view reads the larger setup slack
+by a median of 0.041 ns in func and the smaller hold slack by a median of
+0.012 ns. In the closing run itself the check still cut every port path,
+and compared 1,588 pins within 76 ps (``own_s19`` gave the same).
+
+.. list-table:: View less flat slack at the tile pins, func (``build/flat_s20``)
    :header-rows: 1
 
    * - Pins compared (all four tiles)
@@ -188,10 +206,12 @@ hold slack by a median of 0.011 ns. Shift gives the same figures.
    * - ``col_valid`` (4)
      - +0.029 to +0.038 ns
      - -0.011 to -0.010 ns
+   * - ``col_data`` (272)
+     - +0.032 to +0.088 ns
+     - -0.021 to -0.012 ns
 
-The check sets the paths from the top's input ports aside, since the port
-budgets count from each view's own mean clock arrival, so ``col_data`` and
-the resets, which the ports drive through one buffer, are not compared.
+Shift gives the same ranges, without ``col_data``, and with the scan hops
+(40) at -0.012 to +0.055 ns for setup and -0.018 to +0.005 ns for hold.
 
 On the third layout the same check found 1,110 checks over the limit, worst
 +0.604 ns at ``u_tile1/coef_word[38]`` (``build/flat_s14``). Every one of
@@ -202,13 +222,27 @@ one value, so it cannot follow a slow edge. The fourth layout puts a buffer
 beside every tile input that a far or slow net reaches
 (``flow/cadc_top/tile_inputs.tcl``), and the pins now see 0.15 ns or less.
 
+Top parasitics against sign-off
+-------------------------------
+
+The top's SPEF views are extracted by the flow in one session a corner, and
+sign-off extracts its own from the same database. ``make spef-compare``
+reads both, scales each value by the unit that its file states (the views
+scale the capacitances at slow and fast, sign-off scales ``C_UNIT``), and
+fails on any difference in names, nodes or form and on any value more than
+1 part in 10,000 apart. On the closing run's views against the parasitics
+of its top sign-off, every corner compares 23,281 nets, 547,975
+capacitances and 114,615 resistances. Typical is identical, and slow and
+fast differ by at most 9.2e-6 in one capacitance, which is the rounding of
+the scaled values. ``make signoff`` now runs the comparison after both
+sign-off runs. The closing run predates that, so the comparison was run
+afterwards on its files.
+
 Open for integration
 --------------------
 
 * The block is built with two lanes a tile, so it needs the longer row
   time above. The four-lane form of the RTL has not been laid out.
-* The 332 tile pins that carry no timed path in either view in a scene,
-  among them ``col_data`` and the resets, are not compared by the model
-  check.
-* The top's SPEF in the views is the flow's extraction, and was never
-  compared with sign-off's own parasitics.
+* The model check leaves the tiles' resets and the port paths of the
+  other mode uncompared (above). The typical Liberty view is compared with
+  nothing.

@@ -219,7 +219,7 @@ twelve lanes cannot share the sixteen samples of a bus cycle evenly. At 2,
 lane ``j`` of tile ``t`` takes samples 4t+2j and 4t+2j+1 and the words of
 banks 4t+2j and 4t+2j+1. It processes the first sample in the cycle after
 S0 and the second one cycle later, so the bus may be valid at most every
-second cycle, a row takes 1,040 cycles and the throughput goal is missed.
+second cycle, and a row takes 1,040 cycles instead of 528.
 The tile's ports are the same in both forms.
 
 The count at the first synthesis decides ``LANES``: whichever form comes
@@ -227,9 +227,10 @@ nearer 80,000 placed cells in all (four tiles and the top, ABC's buffers
 left out) is built. The lanes came out larger than the estimate of 17,000
 cells a tile. At 4 lanes the block had 98,331 cells and at 2 it had 71,055
 (runs page, first synthesis), so the rule picks 2 and the design is built
-with ``LANES = 2``. A row then takes 1,040 cycles against the goal of 528,
-about 43 frames a second at 3,072 rows, and that goal stands as a listed
-miss. The four-lane form stays in the RTL and elaborates, but it is not
+with ``LANES = 2``. A row then takes 1,040 cycles, about 43 frames a second
+at 3,072 rows. That meets the specification's row time of 2,048/L + 16
+cycles at the built lane count, while the planned 528 cycles (86 frames a
+second) needs four lanes. The four-lane form stays in the RTL and elaborates, but it is not
 the design that is hardened or signed off.
 
 At 2 lanes a bank gives a word at most every fourth cycle, so the credit
@@ -410,9 +411,9 @@ the core is 1,872 sites of 0.48 um (898.56 um) and the die 900.48 um. The
 height follows from the synthesized cell area, scan flops in and ABC's
 buffers out, divided by 0.62 and by the core width, in whole rows of
 3.78 um. The estimate of 17,000 cells a tile (about 16 um2 each) gave
-490 um. The two-lane tile that is built has 14,724 cells and about
-222,000 um2, so its core is 106 rows (400.68 um) and its die
-900.48 by 408.24 um (run record "Tile placement"). The top reads the
+490 um. The two-lane tile that is built has 14,095 cells and
+217,240 um2 at the floorplan, so its core is 104 rows (393.12 um) and its
+die 900.48 by 400.68 um (the closing run's floorplan stage). The top reads the
 tile's size from its LEF, not from this page.
 
 The die stacks, south to north:
@@ -420,27 +421,31 @@ The die stacks, south to north:
 ==================================  =========
 Strip                               Height um
 ==================================  =========
-margin for the core ring            17.5
-south strip, column bus buffers     15
-tiles                               408
-strip A, feeders of the lower row   113.4
+margin for the core ring            18.90
+south strip, column bus buffers     15.12
+tiles                               400.68
+strip A, feeders of the lower row   113.40
 lower SRAM row                      118.78
 strip B, upper feeders and relay    123.14
 upper SRAM row                      118.78
-north strip, pixel port registers   25
-margin                              17.5
+north strip, pixel port registers   28.64
+margin                              18.90
 ==================================  =========
 
-That is about 958 um with the two-lane tile. Strips A and B were first
+That is 956.34 um with the two-lane tile, the margins and strips rounded up
+to whole rows of 3.78 um. Strips A and B were first
 planned at 75 and 85 um, but at placement the feeders and the hold buffers
 of the SRAM inputs spilled into the channels between the tiles, and global
 routing overflowed over the tiles, so each is ten rows deeper (run table).
 Across, a 100 um west strip holds the row and ring
-port registers, the ring controller, the clock mux and the reset
-synchronizers. Four tiles and three 30 um channels take 3,692 um, and a
+port registers and the clock mux, and the ring controller spreads from it
+east to about x = 235 um. The two reset synchronizers are not
+bound to a strip. The placer puts each among the registers that it
+releases, so on the final layout the core's lies near x = 1,025 um and the
+ring's near x = 2,890 um. Four tiles and three 30 um channels take 3,692 um, and a
 30 um east strip holds the ``ring_out`` port registers. The scan outputs
 come straight from the last flip-flop of each chain. With
-the margins the die is 3,857.28 by 963.90 um after the flow rounds every
+the margins the die is 3,857.28 by 956.34 um after the flow rounds every
 strip to whole sites and rows, 4.0 times as wide as tall.
 
 Both SRAM rows are R0, so their pins face south into strips A and B. A

@@ -253,6 +253,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - 0 with the kit's extra rules, LVS clean
      - the same databases as ``top_s19_rel`` and ``tile_s14``, byte for byte
+   * - Model check with the port paths (``flat_s20``), after the release
+     - both
+     - own check on the closing run's databases, PASS, 1,869 pins within 0.088 ns
+     -
+     -
+     -
+     -
+     -
+     -
    * - Top fifth layout under ``--release`` (``top_s19_rel``)
      - top
      - sign-off, SIGNOFF PASS
@@ -269,7 +278,7 @@ The record beside a row gives the cause and the fix.
      - 0
      - +0.081
      - 0
-     - 0
+     - 0 without the kit's extra rules
      - 255,957 um2 of cells, the same layout
    * - Tile under ``--release`` at ``462aca5`` (``tile_s17_rel``)
      - tile
@@ -278,7 +287,7 @@ The record beside a row gives the cause and the fix.
      - 0
      - +0.081
      - 0
-     - 0
+     - 0 without the kit's extra rules
      - 255,957 um2 of cells, the same layout
    * - Tile at ``d4ed515`` (``tile_s14``)
      - tile
@@ -315,7 +324,7 @@ Tile sign-off run 2 repeated run 1 after the bench stopped judging
 its configuration. It passed 24 checks where run 1 passed 20.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
-level, written by ``signoff run ... --record``. The tile's come from its
-record run on the second-pass layout, which repeated sign-off run 3 with the
-same figures, and the top's from ``top_s19_rec`` on the fifth layout.
+level, written by ``signoff run ... --record``. The tile's come from
+``tile_s8_record`` on the third-pass layout, which is the signed-off one,
+and the top's from ``top_s19_rec`` on the fifth layout.
 

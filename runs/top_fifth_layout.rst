@@ -66,6 +66,7 @@ every signal net still over a limit after repair (``insert_buffer``; without
 ``-buffer_name`` this OpenROAD stops on signal 11 in ``makeNewInstName``)::
 
    [INFO FLW-0985] ECO: 2 nets over the slew or capacitance limit after repair get a buffer at their driver.
+   [INFO FLW-0991] ECO: 36 new or resized cells, 69 nets to route again.
    == After the ECO            worst slack max 0.076   min 0.034
 
 and its final report lists no slew or capacitance violation.
@@ -101,13 +102,14 @@ every group but the DRC and LVS decks) passed all 28 checks that it ran.
      - 0.099% and 0.115%
      - 0.096% and 0.105%
 
-The DRC and LVS decks and the own checks on the fifth layout are left to the
-closing ``make signoff`` run.
+The DRC and LVS decks ran on the fifth layout in ``top_s19_rel`` and the own
+checks in ``own_s19``, and the closing ``make signoff`` run repeated both.
 
 Seen and left alone
 -------------------
 
 The ring reset synchronizer (``u_ring_reset_sync``) is placed near x =
 2,890 um, in the middle of the ring registers that it releases, while the
-plan puts the reset synchronizers in the west strip. Its two stages sit
-together, and nothing was changed there.
+plan then put the reset synchronizers in the west strip. Its two stages sit
+together, and nothing was changed there. The plan now says where both
+synchronizers lie.

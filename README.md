@@ -20,9 +20,10 @@ run, gave SIGNOFF PASS at `cadc_tile` and `cadc_top`, passed every own
 check and built the hand-off views in 3 h 45 min (13,504 s, of which the
 top's DRC deck took 8,717 s). Both levels also give SIGNOFF PASS under `signoff run --release` (`top_s19_rel` at `c4b5130`, and
 `tile_s19_rel` at `c237e4f`, which changes only documents after it).
-`signoff/pending` is empty. The top's databases from the closing run are
-byte for byte those of the release runs and of `own_s19`, so the figures
-below hold for all of them.
+`signoff/pending` is empty. The databases of both levels from the closing
+run are byte for byte those of the release runs and of `own_s19`, and their
+GDS files hold the same layouts by KLayout's layout comparison (the files'
+sha256 differ), so the figures below hold for all of them.
 
 The top's final layout is the fifth, built by `make cadc_top-eco` at
 `c4b5130`: the tile views with derated checks, a buffer beside every tile
@@ -84,7 +85,7 @@ of `checks/` on the same layouts.
 | Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` |
 | Port skew at port registers | 0.5 ns | met | sign-off `clocks` |
 | Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks | `make model-check` |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks; 0.088 ns of 6,914 with the port paths (`flat_s20`) | `make model-check` |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` |
 | Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | sign-off `ir` |
@@ -92,7 +93,7 @@ of `checks/` on the same layouts.
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check` |
 | Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make scan-check-tile`, `scan-check-top` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| Cells, tile and top | ceilings 34,000 and 24,000 | 15,122 in the tile, 13,475 in the top (synthesized) | sign-off `size` |
+| Cells, tile and top | 34,000 and 24,000 planned, at most 51,000 and 36,000 | 14,085 and 12,453, buffers and ties aside (15,122 and 13,475 synthesized) | sign-off `size` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
@@ -111,8 +112,9 @@ only documents.
   both levels, every own check passing, 13,504 s on this machine.
 - Release runs: `signoff run --release`, SIGNOFF PASS at both levels
   (`top_s19_rel`, `tile_s19_rel`).
-- Views: `make views` in the closing run wrote the tile's GDS, LEF and
-  Liberty at slow, typical and fast, and the top's GDS, netlist, SPEF at
+- Views: `make views` in the closing run wrote the tile's GDS, LEF,
+  Liberty at slow, typical and fast and SDC for `func` and `shift`, and the
+  top's GDS, netlist, SPEF at
   slow, typical and fast and SDC for `func` and `shift`, with
   `MANIFEST.txt` (commit `c4b5130`). The integration notes say what was
   checked on each view and what was not.
@@ -123,13 +125,18 @@ Open items:
   figures with the table above, has not been run. The top's and the tile's
   databases built by the closing run were compared byte for byte with those
   built in the working checkout, and were the same.
-- The release DRC of the top leaves out the kit's extra rules, as `signoff`
-  does for every release of over 10,000 cells. The closing run ran them
-  and found nothing.
-- The model check does not compare 332 tile pins that carry no timed path
-  in either view (`col_data` and the resets among them), and the top's SPEF
-  among the views is the flow's extraction, never compared with sign-off's
-  own parasitics.
+- The release DRC of both levels leaves out the kit's extra rules, as
+  `signoff` does for every release of over 10,000 cells. The closing run
+  ran them at both levels and found nothing.
+- The closing run's model check cut every port path and left 332 tile pins
+  uncompared, `col_data` among them. After the release the check was
+  changed to restate the port budgets in both views, and on the same
+  databases (`flat_s20`) it compares 1,869 pins within 0.088 ns. The tiles'
+  resets and the port paths of the other mode stay uncompared (integration
+  notes, "Tile model against flat timing").
+- The top's SPEF views were compared with the parasitics of the closing
+  run's top sign-off after the release (`make spef-compare`): identical at
+  typical, within rounding (9.2e-6) at slow and fast.
 - The four-lane form, which the specification's row time of 528 cycles
   needs, has not been laid out; the built two-lane form meets the
   specification's formula at 1,040 cycles.
@@ -147,7 +154,7 @@ and on the top's synthesized netlist.
 |---|---|
 | `make check` | the landing check above, 12.6 minutes on a clean clone of `246a6b5` here |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (3 h 45 min on a clean clone of `c4b5130`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 50 minutes from synthesis on 8 threads (40 from global placement) |
+| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |
 | `make views` | the hand-off views of both levels from their final layouts, with a manifest |
@@ -156,7 +163,8 @@ and on the top's synthesized netlist.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
 The hand-off views are written by `make views` into `build/views/`: the
-tile's GDS, LEF and Liberty at slow, typical and fast, and the top's GDS,
+tile's GDS, LEF, Liberty at slow, typical and fast and SDC for `func` and
+`shift`, and the top's GDS,
 netlist, SPEF at each sign-off corner and SDC for `func` and `shift`, with
 `MANIFEST.txt` giving each file's sha256, source and commit.
 `make -o cadc_tile-abstract -o cadc_top-eco views` takes the results as they

@@ -11,11 +11,12 @@ through the tile's Liberty view. The checks here cover the rest:
 | `cadc_tile-check-floorplan`, `cadc_top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
 | `channel-check` | channels between the tiles at most 30 um |
 | `clock-check-tile` | the tile's insertion, skew and ring tree against its core tree |
-| `clock-check-top` | insertion and skew over the core registers of both levels, the ring tree in shift |
+| `clock-check-top` | insertion and skew over the core registers of both levels, the ring tree in shift, the tile and SRAM clock pins |
 | `hold-buffer-check` | hold buffers under 8% of the tile's cell area |
 | `tm2-check` | TopMetal2 spacing (the kit's TM2.bR) |
 | `flat-timing` | setup and hold with the tiles expanded from their netlist and parasitics |
 | `model-check` | the tile's Liberty view against flat timing, 100 ps at each pin |
+| `spef-compare` | the top's hand-off SPEF at each corner against the parasitics of its sign-off run |
 
 No check of clock-tree slew is written: the constraints set no slew limit on
 clock paths, and sign-off's clock check holds every clock pin to 150 ps at
@@ -106,7 +107,7 @@ each level's reports folder (`scan_chains.txt`, and for the top
 the flops listed under it and that no flop is listed twice. Chains 0 to 3
 and 7 of the top run through all four tiles, so their lengths add up from
 the hops and the tile's list. For example, chain 7 is four tile ring chains
-of 4 flops and the top's 298 ring flops, 314 in all.
+of 4 flops and the top's 302 ring flops, 318 in all.
 
 | Fault | Target | Expected result |
 |---|---|---|
@@ -169,9 +170,13 @@ from the constraints.
 Skew is the spread over every `clk` register, not only over pairs that
 share a path, so it is never below the figure of `report_clock_skew`.
 The ring item asks for the ring tree to be built to the core tree's
-arrival, as the port budgets count from the mean arrival at the registers. The tile's four `ring_clk` registers arrive about 0.98 ns
-ahead of the mean of the core registers, so the check fails on that item
-until the ring tree is given the core's insertion.
+arrival, as the port budgets count from the mean arrival at the registers.
+The tile meets it with delay cells at its `ring_clk` pin, and the item
+passes. In the closing run (`make signoff` on a clean clone of `c4b5130`)
+the four `ring_clk` registers arrive at 1.292 ns, 0.082 ns after the mean of
+the `clk` registers:
+
+    PASS clock-check-tile: insertion 1.263 ns, skew 0.208 ns, ring_clk +0.082 ns from the clk mean
 
 `tests/cases/clock_check_tile_bad.tcl` replaces the first buffer found
 driving `clk` registers with `sg13g2_buf_1` and loads its net with 0.5 pF,
@@ -181,14 +186,14 @@ items to fail.
 ### Hold buffer check
 
 `hold-buffer-check` adds up the area of the final tile's hold buffers and
-requires it to stay below 8% of the tile's cell area. `repair_timing`
-names each buffer that it inserts for hold `hold<N>`, placed in the
-hierarchy of the net it splits (`g_slot[0].u_queue/hold4884`), and logs
-their number (`Inserted 4 hold buffers` in the tile's clock tree stage). We
-count the instances whose last name part is `hold` and digits. The cell
-area is that of every standard cell except fillers and decaps. Delay cells
-under other names are listed as well, since a hold buffer that was renamed
-would show up there.
+requires it to stay below 8% of the tile's cell area. `repair_timing` names
+each buffer that it inserts for hold `hold<N>`, placed in the hierarchy of
+the net it splits (`g_slot[0].u_queue/hold4884`), and logs their number
+(`Inserted 19 hold buffers` in the tile's clock tree stage of the closing
+run). We count the instances whose last name part is `hold` and digits. The
+cell area is that of every standard cell except fillers and decaps. Delay
+cells under other names are listed as well, since a hold buffer that was
+renamed would show up there.
 
 `tests/cases/hold_buffer_check_bad.tcl` adds 1,500 unplaced
 `sg13g2_dlygate4sd3_1` instances named `hold900000` on. That is about
@@ -265,13 +270,16 @@ apart from the date. A database without detailed routing stops the check.
 `FLAT_TOP_SPEF` and `FLAT_TILE_SPEF` name a SPEF to use in place of the
 extraction.
 
-The flow writes `6_final.v` without the antenna diodes, so each read of the
-tile's SPEF gives over a thousand warnings on diode names that the netlist
-does not have, and the diodes' few femtofarads are lost. On a few nets (21
-in the tile's present layout) a diode sits between the pin and its load,
-and the load loses its wire as well (`sta` reports those drivers as partly
-annotated). The drivers without parasitics are the clock tree's dummy loads
-(`clkload*`), which drive nothing. These figures are printed with every
+The flow writes `6_final.v` without the antenna diodes, but the SPEF joins
+each diode's pin into the RC tree of its net. `read_spef` drops the node of
+an instance that the netlist lacks, which cuts the tree there and loses the
+wire beyond it. So each session puts the diodes back before it reads a SPEF
+(`restore_diodes` in `flat_common.tcl`). It adds every instance of a cell
+with inputs alone that the SPEF connects and the netlist lacks. In the
+closing run that is 1,465 `sg13g2_antennanp` in the top and 270 in each
+tile, and no driver is left partly annotated. The 597 drivers without
+parasitics are the clock tree's dummy loads (`clkload*`, 73 in the top and
+131 in each tile), which drive nothing. These figures are printed with every
 flat-timing verdict.
 
 The inputs are copied into `build/flat/inputs/` first, because the flow may
@@ -297,6 +305,10 @@ Any negative WNS fails the check, as it does on the globally routed top:
 
     FAIL flat-timing: worst setup -5.662 ns (func slow), worst hold -6.701 ns (shift slow), negative slack in: setup func slow, hold func slow, ...
 
+On the final layout, in the closing run, it passes:
+
+    PASS flat-timing: worst setup +0.106 ns (func slow), worst hold +0.039 ns (func fast), 4 scenes
+
 ### Model check
 
 `model-check` takes the worst slack through each pin of each tile instance in
@@ -312,64 +324,127 @@ inside the tile for an input, and the loads outside it for an output. Every
 path through the pin passes one of those, and no other path does. A path
 from one tile to the next counts at both pins.
 
-Paths from the die's input ports and to its output ports are cut in both
-views before the pins are read. Their budgets count from the mean clock
-arrival of the registers (`at_mean_arrival`), and the model view does not see
-the tiles' 6,564 registers, so its reference is earlier and every port path
-differs by that offset (0.21 ns on the globally routed top) whatever the
-model does. What is compared is therefore the boundary path proper, from a
-top register or SRAM through the pin to the first tile register, and from
-the last tile register through the pin to a top register. A pin that no
-such path reaches in either view, such as `col_data`, is counted as untimed
-and not compared. A pin that is timed in one view only, or found in one view
-only, cannot be matched and fails the check.
+Before the pins are read, each port budget is stated again against the
+ideal clock edge, the same in both views (`restate_port_budgets` in
+`flat_common.tcl`). The SDC states every `set_input_delay` and
+`set_output_delay` against a reference pin that `at_mean_arrival` picks, the
+register clock pin nearest the mean arrival. The model view does not see the
+tiles' 6,572 registers, so its mean is earlier and it picks another pin, and
+every port path would differ by that offset (0.21 ns on the globally routed
+top) whatever the view does. The session therefore writes its constraints
+with `write_sdc`, drops `-reference_pin` from each port budget, unsets the
+old delays and applies the new ones. Paths from the die's input ports and to
+its output ports are then compared like the others. Their slacks in this
+check move by the clock's mean arrival (a `col_data` pin reads about -1.5 ns
+of hold at fast in both views), so only the difference means anything here,
+and sign-off judges the budgets themselves. Each session logs the
+count, in func:
+
+    port budgets restated on 505 ports, 12 inputs and 8 outputs cut
+
+Ports that carry no clock budget but a `set_max_delay -ignore_clock_latency`
+bound are still cut. Those are `rst_n`, `ring_rst_n`, `scan_in` and
+`scan_out` in func, and `col_*`, `row_*`, `pix_*`, `rst_n` and `ring_rst_n`
+in shift. A view's check values already include the tile's own clock
+latency, which such a bound leaves out of the flat view, so the two views
+cannot agree on those paths. `scan_mode` and `scan_en` are constants under
+case analysis. A pin that no timed path reaches in either view is counted as
+untimed and not compared. A pin that is timed in one view only, or found in
+one view only, cannot be matched and fails the check.
 
 The log gives the spread of the differences per mode and check, then every
 pin over the limit with its two slacks:
 
     u_tile1/coef_word[36]            setup func slow     -5.662   -4.095   +1.567
 
-On the globally routed top with the tile's final layout the check fails. Of
-the 1,588 pins compared for setup in func, 670 agree within the limit, 691
-are 0.1 to 0.3 ns optimistic in the view, 116 more optimistic than that and
-111 pessimistic. A large part of the optimism is the clock edge. The view's
-arcs are single values, written with an ideal edge at `clk`, while the top
-delivers a slow one there (0.72 ns at `u_tile0`), and the tile's first clock
-buffer turns that into about 0.2 ns of extra insertion. The largest
-differences are at `coef_word` pins whose top nets have not been repaired
-yet. For hold at fast, 945 pins agree and 588 are pessimistic in the view by
-up to 0.37 ns, for a reason not yet traced.
+On the final layout the check passes. The figures come from run `flat_s20`,
+on the same databases, netlists and views as the closing run:
+
+    PASS model-check: 1869 pins compared in 6914 checks, worst difference +0.088 ns at u_tile2/col_data[30] (setup func slow), limit 0.100 ns
+
+| Check | Pins compared | Untimed in both views | Median ns | Range ns |
+|---|---|---|---|---|
+| setup func slow | 1,860 | 60 | +0.041 | -0.019 to +0.088 |
+| hold func fast | 1,860 | 60 | -0.012 | -0.042 to +0.025 |
+| setup shift slow | 1,597 | 323 | +0.027 | -0.019 to +0.076 |
+| hold shift fast | 1,597 | 323 | -0.011 | -0.042 to +0.025 |
+
+The 272 `col_data` pins are compared now, at +0.032 to +0.088 ns for setup
+in func at slow. The pins left untimed in func are these:
+
+| Pins | Count | Reason |
+|---|---|---|
+| `rst_n`, `ring_rst_n` of each tile | 8 | bound by a maximum delay that ignores clock latency |
+| `scan_mode`, `scan_en` of each tile | 8 | constants |
+| `scan_in[4:0]` of `u_tile0` | 5 | fed from the `scan_in` ports, cut in func |
+| `scan_out[3:0]` of `u_tile3` | 4 | drive the `scan_out` ports, cut in func |
+| `pix_valid` of `u_tile1` to `u_tile3` | 3 | left unconnected by the top |
+| `row_out_*` of `u_tile3` | 32 | left unconnected by the top |
+
+In shift the scan pins are timed, and the 272 `col_data` pins, which only
+the `col_*` ports reach, are untimed instead.
+
+The closing run itself ran the check before this change, with every port
+path cut. It compared 1,588 pins and left 332 untimed, `col_data` among
+them, with the worst difference +0.076 ns at `u_tile1/coef_word[37]`.
+
+On the globally routed top, with the tile's layout of that time and the
+port paths cut, the check failed. Of the 1,588 pins compared for setup in
+func, 670 agreed within the limit, 691 were 0.1 to 0.3 ns optimistic in the
+view, 116 more optimistic than that and 111 pessimistic. A large part of the
+optimism was the clock edge. The view's arcs were single values, written
+with an ideal edge at `clk`, while the top delivered a slow one there
+(0.72 ns at `u_tile0`), and the tile's first clock buffer turned that into
+about 0.2 ns of extra insertion. The largest differences were at `coef_word`
+pins whose top nets had not been repaired yet. For hold at fast, 945 pins
+agreed and 588 were pessimistic in the view by up to 0.37 ns, for a reason
+that was not traced then.
 
 ### Top clock check
 
 `clock-check-top` reads the clock arrivals of the flat sessions at slow. The
 figure for a pin is its late rising arrival, as `clock-check-tile` takes it,
-so it holds the driver model on the port (0.32 ns of `sg13g2_buf_8` on `clk`)
-and the late derate of 1.05. The core registers are those that `clk` reaches
-in func, in the top and in all four tiles. The ring registers are those that
-only `ring_clk` reaches, since `all_registers` follows `ring_clk` through the
-clock mux whatever `scan_mode` holds. The SRAMs are not counted as registers.
+so it holds the delay of the driver model on the port (`sg13g2_buf_8` on
+`clk`) and the late derate of 1.05. The log gives the arrival at the port's
+first load (0.009 ns in the closing run). The core registers are those that
+`clk` reaches in func, in the top and in all four tiles. The ring registers
+are those that only `ring_clk` reaches, since `all_registers` follows
+`ring_clk` through the clock mux whatever `scan_mode` holds. The SRAMs are
+not counted as registers.
 
 | Item | Figure | Limit |
 |---|---|---|
 | clk insertion | latest arrival at a core register, func | 5.1 ns |
 | core skew | latest less earliest arrival over the core registers, func | 0.7 ns |
 | ring tree | mean arrival of the ring registers less that of the core registers, shift, either sign | 0.5 ns |
+| tile `clk` pins | latest less earliest arrival at the four tiles' `clk` pins, func | 0.15 ns |
+| tile `ring_clk` pins | latest less earliest arrival at the four tiles' `ring_clk` pins, func | 0.5 ns |
+| SRAM clock pins | largest offset of an SRAM's `A_CLK` from its tile's `clk` pin, func, either sign | 0.15 ns |
 
-Each SRAM's `A_CLK` arrival is also printed against its tile's `clk` pin
-(banks 4N to 4N+3 with `u_tileN`), with the spread over all sixteen. The plan
-wants them level but gives no tolerance, so this figure is not judged. A
-tile's pin has no timing node, and its arrival is taken as the earliest at
-the leaf pins behind it. The log names the latest and the earliest core
-register with the buffer that drives its clock.
+Each SRAM is set against its own tile (banks 4N to 4N+3 with `u_tileN`), and
+the log prints every offset with the spread over all sixteen. A tile's pin
+has no timing node, and its arrival is taken as the earliest at the leaf
+pins behind it. The log names the latest and the earliest core register with
+the buffer that drives its clock.
 
-On the globally routed top every item fails. The latest core register
-(`pix_relay_data[91]`) sees `clk` at 9.17 ns and the earliest at 4.24 ns,
-while the tiles' registers lie between 4.63 and 5.18 ns. In shift the core
-registers' mean arrival is 3.41 ns later than the ring registers', because
-`ring_clk` passes 29 delay buffers of the tree (`delaybuf_34_ring_clk` on)
-before it reaches the clock mux. The SRAMs see their clock 0.24 to 0.65 ns
-after their tile's pin.
+In the closing run every item passes:
+
+| Item | Closing run |
+|---|---|
+| clk insertion | 4.474 ns |
+| core skew | 0.595 ns over 9,698 core registers (3.880 to 4.474 ns) |
+| ring tree | 0.080 ns |
+| tile `clk` pins | 0.050 ns |
+| tile `ring_clk` pins | 0.070 ns |
+| SRAM clock pins | 0.083 ns, from -0.028 to +0.083 ns after the tile's pin |
+
+On the globally routed top the first three items failed. The latest core
+register (`pix_relay_data[91]`) saw `clk` at 9.17 ns and the earliest at
+4.24 ns, while the tiles' registers lay between 4.63 and 5.18 ns. In shift
+the core registers' mean arrival was 3.41 ns later than the ring registers',
+because `ring_clk` passed 29 delay buffers of the tree
+(`delaybuf_34_ring_clk` on) before it reached the clock mux. The SRAMs saw
+their clock 0.24 to 0.65 ns after their tile's pin.
 
 ### Faults
 
@@ -380,8 +455,9 @@ are read. The model view never sees it. Each twin target writes under
 | Fault | Target | Expected result |
 |---|---|---|
 | `tests/cases/flat_timing_bad.tcl` sets the `clk` period to 3.571 ns, twice the rate, in func at slow alone | `flat-timing-bad` | `setup func slow` among the failing items |
-| `tests/cases/model_check_bad.tcl` sets a net delay of 1 ns from the top's driver into `u_tile2/coef_word[40]`, in func at both corners | `model-check-bad` | the pin listed over the limit with a positive setup and a negative hold difference |
+| `tests/cases/model_check_bad.tcl` sets a net delay of 1 ns from the top's driver into `u_tile2/coef_word[40]` (a bank register) and into `u_tile1/col_data[5]` (a port buffer), in func at both corners | `model-check-bad` | both pins listed over the limit with a positive setup and a negative hold difference |
 | `tests/cases/clock_check_top_bad.tcl` makes the first buffer (by register name) that drives top `clk` registers a `sg13g2_buf_1` and loads its net with 0.5 pF, in func | `clock-check-top-bad` | insertion and skew over the limit, and the latest core register behind that buffer |
+| `tests/cases/clock_check_top_bad_pins.tcl` makes the driver of `u_tile3/clk` a `sg13g2_buf_1`, in func | `clock-check-top-bad`, in a second session | the spread of the tile `clk` pins over the limit |
 
 ### Running the flat checks
 
@@ -410,15 +486,53 @@ line all end in 2.
 ### Limits of the flat checks
 
 - The parasitics are typical at both corners, for both levels.
-- Pins that only die ports reach (272 `col_data` pins and 60 others on the
-  globally routed top) get no comparison. The top's own sign-off times those
-  paths with the tile's view.
+- Port paths bound by a maximum delay that ignores clock latency are cut.
+  Pins that only such paths reach, constant pins and outputs that the top
+  leaves unconnected get no comparison (60 in func and 323 in shift on the
+  final layout). The top's own sign-off times the cut paths with the tile's
+  view.
 - The tile's view is written from the flow's constraints
   (`cadc_tile.flow.sdc`), with `scan_en` free. In shift it is compared all
   the same, since the top's sign-off uses it in both modes.
-- The SRAM clocks are reported and not judged.
 - No crosstalk is computed. Coupling capacitance is grounded, as `sta`
   reads it by default.
+
+## SPEF views against sign-off
+
+The hand-off views hold the top's SPEF at slow, typ and fast
+(`build/views/cadc_top/cadc_top_CORNER.spef`), extracted by the flow in one
+session a corner. Sign-off extracts its own from the same database.
+`spef-compare` (`spef_compare.py`) compares each view value for value with
+the parasitics of the top's sign-off run at that corner
+(`build/signoff/cadc_top/parasitics/*.spef`). The two scale the corner
+differently. The views scale the capacitance values
+(x1.12 at slow, x0.88 at fast), while sign-off scales `C_UNIT`, so each value
+is first multiplied by the `C_UNIT` or `R_UNIT` that its own file states.
+The `*DATE` line is skipped.
+
+A value fails when it differs by more than 1e-4 relative. Capacitances less
+than 1e-6 pF apart count as rounding. Any difference of form also fails: a
+name, a node, or a line that the other file does not have in the same
+place. The log gives the counts, the worst difference of each kind with its
+net, and up to 20 differences. `make signoff` runs the check after both
+sign-off runs.
+
+Run on the closing run's views and sign-off parasitics, it passes at all
+three corners:
+
+| Corner | Nets | Capacitances | Resistances | Worst capacitance difference | Worst resistance difference |
+|---|---|---|---|---|---|
+| slow | 23,281 | 547,975 | 114,615 | 9.2e-6 | 0 |
+| typ | 23,281 | 547,975 | 114,615 | 0 | 0 |
+| fast | 23,281 | 547,975 | 114,615 | 9.2e-6 | 0 |
+
+The differences at slow and fast are rounding in the last digit, and typ is
+identical.
+
+`spef-compare-bad` feeds the fast view against the slow corner's parasitics,
+where every capacitance is 21% apart, and passes only when the check fails:
+
+    FAIL spef-compare fast: 20+ differences
 
 ## Running
 
@@ -445,6 +559,11 @@ The layout checks run in OpenROAD with two threads and write to
 needs the top placed, the TopMetal2 check needs its floorplan and the tile
 checks need the tile's final database. Each takes a few seconds, the
 clock check about 7 s. `layout-checks` runs all eight targets.
+
+`spef-compare` needs the hand-off views (`make views`) and the top's sign-off
+run, and takes 7 to 9 s a corner. `spef-compare-bad` runs one corner and
+writes its log to `build/checks/`. `SPEF_VIEWS` and `SPEF_SIGNOFF` name other
+folders. Neither is part of `checks`.
 
 ## Not covered
 

@@ -20,11 +20,12 @@ rounds up to whole rows of 3.78 um. One row is left free above and below the
 core, since `initialize_floorplan` snaps the rows to whole row heights from
 the die origin.
 
-For example, the synthesis of the current RTL gives 14,797 cells and
-222,444 um2 with scan. That is 222,444 / 0.62 / 898.56 = 399.3 um, or
-106 rows (400.68 um). The die is then 900.48 by 408.24 um and placement
-starts at 61.8%. Note that the plan's 490 um assumed 17,000 cells in four
-lanes, so the top reads the tile's size from its LEF and not from the plan.
+For example, in the closing run (`make signoff` on a clean clone of
+`c4b5130`) the floorplan reads 14,095 cells and 217,240 um2 with scan. That
+is 217,240 / 0.62 / 898.56 = 389.9 um, or 104 rows (393.12 um). The die is
+then 900.48 by 400.68 um and placement starts at 61.5%. Note that the
+plan's 490 um assumed 17,000 cells in four lanes, so the top reads the
+tile's size from its LEF and not from the plan.
 
 ## Pins
 
@@ -63,10 +64,10 @@ first grid had straps of 1.6 um every 75.84 um and dropped 1.75%, most of it
 on the rails beside the east edge and in the Via1 to Via3 stacks at 20 ohm
 a cut. Halving the pitch cut the drop by a factor of four, while the strap
 width hardly mattered (0.8 or 1.6 um changed it by 0.01 points). The straps
-take 5.3% of Metal4. The drop has not been measured again on the two-lane
-tile, which has fewer cells under the same straps. These figures are
-estimates, because the sign-off drop uses the bench's workload and extracted
-parasitics.
+take 5.3% of Metal4. These figures are estimates from placement. Sign-off
+uses the bench's workload and extracted parasitics, and on the two-lane tile
+it measures 0.125% (1.50 mV) on VDD and 0.102% (1.23 mV) on VSS in the
+closing run.
 
 ## Scan
 
@@ -77,7 +78,7 @@ frame).
 
 | Chain | In | Out | Clock | Flops |
 |---|---|---|---|---|
-| 0 to 3 | `scan_in[k]` | `scan_out[k]` | `clk` | 411, 410, 410, 410 |
+| 0 to 3 | `scan_in[k]` | `scan_out[k]` | `clk` | 410, 410, 410, 409 |
 | 4 | `scan_in[4]` | `scan_out[4]` | `ring_clk` | 4 |
 
 The core flops are split into four bands of equal count from south to north.
@@ -96,27 +97,34 @@ folder for the scan flush simulation.
 | `cadc_tile.flow.sdc` | the flow and the abstract views | as func | `scan_mode` 0, `scan_en` left free |
 
 The tile's pin budgets are the plan's and count from the registers' mean
-clock arrival (`at_mean_arrival`). Every input has a minimum delay of 0.
+clock arrival (`at_mean_arrival`). Where two values are given, the first is
+the input's and the second the output's.
 
-| Ports | func | shift |
-|---|---|---|
-| `col_*` in | 4.4 ns, `clk` | 4.4 ns, `ring_clk` |
-| `row_in_*` in, `row_out_*` out | 3.5 and 3.6 ns, `clk` | the same against `ring_clk` |
-| `coef_*` in, `coef_credit`, `coef_busy`, `wb_*`, `pix_*` out | 3.0 ns, `clk` | the same against `ring_clk` |
-| `ring_*` in and out | 25 ns, `ring_clk` | 25 ns |
-| `scan_in[3:0]`, `scan_out[3:0]` | 3.5 and 3.6 ns, `clk` | 25 ns |
-| `scan_in[4]`, `scan_out[4]` | 25 ns, `ring_clk` | 25 ns |
+| Ports | func | shift | Minimum |
+|---|---|---|---|
+| `col_*` in | 4.4 ns, `clk` | 4.4 ns, `ring_clk` | 0 |
+| `row_in_*` in, `row_out_*` out | 3.6 and 3.7 ns, `clk` | the same against `ring_clk` | 0.05 and -0.2 ns |
+| `coef_*` in, `coef_credit`, `coef_busy`, `wb_*`, `pix_*` out | 3.0 ns, `clk` | the same against `ring_clk` | 0 |
+| `ring_*` in and out | 25.6 ns, `ring_clk` | 25.6 ns | 0.1 and -0.6 ns |
+| `scan_in[3:0]`, `scan_out[3:0]` | 3.6 and 3.7 ns, `clk` | 25.6 ns | 0.05 and -0.2 ns |
+| `scan_in[4]`, `scan_out[4]` | 25.6 ns, `ring_clk` | 25.6 ns | 0.1 and -0.6 ns |
 
-The ring and scan budgets of 25 ns in and 25 ns out add up to the 50 ns
-`ring_clk` period, so a hop from one tile's east pin to the next tile's west
-pin closes with both spent. In func the core chains' end flops run on `clk`,
-where 25 ns would be more than three periods, so their ports are timed like
-the row bus between tiles. The raw resets are asynchronous: each has a
-bound of one `clk` period in func, where it reaches only its synchronizer,
-and 20 ns in shift, where the bypass takes it to every flop of its domain.
-Neither has a hold check. The two clocks share no path in the tile. The flow
-leaves `scan_en` free so that shift paths get hold repair, and bounds its
-tree by one `clk` period.
+The budgets of a hop from one tile's east pin to the next tile's west pin
+add up to more than a period, because the two tiles may see their clock at
+different times. The top holds its four `clk` pins within 0.15 ns and its
+four `ring_clk` pins within 0.5 ns, and the plan derives the budgets from
+those offsets (plan, "Timing budgets"). The negative output minimums
+keep `row_out_*` steady for 0.2 ns and `ring_out_*` for 0.6 ns after the
+edge, so the next tile's input minimum still holds when its clock comes that
+much late. In func the core chains' end flops run on `clk`, where 25.6 ns
+would be more than three periods, so their ports are timed like the row bus
+between tiles. In shift those chains still hop between the tiles' `clk`
+pins, so they keep the row hop's minimums. The raw resets are asynchronous:
+each has a bound of one `clk` period in func, where it reaches only its
+synchronizer, and 20 ns in shift, where the bypass takes it to every flop of
+its domain. Neither has a hold check. The two clocks share no path in the
+tile. The flow leaves `scan_en` free so that shift paths get hold repair,
+and bounds its tree by one `clk` period.
 
 ## Flow settings
 
@@ -131,10 +139,64 @@ tree by one `clk` period.
 ## Results
 
 All figures are at the slow corner for setup and the fast corner for hold.
-Until the final step the parasitics are estimates (placement, then global
-routing). The final figures use the flow's own extraction (`6_final.spef`,
-one RC corner for both), so sign-off's per-corner extraction can move them by
-a few tens of ps.
+The run table (document "Runs") gives the figures of every run, and the
+records beside it the causes.
+
+### Signed-off layout
+
+The tile was signed off on its third pass (record "Third pass of the tile:
+signed off"). The closing run rebuilt the same database from a clean clone,
+and the figures below come from that run. Slacks are those of sign-off, with
+its own extraction per corner. The clock figures come from
+`clock-check-tile`, which takes late arrivals from the `clk` pin at slow
+with the 5% derate and the flow's extraction.
+
+| Figure | Closing run |
+|---|---|
+| die | 900.48 by 400.68 um |
+| placed cells | 16,911 |
+| utilization | 72.5% |
+| worst setup slack | +0.142 ns |
+| worst hold slack | +0.081 ns |
+| `clk` arrival at the registers | 1.055 to 1.263 ns |
+| `clk` skew | 0.208 ns |
+| `ring_clk` arrival at its four registers | 1.292 ns, 0.082 ns after the `clk` mean |
+| `sg13g2_antennanp` | 270: 247 beside the inputs, 19 at global routing, 4 at detailed routing |
+| wire length | 541 mm |
+
+The limits of the clock figures are 1.6 ns for insertion, 0.5 ns for skew
+and 0.5 ns between the two trees. Delay cells at the `ring_clk` pin bring the
+ring registers to the core's arrival.
+
+The tile's Liberty views see at each clock pin the edge of the buffer that
+the top places beside it (`sg13g2_buf_16` on `clk`, `sg13g2_buf_8` on
+`ring_clk`, through 20 um of Metal4). The transition goes in without the
+buffer's own delay, which the top times. `write_timing_model` leaves the
+derates out, so `abstract.tcl` puts them back into the setup and hold values.
+In the closing run's slow view the `clk` pin has an insertion of 0.94 to
+1.15 ns. On the second-pass layout, where the edge was first added, an ideal
+edge gave 0.89 to 1.11 ns and the buffer's edge 0.93 to 1.15 ns (record
+"Tile views behind the top's clock buffers, and routing on the routed
+tile").
+
+| Step | Closing run, 6 threads |
+|---|---|
+| synthesis | 20 s |
+| floorplan | 8 s |
+| global placement | 56 s |
+| detailed placement | 24 s |
+| clock tree | 47 s |
+| global routing | 128 s |
+| detailed routing with antenna repair, and fill | 919 s |
+| final report and GDS | 71 s |
+
+### First full pass
+
+These figures come from the first full pass of the two-lane tile (record
+"First full pass of the tile"), on 4 threads and with the RTL of that time.
+None of them holds for the signed-off layout. Until the final step the
+parasitics are estimates (placement, then global routing). The final figures
+use the flow's own extraction (`6_final.spef`, one RC corner for both).
 
 | Figure | Placed | Clock tree | Global route | Final |
 |---|---|---|---|---|
@@ -146,48 +208,32 @@ a few tens of ps.
 | clock insertion, `clk` | ideal | 1.03 to 1.36 ns | | 0.94 to 1.26 ns |
 | clock skew, `clk` | | 0.33 ns | | 0.32 ns |
 
-The die is 900.48 by 408.24 um and placement starts at 61.8%. The worst
-placed paths run inside lane 0, from `s2_slot` through 28 cells to the
-write-back word (`wb_word`), where a `sg13g2_buf_1` fans out to eight loads
-with a 0.65 ns slew. On the final layout the worst path starts at
-`col_valid`: its 4.4 ns budget leaves 2.5 ns, and a chain of three
-placement buffers takes it to the input registers of lane 0
-(`waiting_sample`). The ports are buffered with `sg13g2_buf_4`, because the
-default `sg13g2_buf_1` left `col_valid` with a 0.8 ns slew and the four-lane
-tile missed by 0.249 ns. No setup repair runs before the clock tree.
+The die was 900.48 by 408.24 um. The worst placed paths ran inside lane 0,
+from `s2_slot` through 28 cells to the write-back word (`wb_word`), where a
+`sg13g2_buf_1` fanned out to eight loads with a 0.65 ns slew. On the final
+layout the worst path started at `col_valid`: its 4.4 ns budget left 2.5 ns,
+and a chain of three placement buffers took it to the input registers of
+lane 0 (`waiting_sample`). The ports are buffered with `sg13g2_buf_4`,
+because the default `sg13g2_buf_1` left `col_valid` with a 0.8 ns slew and
+the four-lane tile missed by 0.249 ns. No setup repair runs before the clock
+tree.
 
-Insertion and skew are those of `report_clock_latency`, with the 5% derates,
-from the `clk` pin driven by `sg13g2_buf_8`. The limits are 1.6 ns and
-0.5 ns. The ring clock reaches its four registers at 0.22 ns.
+Insertion and skew in this table are those of `report_clock_latency`, with
+the 5% derates, from the `clk` pin driven by `sg13g2_buf_8`. The ring tree
+was not yet built to the core's arrival, and the ring clock reached its four
+registers at about 0.2 ns, a nanosecond ahead of the core registers.
+Sign-off failed output hold in shift on that offset.
 
-The tile's Liberty views see at each clock pin the edge of the buffer that
-the top places beside it (`sg13g2_buf_16` on `clk`, `sg13g2_buf_8` on
-`ring_clk`, through 20 um of Metal4). The transition goes in without the
-buffer's own delay, which the top times, and write_timing_model leaves the
-derates out. At slow the `clk` pin then gets an insertion of 0.93 to 1.15 ns,
-where an ideal edge gave 0.89 to 1.11 ns.
-
-Global routing has no overflow. Metal2 is used to 72.7% of its adjusted
+Global routing had no overflow. Metal2 was used to 72.7% of its adjusted
 capacity, Metal3 to 44.6% and Metal4 to 13.2%. Repair at global routing
 brought the setup slack from -0.895 ns to -0.105 ns, as expected of global
-routing's pessimism here, and the final layout meets it again.
+routing's pessimism here, and the final layout met it again.
 
-Detailed routing ends with no violation. The router went from 3,440
+Detailed routing ended with no violation. The router went from 3,440
 violations after its first pass, mostly Metal2 spacing and shorts, to 1,054,
 974, 5 and 0. Antenna repair then found 11 nets, added 14 diodes and routed
-them clean. With the 248 guard diodes and those of global routing the tile
-holds 275 `sg13g2_antennanp`. Wire length is 561 mm.
-
-| Step | Time on 4 threads |
-|---|---|
-| synthesis | 31 s |
-| floorplan | 14 s |
-| global placement | 83 s |
-| detailed placement | 42 s |
-| clock tree | 39 s |
-| global routing, most of it pin access | 270 s |
-| detailed routing with antenna repair | 1,703 s |
-| fill, final report and GDS | 92 s |
+them clean. With the guard diodes beside the inputs and those of global
+routing the tile held 275 `sg13g2_antennanp`. Wire length was 561 mm.
 
 ## ECO on the routed tile
 

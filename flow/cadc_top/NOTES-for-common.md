@@ -7,8 +7,8 @@ work-around that `flow/cadc_top/` keeps until each is taken up.
 
 - `scan::clock_root` now follows the functional input (`A0`) of a clock mux and
   `scan::trace` takes an instance pin as a chain input, so the top's chains are
-  traced and counted by the common code (3,306 of 3,306 scan flops, chain 7 from
-  `u_tile3/scan_out[4]`).
+  traced and counted by the common code (3,444 of 3,444 scan flops in the
+  closing run, chain 7 from `u_tile3/scan_out[4]`).
 - `flow/cadc_top/scan.tcl` still stitches with its own `top_clock_domain` and
   calls `sync_units`, `bands`, `order_units` and `connect_chain` itself. It could
   move to `scan::stitch` now, once the splice of chain 7 at `u_tile3/scan_out[4]`
@@ -30,6 +30,7 @@ because global placement leaves about a thousand cells inside the SRAM keep-outs
 
 The top reads the tile's views from `CADC_TILE_VIEWS`, by default the tile's
 results folder. Its clock tree must be built on the routed tile's views
-(`make cadc_tile-abstract`). The placed views (`make cadc_tile-abstract-placed`)
-give the tile's clock pin an insertion of about 5 ns, and a tree built on them
-delays every top register by as much.
+(`make cadc_tile-abstract`). The placed views
+(`make cadc_tile-abstract TILE_ABSTRACT_FROM=3_place`) give the tile's clock pin
+an insertion of about 5 ns, and a tree built on them delays every top register
+by as much.

@@ -17,17 +17,18 @@ east strip give 3,857.28 um with the margins. Up, the strips stack as follows.
 | Strip | From um | Height um |
 |---|---|---|
 | margin and south strip | 0 | 34.02 |
-| tiles | 34.02 | 408.24 |
-| strip A, feeders of the lower row | 442.26 | 113.40 |
-| lower SRAM row | 555.66 | 118.78 |
-| strip B, upper feeders and pixel relay | 674.44 | 123.14 |
-| upper SRAM row | 797.58 | 118.78 |
-| north strip and margin | 916.36 | 47.54 |
+| tiles | 34.02 | 400.68 |
+| strip A, feeders of the lower row | 434.70 | 113.40 |
+| lower SRAM row | 548.10 | 118.78 |
+| strip B, upper feeders and pixel relay | 666.88 | 123.14 |
+| upper SRAM row | 790.02 | 118.78 |
+| north strip and margin | 908.80 | 47.54 |
 
-The die is 3,858.72 by 963.90 um, 4.0 times as wide as high. The two-lane
-tile is 82 um lower than the plan's 490 um, and we give that height to strips
-A and B (ten rows each beyond the plan's 75 and 85 um). With the planned strips
-the die was 888.30 um high, and the feeders, the SRAM hold buffers and their
+The die is 3,857.28 by 956.34 um, 4.0 times as wide as high. The two-lane
+tile is 89 um lower than the plan's 490 um, and we give most of that height
+to strips A and B (ten rows each beyond the plan's 75 and 85 um). With the
+planned strips and the 408.24 um tile of the first two passes the die was
+888.30 um high, and the feeders, the SRAM hold buffers and their
 wires spilled into the channels between the tiles and into the north strip.
 Global routing then found most of its overflow over the tiles.
 
@@ -162,7 +163,17 @@ The ECO's layout is the top's final one: `make signoff` runs the stage, and
 sign-off and the own checks judge its database. `make cadc_top-eco-run` runs
 the ECO alone on whatever routed layout the variant holds.
 
-## Results
+## Results of the first placement on the two-lane tile
+
+These figures come from the first run of the top on the two-lane tile, which
+was placed, given a clock tree over all sinks at once and taken to global
+routing (record "Top at two lanes: clock tree and global route"). They show why
+the tree is now built and balanced by strip, and none of them holds for the
+final layout. The final layout is the fifth, and the run table (document
+"Runs") gives its figures. In the closing run (`make signoff` on a clean clone
+of `c4b5130`) it has a setup slack of +0.076 ns and a hold slack of +0.067 ns,
+and the top clock check finds the core registers of both levels within
+0.595 ns.
 
 Setup at slow and hold at fast, against the functional constraints, with
 placement parasitics.
@@ -182,17 +193,19 @@ placement parasitics.
 | SRAM `A_CLK` pins | 3.59 | | 4.22 |
 | ring registers (298), one delay cell | 4.11 | 4.40 | 5.30 |
 
-With the tile's own insertion of 0.89 to 1.11 ns, the tiles' registers fall
-between 4.12 and 4.71 ns, so all core registers lie within 0.59 ns. The SRAMs
-are clocked 0.3 to 0.6 ns after their tile's pin, still ahead of the registers.
+With the tile's own insertion of 0.89 to 1.11 ns, the tiles' registers fell
+between 4.12 and 4.71 ns, so all core registers lay within 0.59 ns. The SRAMs
+were clocked 0.3 to 0.6 ns after their tile's pin, still ahead of the
+registers.
 
-The worst placed paths run from `col_valid` through the take gates to
-`u_tile0` and `u_tile3`. The tree needs about 1,400 hold buffers, nearly all on
-the SRAM address and data inputs: at the fast corner the 1.6 mm of wire behind
-each SRAM clock buffer does not scale with the cells, so the SRAMs are clocked
-after the feeders there (hold at `A_DIN` was -1.0 ns before repair).
+The worst placed paths ran from `col_valid` through the take gates to
+`u_tile0` and `u_tile3`. The tree needed about 1,400 hold buffers, nearly all
+on the SRAM address and data inputs: at the fast corner the 1.6 mm of wire
+behind each SRAM clock buffer does not scale with the cells, so the SRAMs
+were clocked after the feeders there (hold at `A_DIN` was -1.0 ns before
+repair).
 
-Global routing does not converge with the common layer adjustments. Three
+Global routing did not converge with the common layer adjustments. Three
 rounds of 30 iterations left overflow, and a diagnostic run of three iterations
 gave 9,295 overflows, 7,315 of them at the lower SRAMs and mostly on Metal4.
 About 940 nets cross the lower SRAM row, and only the channels carry them north.
@@ -204,11 +217,9 @@ On the global routes, setup repair took the worst slack from -2.71 ns
 (245 endpoints, most of them bank read data on its way to `u_ring_core`) to
 -0.61 ns with 25 endpoints left. Hold repair then found 1,621 endpoints, the
 worst -2.74 ns in the ring domain (`u_ring_ctrl.read_value`), and stalled at
--2.27 ns. The run was stopped there, before detailed routing, so the top has no
-global-route database yet. The ring tree spreads its registers over 1.2 ns
-already at placement (4.11 to 5.30 ns), from the west strip to the `ring_out`
-registers in the east strip 3.8 mm away, and that spread has to come down
-before the top is routed.
+-2.27 ns. The run was stopped there, before detailed routing. The ring tree
+spread its registers over 1.2 ns already at placement (4.11 to 5.30 ns), from
+the west strip to the `ring_out` registers in the east strip 3.8 mm away.
 
 ## Checks
 

@@ -110,8 +110,9 @@ OpenROAD's abstract of a hardened block has no antenna values, so
 `check_antennas` never sees the top's wire into a tile pin together with the
 tile's gate behind it. Both sides get a diode (`sg13g2_antennanp`) before
 global routing. The tile puts one beside every gate that a signal input
-reaches (`antenna::guard_inputs`, 248 diodes), and the top one beside every
-gate that a tile output drives (`antenna::guard_block_loads cadc_tile`).
+reaches (`antenna::guard_inputs`, 247 diodes in the closing run), and the top
+one beside every gate that a tile output drives
+(`antenna::guard_block_loads cadc_tile`).
 Clock inputs are left out, since the tree's buffers take them.
 
 ## Tile views for the top
@@ -127,15 +128,21 @@ results folder, `build/cadc_tile/results/ihp-sg13g2/cadc_tile/base/`:
 | `cadc_tile_fast.lib` | fast corner, 1.32 V, -40 C |
 
 Each Liberty file comes from an OpenROAD session with that corner alone, from
-the tile's functional constraints without drivers, with the clocks propagated
-and the parasitics of `6_final.spef`. The clock pin's `max_clock_tree_path` is
-the tile's insertion, which the top's tree takes into account.
+the flow's constraints (`cadc_tile.flow.sdc`, `scan_en` free) without drivers,
+with the clocks propagated and the parasitics of `6_final.spef`. Each clock pin
+gets the transition of the buffer that the top places beside it
+(`TILE_CLOCK_EDGE_*` in the tile's rules, checked by
+`make cadc_tile-clock-edge`). `write_timing_model` leaves the derates out, so
+the setup and hold values are found again with them and written back. The
+clock pin's `max_clock_tree_path` is the tile's insertion, which the top's tree
+takes into account.
 
-`make cadc_tile-abstract-placed` writes the same files from the placed tile
-with ideal clocks, so that the top can be placed before the tile is routed.
-Their clock insertion is that of the unbuffered clock net (about 5 ns at
-slow). The top's tree must never be built on them, because it would delay
-every top register by that much.
+`make cadc_tile-abstract TILE_ABSTRACT_FROM=3_place` writes the same files from
+the placed tile with ideal clocks, so that the top can be placed before the
+tile is routed. Their clock insertion is that of the unbuffered clock net
+(about 5 ns at slow). The top's tree must never be built on them, because it
+would delay every top register by that much. `TILE_ABSTRACT_FROM=4_cts` takes
+the tile after its clock tree.
 
 ## CI
 

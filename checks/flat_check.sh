@@ -43,6 +43,7 @@ done
 if [ -z "$scenes" ]; then
   case $check in
     clock-check-top) scenes="func:slow shift:slow" ;;
+    model-check) scenes="func:slow func:fast func:typ shift:slow shift:fast shift:typ" ;;
     *) scenes="func:slow func:fast shift:slow shift:fast" ;;
   esac
 fi

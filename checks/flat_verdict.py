@@ -130,8 +130,8 @@ def model_check(scenes, pairs):
     unmatched = []
     worst = None
     count = 0
-    for mode, corner in pairs:
-        check = "setup" if corner == "slow" else "hold"
+    for mode, corner, check in [(mode, corner, check) for mode, corner in pairs
+                                for check in {"slow": ["setup"], "fast": ["hold"]}.get(corner, ["setup", "hold"])]:
         flat = read_pins(scene_folder(scenes, "flat", mode, corner))
         model = read_pins(scene_folder(scenes, "model", mode, corner))
         untimed = 0

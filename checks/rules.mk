@@ -170,8 +170,11 @@ flat_inputs = top_v=$(FLAT_TOP_V) tile_v=$(FLAT_TILE_V) \
 	rules=$(FLAT_PLATFORM)/rcx_patterns.rules \
 	cells_slow=$(FLAT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	cells_fast=$(FLAT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	cells_typ=$(FLAT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	sram_slow=$(FLAT_SRAM)_slow_1p08V_125C.lib sram_fast=$(FLAT_SRAM)_fast_1p32V_m55C.lib \
+	sram_typ=$(FLAT_SRAM)_typ_1p20V_25C.lib \
 	model_slow=$(FLAT_TILE_VIEWS)/cadc_tile_slow.lib model_fast=$(FLAT_TILE_VIEWS)/cadc_tile_fast.lib \
+	model_typ=$(FLAT_TILE_VIEWS)/cadc_tile_typ.lib \
 	sdc_func=constraints/cadc_top.func.sdc sdc_shift=constraints/cadc_top.shift.sdc
 
 .PHONY: flat-checks
@@ -191,22 +194,25 @@ flat-timing-bad:
 	@grep -q "^FAIL flat-timing: .*negative slack in: setup func slow" $(FLAT_OUT)/bad/flat_timing/flat-timing.log
 	@echo "flat timing failed setup with clk at twice its rate, as it must"
 
-# The tile's Liberty view against flat timing, pin by pin
+# The tile's Liberty views against flat timing, pin by pin: setup at slow, hold
+# at fast, both at typical
 .PHONY: model-check model-check-bad
 model-check:
 	@$(flat_check) model-check $(FLAT_OUT) $(flat_inputs)
 
 # The check must find u_tile2/coef_word[40] and u_tile1/col_data[5] off by the
 # 1 ns that the fault puts on their nets in the flat view alone, for setup and
-# for hold.
+# for hold, and at typical both ways.
 model-check-bad:
 	@rc=0; $(flat_check) model-check $(FLAT_OUT)/bad/model_check tests/cases/model_check_bad.tcl \
-		$(flat_inputs) "scenes=func:slow func:fast" || rc=$$?; \
+		$(flat_inputs) "scenes=func:slow func:fast func:typ" || rc=$$?; \
 	if [ $$rc -ne 1 ]; then echo "the model check did not fail the delayed net (exit $$rc)"; exit 1; fi
 	@grep -q '^  u_tile2/coef_word\[40\] *setup func slow .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q '^  u_tile2/coef_word\[40\] *hold func fast .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q '^  u_tile1/col_data\[5\] *setup func slow .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q '^  u_tile1/col_data\[5\] *hold func fast .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q '^  u_tile2/coef_word\[40\] *setup func typ .* +[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
+	@grep -q '^  u_tile2/coef_word\[40\] *hold func typ .* -[0-9.]*$$' $(FLAT_OUT)/bad/model_check/model-check.log
 	@grep -q "^FAIL model-check: " $(FLAT_OUT)/bad/model_check/model-check.log
 	@echo "the model check failed the delayed nets into u_tile2 and u_tile1, as it must"
 

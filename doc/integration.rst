@@ -52,9 +52,9 @@ None of the views are committed.
    * - tile Liberty
      - ``cadc_tile/cadc_tile_{slow,typ,fast}.lib``
      - ``make cadc_tile-abstract``, one corner a session
-     - slow and fast against flat timing, pin by pin (``make model-check``),
+     - each corner against flat timing, pin by pin (``make model-check``),
        every compared pin within 88 ps on the final layout (below)
-     - typical is compared with nothing
+     - crosstalk
    * - tile SDC
      - ``cadc_tile/cadc_tile.{func,shift}.sdc``
      - copied from ``constraints/``
@@ -146,10 +146,10 @@ same slack at the tile's pins as the tile's own netlist and parasitics.
 of the four tiles both ways, in one session each: the top with the views,
 and the top with every tile expanded (the tiles' final netlist and SPEF,
 antenna diodes put back from the SPEF). For each pin it takes the worst path
-through the pin, setup at slow and hold at fast, in func and shift, and
+through the pin, setup at slow, hold at fast and both at typical, in func
+and shift, and
 compares the slacks against a limit of 100 ps. The clock pins are compared
-in the top's clock check instead. The typical view and crosstalk are not
-compared.
+in the top's clock check instead. Crosstalk is not computed.
 
 The port budgets in the SDC count from the register clock pin nearest the
 mean arrival, which differs between the two views, so before the pins are
@@ -167,11 +167,13 @@ the row bus out of ``u_tile3``, 35).
 
 On the top's final layout (``flat_s20``, run after the release on the
 databases of ``c4b5130``, in ``build/flat_s20``) every compared pin agrees
-within 88 ps: 1,869 pins in 6,914 checks, worst +0.088 ns at
+within 88 ps: 1,869 pins in 13,828 checks, worst +0.088 ns at
 ``u_tile2/col_data[30]`` for setup. The view reads the larger setup slack
 by a median of 0.041 ns in func and the smaller hold slack by a median of
-0.012 ns. In the closing run itself the check still cut every port path,
-and compared 1,588 pins within 76 ps (``own_s19`` gave the same).
+0.012 ns. At typical every pin agrees within 55 ps, for setup and hold
+alike. In the closing run itself the check still cut every port path,
+and compared 1,588 pins within 76 ps at slow and fast alone (``own_s19``
+gave the same).
 
 .. list-table:: View less flat slack at the tile pins, func (``build/flat_s20``)
    :header-rows: 1
@@ -244,5 +246,4 @@ Open for integration
 * The block is built with two lanes a tile, so it needs the longer row
   time above. The four-lane form of the RTL has not been laid out.
 * The model check leaves the tiles' resets and the port paths of the
-  other mode uncompared (above). The typical Liberty view is compared with
-  nothing.
+  other mode uncompared (above).

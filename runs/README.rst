@@ -255,7 +255,7 @@ The record beside a row gives the cause and the fix.
      - the same databases as ``top_s19_rel`` and ``tile_s14``, byte for byte
    * - Model check with the port paths (``flat_s20``), after the release
      - both
-     - own check on the closing run's databases, PASS, 1,869 pins within 0.088 ns
+     - own check on the closing run's databases, PASS, 1,869 pins within 0.088 ns, 0.055 ns at typical
      -
      -
      -

@@ -85,7 +85,7 @@ of `checks/` on the same layouts.
 | Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` |
 | Port skew at port registers | 0.5 ns | met | sign-off `clocks` |
 | Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks; 0.088 ns of 6,914 with the port paths (`flat_s20`) | `make model-check` |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks; 0.088 ns of 13,828 with the port paths and the typical view (`flat_s20`) | `make model-check` |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` |
 | Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | sign-off `ir` |
@@ -130,10 +130,11 @@ Open items:
   ran them at both levels and found nothing.
 - The closing run's model check cut every port path and left 332 tile pins
   uncompared, `col_data` among them. After the release the check was
-  changed to restate the port budgets in both views, and on the same
-  databases (`flat_s20`) it compares 1,869 pins within 0.088 ns. The tiles'
-  resets and the port paths of the other mode stay uncompared (integration
-  notes, "Tile model against flat timing").
+  changed to restate the port budgets in both views and to compare the
+  typical view too, and on the same databases (`flat_s20`) it compares
+  1,869 pins within 0.088 ns at slow and fast and 0.055 ns at typical. The
+  tiles' resets and the port paths of the other mode stay uncompared
+  (integration notes, "Tile model against flat timing").
 - The top's SPEF views were compared with the parasitics of the closing
   run's top sign-off after the release (`make spef-compare`): identical at
   typical, within rounding (9.2e-6) at slow and fast.

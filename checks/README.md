@@ -312,8 +312,8 @@ On the final layout, in the closing run, it passes:
 ### Model check
 
 `model-check` takes the worst slack through each pin of each tile instance in
-both views, setup at slow and hold at fast, in func and in shift, and
-requires them to agree within 0.1 ns. The difference is written as model less
+both views, setup at slow, hold at fast and both at typical, in func and in
+shift, and requires them to agree within 0.1 ns. The difference is written as model less
 flat, so a positive figure means the Liberty view is optimistic. The clock
 pins and the view's `VDD` and `VSS` pins are left out.
 
@@ -360,14 +360,21 @@ pin over the limit with its two slacks:
 On the final layout the check passes. The figures come from run `flat_s20`,
 on the same databases, netlists and views as the closing run:
 
-    PASS model-check: 1869 pins compared in 6914 checks, worst difference +0.088 ns at u_tile2/col_data[30] (setup func slow), limit 0.100 ns
+    PASS model-check: 1869 pins compared in 13828 checks, worst difference +0.088 ns at u_tile2/col_data[30] (setup func slow), limit 0.100 ns
 
 | Check | Pins compared | Untimed in both views | Median ns | Range ns |
 |---|---|---|---|---|
 | setup func slow | 1,860 | 60 | +0.041 | -0.019 to +0.088 |
 | hold func fast | 1,860 | 60 | -0.012 | -0.042 to +0.025 |
+| setup func typ | 1,860 | 60 | +0.024 | -0.013 to +0.055 |
+| hold func typ | 1,860 | 60 | -0.021 | -0.039 to +0.030 |
 | setup shift slow | 1,597 | 323 | +0.027 | -0.019 to +0.076 |
 | hold shift fast | 1,597 | 323 | -0.011 | -0.042 to +0.025 |
+| setup shift typ | 1,597 | 323 | +0.018 | -0.013 to +0.045 |
+| hold shift typ | 1,597 | 323 | -0.017 | -0.039 to +0.030 |
+
+The typical scenes were added after the first `flat_s20` pass, which ran
+slow and fast alone (6,914 checks, the same figures).
 
 The 272 `col_data` pins are compared now, at +0.032 to +0.088 ns for setup
 in func at slow. The pins left untimed in func are these:
@@ -455,7 +462,7 @@ are read. The model view never sees it. Each twin target writes under
 | Fault | Target | Expected result |
 |---|---|---|
 | `tests/cases/flat_timing_bad.tcl` sets the `clk` period to 3.571 ns, twice the rate, in func at slow alone | `flat-timing-bad` | `setup func slow` among the failing items |
-| `tests/cases/model_check_bad.tcl` sets a net delay of 1 ns from the top's driver into `u_tile2/coef_word[40]` (a bank register) and into `u_tile1/col_data[5]` (a port buffer), in func at both corners | `model-check-bad` | both pins listed over the limit with a positive setup and a negative hold difference |
+| `tests/cases/model_check_bad.tcl` sets a net delay of 1 ns from the top's driver into `u_tile2/coef_word[40]` (a bank register) and into `u_tile1/col_data[5]` (a port buffer), in func at slow, fast and typical | `model-check-bad` | both pins listed over the limit with a positive setup and a negative hold difference |
 | `tests/cases/clock_check_top_bad.tcl` makes the first buffer (by register name) that drives top `clk` registers a `sg13g2_buf_1` and loads its net with 0.5 pF, in func | `clock-check-top-bad` | insertion and skew over the limit, and the latest core register behind that buffer |
 | `tests/cases/clock_check_top_bad_pins.tcl` makes the driver of `u_tile3/clk` a `sg13g2_buf_1`, in func | `clock-check-top-bad`, in a second session | the spread of the tile `clk` pins over the limit |
 
@@ -463,10 +470,10 @@ are read. The model view never sees it. Each twin target writes under
 
 | Target | Time |
 |---|---|
-| `flat-timing` | about 4 minutes, four flat sessions of about a minute each |
-| `model-check` | four model sessions of about 10 s once the flat ones are kept |
-| `clock-check-top` | seconds once the slow flat sessions are kept, 2 minutes alone |
-| `flat-timing-bad`, `model-check-bad`, `clock-check-top-bad` | 1 to 2.5 minutes each |
+| `flat-timing` | about 18 minutes on the final layout, four flat sessions of 4 to 5 minutes |
+| `model-check` | six model sessions of 1.5 to 2 minutes, and two flat sessions at typical, once the others are kept (12 minutes in `flat_s20`) |
+| `clock-check-top` | seconds once the slow flat sessions are kept |
+| `flat-timing-bad`, `model-check-bad`, `clock-check-top-bad` | 5 to 15 minutes each on the final layout |
 | `flat-checks` | all six |
 
 The databases and netlists default to each level's `6_final` and the views
@@ -485,7 +492,7 @@ line all end in 2.
 
 ### Limits of the flat checks
 
-- The parasitics are typical at both corners, for both levels.
+- The parasitics are typical at every corner, for both levels.
 - Port paths bound by a maximum delay that ignores clock latency are cut.
   Pins that only such paths reach, constant pins and outputs that the top
   leaves unconnected get no comparison (60 in func and 323 in shift on the

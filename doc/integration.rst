@@ -236,7 +236,8 @@ fails on any difference in names, nodes or form and on any value more than
 of its top sign-off, every corner compares 23,281 nets, 547,975
 capacitances and 114,615 resistances. Typical is identical, and slow and
 fast differ by at most 9.2e-6 in one capacitance, which is the rounding of
-the scaled values. ``make signoff`` now runs the comparison after both
+the scaled values, and the second closing run's files gave the same.
+``make signoff`` now runs the comparison after both
 sign-off runs. The closing run predates that, so the comparison was run
 afterwards on its files.
 
@@ -247,3 +248,6 @@ Open for integration
   time above. The four-lane form of the RTL has not been laid out.
 * The model check leaves the tiles' resets and the port paths of the
   other mode uncompared (above).
+* Neither GDS has metal fill, and the kit's density rules were run on
+  neither level (sign-off notes "density was not checked"). Fill and its
+  density check are left to the chip's assembly.

@@ -253,6 +253,15 @@ The record beside a row gives the cause and the fix.
      - 0
      - 0 with the kit's extra rules, LVS clean
      - the same databases as ``top_s19_rel`` and ``tile_s14``, byte for byte
+   * - Second closing run: ``make signoff`` on another clean clone of ``c4b5130``
+     - both
+     - sign-off, SIGNOFF PASS at both levels with ``lock``, every own check passing
+     - tile +0.142, top +0.076
+     - 0
+     - tile +0.081, top +0.067
+     - 0
+     - 0 with the kit's extra rules, LVS clean
+     - the same databases and views as the closing run, 13,007 s
    * - Model check with the port paths (``flat_s20``), after the release
      - both
      - own check on the closing run's databases, PASS, 1,869 pins within 0.088 ns, 0.055 ns at typical
@@ -318,6 +327,7 @@ Records
 * ECO on the top's third layout
 * Fourth layout of the top
 * Fifth layout of the top
+* Closing runs of release 1.0
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

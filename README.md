@@ -18,8 +18,12 @@ full scan.
 Signed off. One `make signoff` on a clean clone of `c4b5130`, the closing
 run, gave SIGNOFF PASS at `cadc_tile` and `cadc_top`, passed every own
 check and built the hand-off views in 3 h 45 min (13,504 s, of which the
-top's DRC deck took 8,717 s). Both levels also give SIGNOFF PASS under `signoff run --release` (`top_s19_rel` at `c4b5130`, and
-`tile_s19_rel` at `c237e4f`, which changes only documents after it).
+top's DRC deck took 8,717 s). A second `make signoff` on another clean
+clone of `c4b5130` gave the same figures, databases and views, and passed
+the lock check as well (record "Closing runs of release 1.0"). Both levels
+also give SIGNOFF PASS under `signoff run --release` (`top_s19_rel` at
+`c4b5130`, and `tile_s19_rel` at `c237e4f`, which changes only documents
+after it).
 `signoff/pending` is empty. The databases of both levels from the closing
 run are byte for byte those of the release runs and of `own_s19`, and their
 GDS files hold the same layouts by KLayout's layout comparison (the files'
@@ -60,10 +64,8 @@ Closed:
   reset check, channels, hold buffers and TopMetal2 spacing;
 - the hand-off views from one target, `make views`, with a manifest.
 
-Open:
-
-- a second `make signoff` from a clean checkout of `c4b5130`, to compare
-  its figures with these (see "Release 1.0").
+Open, and listed under "Release 1.0": the four-lane form, the kit's
+density rules, and the model check's uncompared reset pins.
 
 ## Targets and results
 
@@ -98,18 +100,26 @@ of `checks/` on the same layouts.
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
 and the model comparison expand the tiles. The release runs and `own_s19`
-gave the same figures on the same databases. The clean clone lay outside
-the project's folder, so its sign-off runs had no lock to compare and gave
-`lock` as not applicable; the release runs compared it and passed.
+gave the same figures on the same databases. The closing run's clone lay
+outside the project's folder, so its sign-off runs had no lock to compare
+and gave `lock` as not applicable. The release runs and the second closing
+run compared it and passed.
 
 ## Release 1.0
 
 Release 1.0 is commit `c4b5130`: the RTL frozen at `ca25cf6`, the tile's
 layout of `d4ed515` and the top's fifth layout. The commits after it change
-only documents.
+documents and the own checks (the model check's port paths and typical view,
+the SPEF comparison), not the design, its constraints or its flow.
 
 - Closing run: `make signoff` on a clean clone of `c4b5130`, SIGNOFF PASS at
   both levels, every own check passing, 13,504 s on this machine.
+- Second closing run: `make signoff` on another clean clone of `c4b5130`,
+  13,007 s. `runs/compare_runs.py` found every sign-off figure and verdict,
+  every database and netlist, the Liberty, LEF, SDC and netlist views and
+  the own checks' verdicts the same, the GDS views the same layouts and the
+  SPEF views the same apart from their date line. `lock`, not applicable in
+  the first run, passed in the second.
 - Release runs: `signoff run --release`, SIGNOFF PASS at both levels
   (`top_s19_rel`, `tile_s19_rel`).
 - Views: `make views` in the closing run wrote the tile's GDS, LEF,
@@ -121,10 +131,6 @@ only documents.
 
 Open items:
 
-- The second `make signoff` from a clean clone of `c4b5130`, to compare its
-  figures with the table above, has not been run. The top's and the tile's
-  databases built by the closing run were compared byte for byte with those
-  built in the working checkout, and were the same.
 - The release DRC of both levels leaves out the kit's extra rules, as
   `signoff` does for every release of over 10,000 cells. The closing run
   ran them at both levels and found nothing.
@@ -138,9 +144,12 @@ Open items:
 - The top's SPEF views were compared with the parasitics of the closing
   run's top sign-off after the release (`make spef-compare`): identical at
   typical, within rounding (9.2e-6) at slow and fast.
-- The four-lane form, which the specification's row time of 528 cycles
-  needs, has not been laid out; the built two-lane form meets the
-  specification's formula at 1,040 cycles.
+- The four-lane form, which the planned row time of 528 cycles needs, has
+  not been laid out. The built two-lane form meets the specification's
+  formula, 2,048/L + 16 cycles, at 1,040.
+- Neither level was checked against the kit's density rules (sign-off
+  notes "density was not checked"), and neither GDS has metal fill. Fill
+  and its density check are left to the chip's assembly.
 
 ## Building and testing
 
@@ -154,7 +163,7 @@ and on the top's synthesized netlist.
 | Command | What it does |
 |---|---|
 | `make check` | the landing check above, 12.6 minutes on a clean clone of `246a6b5` here |
-| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check and the hand-off views (3 h 45 min on a clean clone of `c4b5130`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

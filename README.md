@@ -128,6 +128,9 @@ the SPEF comparison), not the design, its constraints or its flow.
   slow, typical and fast and SDC for `func` and `shift`, with
   `MANIFEST.txt` (commit `c4b5130`). The integration notes say what was
   checked on each view and what was not.
+- After the release, the top's SPEF views of both closing runs were
+  compared with the parasitics of their top sign-off (`make spef-compare`):
+  identical at typical, within rounding (9.2e-6) at slow and fast.
 
 Open items:
 
@@ -141,9 +144,6 @@ Open items:
   1,869 pins within 0.088 ns at slow and fast and 0.055 ns at typical. The
   tiles' resets and the port paths of the other mode stay uncompared
   (integration notes, "Tile model against flat timing").
-- The top's SPEF views were compared with the parasitics of the closing
-  run's top sign-off after the release (`make spef-compare`): identical at
-  typical, within rounding (9.2e-6) at slow and fast.
 - The four-lane form, which the planned row time of 528 cycles needs, has
   not been laid out. The built two-lane form meets the specification's
   formula, 2,048/L + 16 cycles, at 1,040.

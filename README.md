@@ -131,6 +131,9 @@ the SPEF comparison), not the design, its constraints or its flow.
 - After the release, the top's SPEF views of both closing runs were
   compared with the parasitics of their top sign-off (`make spef-compare`):
   identical at typical, within rounding (9.2e-6) at slow and fast.
+  `make signoff` has not been run as a whole since the own checks changed;
+  the changed and new targets were each run alone on the release's
+  databases and views.
 
 Open items:
 

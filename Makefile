@@ -9,6 +9,17 @@ export TMPDIR := /tmp
 
 .DEFAULT_GOAL := help
 
+# Form: base is release 1.0 at two lanes, l4 the four-lane form. Both levels
+# take the form as their flow variant.
+FORM ?= base
+cadc_tile_VARIANT ?= $(FORM)
+cadc_top_VARIANT ?= $(FORM)
+
+# Sign-off names and output folders of the form
+FORM_SUFFIX = $(if $(filter base,$(FORM)),,_$(FORM))
+TILE_NAME = cadc_tile$(FORM_SUFFIX)
+TOP_NAME = cadc_top$(FORM_SUFFIX)
+
 include flow/common/flow.mk
 include flow/cadc_tile/rules.mk
 -include flow/cadc_top/rules.mk
@@ -32,43 +43,51 @@ help:
 .PHONY: ci
 ci: cadc_tile-ci
 
-# Placed-cell estimate at first synthesis, ABC's buffers left out
+# Placed-cell estimate at first synthesis, ABC's buffers left out, for both
+# forms, each top with its own size package
 COUNT_REPORT = build/cadc_tile/count.txt
 TILE_STAT = build/cadc_tile/reports/ihp-sg13g2/cadc_tile
-TOP_STAT = build/cadc_top/reports/ihp-sg13g2/cadc_top/base/synth_stat.txt
+TOP_STAT = build/cadc_top/reports/ihp-sg13g2/cadc_top
 
 .PHONY: count
 count:
-	$(MAKE) cadc_tile-synth cadc_tile_VARIANT=lanes4
-	$(MAKE) cadc_tile-synth
-	$(MAKE) cadc_top-synth
-	$(PYTHON) flow/common/count_cells.py "cadc_tile, 4 lanes x4=$(TILE_STAT)/lanes4/synth_stat.txt" \
-	  "cadc_top=$(TOP_STAT)" > $(COUNT_REPORT)
+	$(MAKE) FORM=l4 cadc_tile-synth cadc_top-netlist
+	$(MAKE) FORM=base cadc_tile-synth cadc_top-netlist
+	$(PYTHON) flow/common/count_cells.py "cadc_tile, 4 lanes x4=$(TILE_STAT)/l4/synth_stat.txt" \
+	  "cadc_top=$(TOP_STAT)/l4/synth_stat.txt" > $(COUNT_REPORT)
 	$(PYTHON) flow/common/count_cells.py "cadc_tile, 2 lanes x4=$(TILE_STAT)/base/synth_stat.txt" \
-	  "cadc_top=$(TOP_STAT)" >> $(COUNT_REPORT)
+	  "cadc_top=$(TOP_STAT)/base/synth_stat.txt" >> $(COUNT_REPORT)
 	cat $(COUNT_REPORT)
 
 # Landing check, the README's test command: model tests, the bench with its
 # coverage and mutants at both levels, the tile's flow to global placement with its checks,
-# and the early sign-off runs on the placed tile and the synthesized top.
+# and the early sign-off runs on the placed tile and the synthesized top, for
+# the release and then for the four-lane form.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: check model-test function-check early-check
-check: model-test reset-check reset-check-bad function-check ci early-check
+.PHONY: check check-form check-l4 model-test function-check early-check
+check: model-test release-netlist-check release-netlist-check-bad
+	$(MAKE) FORM=base check-form
+	$(MAKE) FORM=l4 check-form
+
+check-form: reset-check reset-check-bad function-check ci early-check
+
+check-l4:
+	$(MAKE) FORM=l4 check-form
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . -q
 	find model -name __pycache__ -prune -exec rm -rf {} +
 
 function-check:
-	signoff run signoff/cadc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/cadc_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile_function
+	signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$(TOP_NAME)_function
+	signoff run signoff/$(TILE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$(TILE_NAME)_function
 
 # Both levels run even when the first fails, so one landing shows every failing item.
 early-check: cadc_tile-gp cadc_top-netlist
 	@status=0; \
-	signoff run signoff/cadc_tile.toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early || status=1; \
-	signoff run signoff/cadc_top.toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early || status=1; \
+	signoff run signoff/$(TILE_NAME).toml --early $(cadc_tile_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_$(TILE_NAME)_early || status=1; \
+	signoff run signoff/$(TOP_NAME).toml --early $(cadc_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_$(TOP_NAME)_early || status=1; \
 	exit $$status
 
 # Full sign-off, outside CI: every level rebuilt to GDS from this checkout, the
@@ -86,23 +105,28 @@ OWN_CHECKS = reset-check reset-check-bad \
 	cadc_tile-check-floorplan cadc_tile-check-floorplan-bad \
 	cadc_top-check-floorplan cadc_top-check-floorplan-bad layout-checks flat-checks
 
-.PHONY: signoff own-checks
+# make signoff-l4 does the same for the four-lane form, with its own names
+# and folders.
+.PHONY: signoff signoff-l4 own-checks
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); start=$$(date +%s); status=0; \
 	$(MAKE) cadc_tile-abstract || status=1; \
-	signoff run signoff/cadc_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_OUT)/cadc_tile \
-	  > $(SIGNOFF_OUT)/cadc_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/$(TILE_NAME).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TILE_JOBS) --out $(SIGNOFF_OUT)/$(TILE_NAME) \
+	  > $(SIGNOFF_OUT)/$(TILE_NAME).log 2>&1 & tile=$$!; \
 	$(MAKE) cadc_top-eco || status=1; \
 	echo "make signoff: top layout done after $$(( $$(date +%s) - start )) s"; \
-	signoff run signoff/cadc_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cadc_top \
-	  > $(SIGNOFF_OUT)/cadc_top.log 2>&1 & top=$$!; \
+	signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_NAME) \
+	  > $(SIGNOFF_OUT)/$(TOP_NAME).log 2>&1 & top=$$!; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -o cadc_tile-abstract -o cadc_top-eco views || status=1; \
 	wait $$tile || status=1; \
 	wait $$top || status=1; \
 	$(MAKE) spef-compare spef-compare-bad || status=1; \
-	tail -n 1 $(SIGNOFF_OUT)/cadc_tile.log $(SIGNOFF_OUT)/cadc_top.log; \
+	tail -n 1 $(SIGNOFF_OUT)/$(TILE_NAME).log $(SIGNOFF_OUT)/$(TOP_NAME).log; \
 	echo "make signoff: done after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+signoff-l4:
+	$(MAKE) FORM=l4 signoff
 
 own-checks: $(OWN_CHECKS)

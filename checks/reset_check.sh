@@ -15,6 +15,8 @@ fail_to_run() {
 rm -rf "$out"
 mkdir -p "$out/rtl" || fail_to_run "no folder $out"
 cp rtl/*.sv "$out/rtl/" || fail_to_run "no RTL"
+size_package=${RESET_SIZE_PKG:-rtl/cadc_size_pkg.sv}
+cp "$size_package" "$out/rtl/cadc_size_pkg.sv" || fail_to_run "no size package $size_package"
 if [ -n "$patch_file" ]; then
   patch -s -p1 -d "$out" < "$patch_file" || fail_to_run "$patch_file does not apply"
 fi

@@ -1,23 +1,45 @@
 # Reset and scan flush simulations, the project's own checks beside sign-off
 
-CHECKS_OUT := build/checks
+CHECKS_OUT := build/checks$(FORM_SUFFIX)
 
 .PHONY: checks
 checks: reset-check reset-check-bad scan-check-tile scan-check-tile-bad scan-check-top scan-check-top-bad
 
 # Four-state reset simulation of the RTL
 .PHONY: reset-check reset-check-bad
+RESET_SIZE_PKG = rtl/$(if $(filter l4,$(FORM)),l4/)cadc_size_pkg.sv
+
 reset-check:
-	@checks/reset_check.sh $(CHECKS_OUT)/reset
+	@RESET_SIZE_PKG=$(RESET_SIZE_PKG) checks/reset_check.sh $(CHECKS_OUT)/reset
 
 # The check must fail on the RTL with the ring's marker delay left without reset,
 # and for that register's output alone.
 reset-check-bad:
-	@rc=0; checks/reset_check.sh $(CHECKS_OUT)/reset_bad tests/cases/reset_check_bad.patch || rc=$$?; \
+	@rc=0; RESET_SIZE_PKG=$(RESET_SIZE_PKG) checks/reset_check.sh $(CHECKS_OUT)/reset_bad tests/cases/reset_check_bad.patch || rc=$$?; \
 	if [ $$rc -ne 1 ]; then echo "the reset check did not fail the patched RTL (exit $$rc)"; exit 1; fi
 	@grep -q "^FAIL .* ring_out_sync is X or Z" $(CHECKS_OUT)/reset_bad/reset_check.log
 	@! grep "^FAIL" $(CHECKS_OUT)/reset_bad/reset_check.log | grep -v ring_out_sync
 	@echo "the reset check failed the patched RTL on ring_out_sync, as it must"
+
+# The release's RTL is frozen, so its synthesized netlists at two lanes must
+# stay those of release 1.0.
+RELEASE_NETLISTS = runs/release_1.0_netlists.sha256
+
+.PHONY: release-netlist-check release-netlist-check-bad
+release-netlist-check:
+	@mkdir -p $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory FORM=base cadc_tile-synth cadc_top-netlist > $(CHECKS_OUT)/release_netlists_synth.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/release_netlists_synth.log; echo "FAIL release-netlist-check: synthesis failed"; exit 1; }
+	@grep -v '^#' $(RELEASE_NETLISTS) | sha256sum --check --strict \
+	  && echo "PASS release-netlist-check: both netlists of release 1.0 unchanged" \
+	  || { echo "FAIL release-netlist-check: a netlist differs from release 1.0"; exit 1; }
+
+# The comparison must fail on a digest list with the tile's digest changed.
+release-netlist-check-bad: release-netlist-check
+	@! grep -v '^#' tests/cases/release_netlists_bad.sha256 | sha256sum --check --strict > $(CHECKS_OUT)/release_netlists_bad.log 2>&1
+	@grep -q "cadc_tile/base/1_2_yosys.v: FAILED" $(CHECKS_OUT)/release_netlists_bad.log
+	@grep -q "cadc_top/base/1_2_yosys.v: OK" $(CHECKS_OUT)/release_netlists_bad.log
+	@echo "the netlist comparison failed the changed tile digest, as it must"
 
 # The top's final layout is the one that its ECO stage writes.
 TOP_FINAL = $(cadc_top_ECO_RESULTS)/6_final
@@ -152,7 +174,7 @@ tm2-check-bad:
 # against it, and the top's clock trees
 # The three checks share their sessions under FLAT_OUT. Each level's SPEF is
 # extracted from its database, unless FLAT_TOP_SPEF or FLAT_TILE_SPEF names one.
-FLAT_OUT ?= build/flat
+FLAT_OUT ?= build/flat$(FORM_SUFFIX)
 FLAT_TOP_DB ?= $(TOP_FINAL).odb
 FLAT_TOP_V ?= $(TOP_FINAL).v
 FLAT_TILE_DB ?= $(cadc_tile_RESULTS)/6_final.odb
@@ -241,7 +263,7 @@ clock-check-top-bad:
 # The top's SPEF views against the parasitics of the top's sign-off run, value
 # for value in the units that each file states, at each corner
 SPEF_VIEWS ?= $(VIEWS_OUT)/cadc_top
-SPEF_SIGNOFF ?= $(SIGNOFF_OUT)/cadc_top/parasitics
+SPEF_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_NAME)/parasitics
 spef_corners = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 .PHONY: spef-compare spef-compare-bad

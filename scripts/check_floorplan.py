@@ -97,6 +97,20 @@ def check_core(checker, report, targets, settings):
                       f"{sites:.3f} sites of {site} um across")
 
 
+def check_outline(checker, report, targets):
+    rules = targets.get("outline")
+    if not rules:
+        return
+    die = report["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = width / height
+    low = rules["aspect_min"]
+    high = rules["aspect_max"]
+    checker.check("outline.aspect", low <= aspect <= high,
+                  f"die {width:.2f} x {height:.2f} um, {aspect:.3f} to 1, from {low:g} to {high:g} allowed")
+
+
 def check_keepouts(checker, report, targets):
     keepouts = targets["keepouts"]
     if "blockages" in keepouts:
@@ -315,6 +329,7 @@ def main():
 
         check_utilization(checker, report, targets, settings, sizing)
         check_core(checker, report, targets, settings)
+        check_outline(checker, report, targets)
         check_keepouts(checker, report, targets)
         check_macros(checker, report, targets)
         check_routing(checker, report, targets, settings)

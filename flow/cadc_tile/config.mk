@@ -22,16 +22,19 @@ export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 
-# The lane count comes from the size package. The four-lane form is a
-# variant of its own for make count.
-ifeq ($(FLOW_VARIANT),lanes4)
-export VERILOG_TOP_PARAMS = LANES 4
+# The lane count comes from the size package. The four-lane form is the
+# variant l4, with a size package of its own.
+ifeq ($(FLOW_VARIANT),l4)
+export VERILOG_FILES := $(subst /rtl/cadc_size_pkg.sv,/rtl/l4/cadc_size_pkg.sv,$(VERILOG_FILES))
 endif
 
 # Floorplan
 # ABC's buffers are dropped before the core is sized and placement starts.
 export REMOVE_ABC_BUFFERS = 1
 export CADC_CORE_WIDTH = 898.56
+ifeq ($(FLOW_VARIANT),l4)
+export CADC_CORE_WIDTH = 988.80
+endif
 export CADC_UTILIZATION = 62
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl

@@ -7,12 +7,16 @@ export PLATFORM = ihp-sg13g2
 TOP_FLOW = $(CADC_HOME)/flow/cadc_top
 COMMON_FLOW = $(CADC_HOME)/flow/common
 
+# Form: the release (base) or the four-lane form (l4), whose variants and
+# tile views are its own
+TOP_FORM = $(if $(filter l4 l4_%,$(FLOW_VARIANT)),l4,base)
+
 # Macros
 # The tile's views come from its own run. Until they exist the tile stays a black box
 # and only synthesis can run.
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export CADC_TILE_VIEWS ?= $(CADC_HOME)/build/cadc_tile/results/ihp-sg13g2/cadc_tile/base
+export CADC_TILE_VIEWS ?= $(CADC_HOME)/build/cadc_tile/results/ihp-sg13g2/cadc_tile/$(TOP_FORM)
 TILE_LEF = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile.lef)
 TILE_SLOW_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_slow.lib)
 TILE_FAST_LIB = $(wildcard $(CADC_TILE_VIEWS)/cadc_tile_fast.lib)
@@ -36,6 +40,9 @@ export VERILOG_FILES = $(addprefix $(CADC_HOME)/rtl/, \
   cadc_size_pkg.sv cadc_top.sv cadc_clock_mux.sv cadc_reset_sync.sv cadc_sync.sv cadc_crc8.sv \
   cadc_ring_ctrl.sv cadc_ring_core.sv cadc_row_ctrl.sv cadc_feeder.sv cadc_bank.sv \
   cadc_tile.sv cadc_lane.sv cadc_lane_input.sv cadc_coef_queue.sv cadc_clock_gate.sv)
+ifeq ($(TOP_FORM),l4)
+export VERILOG_FILES := $(subst /rtl/cadc_size_pkg.sv,/rtl/l4/cadc_size_pkg.sv,$(VERILOG_FILES))
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = cadc_tile
 export SYNTH_SCRIPT = $(TOP_FLOW)/synth.tcl

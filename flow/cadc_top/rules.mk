@@ -66,8 +66,10 @@ cadc_top-check-floorplan: cadc_top-floorplan-report
 	  --sizing $(cadc_top_RESULTS)/floorplan_sizing.json
 
 # The check must fail on a report with a pixel pin over the wrong tile, cells in
-# a keep-out and the free area overfilled, for exactly those faults.
-TOP_BAD_FAULTS = "FAIL utilization.placed" "FAIL keepouts.cells" "FAIL pins.tiles pix_data" "3 failed"
+# a keep-out, the free area overfilled and a die 4.34 times as wide as tall,
+# for exactly those faults.
+TOP_BAD_FAULTS = "FAIL utilization.placed" "FAIL keepouts.cells" "FAIL pins.tiles pix_data" \
+	"FAIL outline.aspect" "4 failed"
 
 .PHONY: cadc_top-check-floorplan-bad
 cadc_top-check-floorplan-bad:
@@ -80,7 +82,7 @@ cadc_top-check-floorplan-bad:
 	    || { cat $(cadc_top_LOGS)/check_floorplan_bad.log; echo "missed: $$fault"; exit 1; }; \
 	done
 	@grep FAIL $(cadc_top_LOGS)/check_floorplan_bad.log
-	@echo "the floorplan check failed the bad report on its three faults, as it must"
+	@echo "the floorplan check failed the bad report on its four faults, as it must"
 
 # Picture of the placed top: tiles, SRAMs, keep-outs and the cells by group
 .PHONY: cadc_top-picture

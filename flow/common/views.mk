@@ -1,6 +1,6 @@
 # Hand-off views of the tile and the top, from their final layouts
 
-VIEWS_OUT ?= build/views
+VIEWS_OUT ?= build/views$(FORM_SUFFIX)
 VIEWS_TILE_RESULTS ?= $(cadc_tile_RESULTS)
 VIEWS_TOP_RESULTS ?= $(cadc_top_ECO_RESULTS)
 VIEWS_STAGES ?= cadc_tile-abstract cadc_top-eco
@@ -72,7 +72,7 @@ views: $(VIEWS_STAGES)
 # a failed run never leaves one behind.
 	@commit=$$(git rev-parse HEAD) || exit 1; \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit + uncommitted changes"; fi; \
-	{ echo "Hand-off views of cadc_tile and cadc_top"; \
+	{ echo "Hand-off views of $(TILE_NAME) and $(TOP_NAME)"; \
 	  echo "commit  $$commit"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC') by make views"; \
 	  echo "SPEF    OpenRCX with $(notdir $(VIEWS_RCX_RULES)), capacitance x$(VIEWS_RC_slow) slow, x$(VIEWS_RC_typ) typ, x$(VIEWS_RC_fast) fast"; \

@@ -24,6 +24,7 @@ include flow/common/flow.mk
 include flow/cadc_tile/rules.mk
 -include flow/cadc_top/rules.mk
 include checks/rules.mk
+include checks/slot_phase.mk
 include flow/common/views.mk
 
 .PHONY: help
@@ -69,6 +70,7 @@ SIGNOFF_OUT = build/signoff
 check: model-test release-netlist-check release-netlist-check-bad
 	$(MAKE) FORM=base check-form
 	$(MAKE) FORM=l4 check-form
+	$(MAKE) slot-phase-check slot-phase-check-bad
 
 check-form: reset-check reset-check-bad function-check ci early-check
 

@@ -13,7 +13,11 @@ reading covered the sections that changed while the design was built
 the requirements alone, with a behavioural model of the calibration rule.
 A fourth reading covered the changes after the first RTL freeze (read
 stages of ring accesses, calibration rule, back-to-back drop, hop budgets),
-again against the requirements and the specification alone.
+again against the requirements and the specification alone. A fifth
+reading worked the four-lane form through at the full rate of 512 valid
+cycles a row (L1 to L3), against the requirements, the plan before its
+section "Four-lane form", the earlier reviews and the specification of the
+released form.
 
 Bench runs are named by their ``+test=`` argument. "Sign-off" means
 ``signoff run`` on the level named.
@@ -326,3 +330,46 @@ Fourth review
        Metal2 and Metal4.
      - Top global route (no overflow)
 
+Four-lane form
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At 62% the four-lane tile (placement trial 900.48 by 555.66 um)
+       needs 84% to fit the release's tile outline, and at the release's
+       tile width the die is about 3,857 by 1,111 um, 3.5 to 1.
+     - high
+     - The form has its own sign-off names and limits. The tile is widened,
+       the extra width going into the channel between its two banks, so
+       that the die comes to four to one (plan, "Four-lane form").
+     - The form's first floorplan, tile 990.72 by 498.96 um at 61.99% and
+       die 4,218.24 by 1,054.62 um, 4.00 to 1; its floorplan checks
+       (utilization, outline aspect); its outline limits at its RTL freeze
+   * - L2
+     - With a queue of three words, column c+3 enters S0 at e+6, and in
+       the late slot phase its refilled word lands at e+7. With no
+       backpressure every later column of the row takes the wrong word.
+     - medium
+     - Four words and four prefetch reads, as the specification has them.
+       One cycle of slack remains at four lanes.
+     - ``config``, ``core_reset`` and ``rows`` at four lanes: rows at
+       minimum blanking and the least lead in both slot phases, every
+       pixel against the model (``make slot-phase-check``)
+   * - L3
+     - The count rule picks two lanes again (98,331 cells at four, 71,055
+       at two), so the derivative would not reach 528 cycles a row.
+     - medium
+     - The rule chose the release. The four-lane form is built with
+       ``LANES = 4`` because the row time needs it, and its count is
+       recorded against the estimate.
+     - The form's bench under its locked limits (``FIGURE lanes 4``, row
+       time 528 cycles); its first synthesis count (runs page, "Four-lane
+       form: first synthesis and trial")

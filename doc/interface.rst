@@ -2,10 +2,15 @@ Interface of the column ADC back end
 ====================================
 
 This page gives what is seen at the ports of ``cadc_top`` and in its ring
-registers, and the ports of the hardened tile ``cadc_tile``. The arithmetic
-of a pixel and the calibration rule are in the plan (sections "Lane
-arithmetic" and "Background calibration"). Cycle numbers count edges of
-``clk`` at the pins unless a ``ring_clk`` cycle is named.
+registers, and the ports of the hardened tile ``cadc_tile``. It covers both
+forms of the block. Release 1.0 has two lanes a tile. The four-lane form is
+a faster speed grade with an outline of its own and the sign-off names
+``cadc_top_l4`` and ``cadc_tile_l4`` (plan, "Four-lane form"). Both forms
+have the same ports, registers, clocks and modes, and the text names a form
+only where they differ. The arithmetic of a pixel and the calibration rule
+are in the plan (sections "Lane arithmetic" and "Background calibration").
+Cycle numbers count edges of ``clk`` at the pins unless a ``ring_clk`` cycle
+is named.
 
 Ports of cadc_top
 -----------------
@@ -48,23 +53,32 @@ cycles, first the 16 reset samples and then the 16 signal samples of columns
 ``16g`` to ``16g+15``. A full row has 512 valid cycles. The first valid cycle
 after ``row_sync`` is a reset sample, and the phase alternates from there.
 ``col_valid`` may be low between any two valid cycles of a row, and the bus
-has no backpressure. The block is built with two lanes a tile (plan,
-"Two-lane form"), so ``col_valid`` must never be high in two cycles in a
-row. The take rule below drops a valid cycle that follows a taken one.
+has no backpressure.
 
-The timing generator must keep these rules:
+How often the bus may be valid depends on the form. With four lanes a tile,
+each lane takes one sample a cycle, so ``col_valid`` may be high in every
+cycle of a row. With two lanes, a lane needs two cycles for the samples of
+one bus cycle (plan, "Two-lane form"), so ``col_valid`` must never be high
+in two cycles in a row, and the take rule below drops a valid cycle that
+follows a taken one.
 
-==============================================================  ========================
-Rule                                                            Cycles
-==============================================================  ========================
-first sample of a row after ``row_sync``                        at least 14 (cycle R+14)
-last sample of a row before the next ``row_sync``               at least 1
-idle cycles from the last sample of a row to the next's first   at least 16
-cycles from one valid cycle to the next                         at least 2
-==============================================================  ========================
+The timing generator must keep the rules in the first four rows of this
+table. The other rows are figures of each form.
 
-At the full rate a ``row_sync`` comes every 1,040 cycles. The rules allow
-1,039 at the least.
+==============================================================  ======================  ======================
+Rule or figure                                                  Two lanes (release)     Four lanes
+==============================================================  ======================  ======================
+first sample of a row after ``row_sync``                        at least 14 (R+14)      at least 14 (R+14)
+last sample of a row before the next ``row_sync``               at least 1              at least 1
+idle cycles from the last sample of a row to the next's first   at least 16             at least 16
+cycles from one valid cycle to the next                         at least 2              at least 1
+``row_sync`` period at the full rate                            1,040 (7.43 us)         528 (3.77 us)
+least ``row_sync`` period under the rules                       1,039                   528
+least cycles from one pixel transfer to the next                4                       2
+latency from the signal samples to their pixels                 10                      9
+==============================================================  ======================  ======================
+
+All figures are in ``clk`` cycles unless a unit is given.
 
 A sample at the pins in cycle ``c`` is taken into the lanes when all of the
 following hold. Otherwise it is dropped, and the drop raises a flag.
@@ -79,7 +93,9 @@ following hold. Otherwise it is dropped, and the drop raises a flag.
   sample raises ``back_to_back``.
 
 A dropped sample raises the flag of the first rule in this list that it
-breaks, and only that one.
+breaks, and only that one. At four lanes the last rule does not apply.
+Valid cycles back to back are normal operation there, nothing is dropped
+for them and ``back_to_back`` stays 0.
 
 A sample in the cycle of ``row_sync`` itself breaks the second rule of the
 table. The block takes it as the last sample of the row before and applies
@@ -93,7 +109,8 @@ reset and signal samples were both taken. A column whose reset sample was
 taken without its signal sample gives no pixel, and its bank word is left
 unchanged.
 
-A sample dropped for ``back_to_back`` leaves the row as if it had not come.
+At two lanes, a sample dropped for ``back_to_back`` leaves the row as if it
+had not come.
 The reset and signal phase and the sample count move only with taken
 samples, so ``pix_*`` and the banks show exactly what a row made of the
 taken valid cycles alone gives, with the usual latency after each taken
@@ -102,8 +119,7 @@ cycle after its reset samples, they are dropped, the reset samples of group
 ``g+1`` are taken as the signal samples of group ``g``, and every later
 transfer of the row pairs samples one place out of step. Unless more valid
 cycles follow, such a row ends with fewer than 512 taken samples and its
-end raises ``short_row`` as well. At four lanes a valid cycle may follow
-another, nothing is dropped for it, and ``back_to_back`` stays 0.
+end raises ``short_row`` as well.
 
 ``row_blank`` is a power hint only. It may be high or low in any cycle
 without changing ``pix_*``, the banks or the flags. While it is high and a
@@ -117,11 +133,13 @@ Pixel stream
 
 The 16 pixels of column group ``g`` leave together in one cycle with
 ``pix_valid`` high. ``pix_valid`` is high for one cycle per column group,
-so a full row gives 256 transfers, at most one every fourth cycle. The
-signal samples of group ``g`` enter at cycle ``X``, and its pixels are on
-``pix_data`` in cycle X+10 with ``pix_valid`` high. The latency is fixed at
-10 cycles. While ``pix_valid`` is low, ``pix_data`` holds the last transfer
-(zero after a core reset).
+so a full row gives 256 transfers. With rows at the full rate, the
+four-lane form uses the stream at its full rate, and the 256 transfers of a
+row leave in 512 cycles. The signal samples of group ``g`` enter at cycle
+``X``, and its pixels are on ``pix_data`` with ``pix_valid`` high after the
+latency given in the table under "Column bus and rows". The latency is fixed
+in each form. While ``pix_valid`` is low, ``pix_data`` holds the last
+transfer (zero after a core reset).
 
 Configuration ring
 ------------------
@@ -201,6 +219,7 @@ Bit  Name                Meaning
 4    ``long_row``        sticky, a sample was dropped after 512 in a row
 5    ``commit_busy``     level, a set is waiting or in transfer to the core
 6    ``back_to_back``    sticky, a sample was dropped after a taken one
+                         (two lanes only, always 0 at four lanes)
 ===  ==================  ===================================================
 
 Writing ``CLEAR`` with bit 0 set clears ``frame_error`` and ``ERROR_COUNT``.
@@ -279,7 +298,9 @@ made then waits for that ``row_sync`` and is served before the new row's
 prefetch. A write stores both halves together. A read loads
 ``ACC_DATA_HI`` and ``ACC_DATA_LO`` with the word. Then ``busy`` falls and
 ``done`` rises. While rows run at full rate an access is served in the first
-blanking after the core has taken it.
+blanking after the core has taken it. This holds in both forms, because the
+16 idle cycles hold the drain, the access and the refill of the queues at
+four lanes as well (plan, "Rows and the feeder sequence").
 
 The word comes back to the ring through one register stage above each tile
 (plan, "Banks and feeders"). The core acknowledges an access to a bank of
@@ -400,9 +421,12 @@ Ports of cadc_tile
 ------------------
 
 The tile is hardened once and placed four times. Its parameter ``LANES``
-is 2 in the built design and may be 4. The table is for bank slot ``k``
-(0 to 3), which is bank 4t+k of tile ``t``. With two lanes, lane ``j``
-serves slots 2j and 2j+1.
+is 2 in release 1.0 and 4 in the four-lane form (``cadc_tile_l4``), and the
+ports are the same in both. The table is for bank slot ``k`` (0 to 3), which
+is bank 4t+k of tile ``t``. With two lanes, lane ``j`` serves slots 2j and
+2j+1. With four lanes, lane ``j`` serves slot ``j`` alone, so lane ``j`` of
+tile ``t`` takes sample 4t+j and the words of bank 4t+j, one sample a
+cycle.
 
 =====================  =====  =====  ===========================================
 Port                   Dir    Width  Edge and function

@@ -219,7 +219,9 @@ twelve lanes cannot share the sixteen samples of a bus cycle evenly. At 2,
 lane ``j`` of tile ``t`` takes samples 4t+2j and 4t+2j+1 and the words of
 banks 4t+2j and 4t+2j+1. It processes the first sample in the cycle after
 S0 and the second one cycle later, so the bus may be valid at most every
-second cycle, and a row takes 1,040 cycles instead of 528.
+second cycle, and a row takes 1,040 cycles instead of 528. At 4, lane ``j``
+takes sample 4t+j and the words of bank 4t+j, one sample a cycle, so the
+bus may be valid in every cycle of a row.
 The tile's ports are the same in both forms.
 
 The count at the first synthesis decides ``LANES``: whichever form comes
@@ -230,15 +232,22 @@ cells a tile. At 4 lanes the block had 98,331 cells and at 2 it had 71,055
 with ``LANES = 2``. A row then takes 1,040 cycles, about 43 frames a second
 at 3,072 rows. That meets the specification's row time of 2,048/L + 16
 cycles at the built lane count, while the planned 528 cycles (86 frames a
-second) needs four lanes. The four-lane form stays in the RTL and elaborates, but it is not
-the design that is hardened or signed off.
+second) needs four lanes.
 
-At 2 lanes a bank gives a word at most every fourth cycle, so the credit
-loop of the next section has eight cycles to spare. The second sample of a
-lane runs one edge behind the table above, so the updated words of a
-lane's two slots leave the tile at X+4 and X+5. The pixel of the first
-sample waits one cycle for the second, so the 16 pixels still leave
-together, at X+10 on the pins.
+Release 1.0 is this two-lane design. The four-lane form is now hardened as
+a derivative, a faster speed grade with an outline of its own. It is the
+same RTL elaborated with ``LANES = 4``, and its sign-off names are
+``cadc_tile_l4`` and ``cadc_top_l4``. Its modules, ports, clocks, modes,
+port budgets and targets are those of the release, and its sizes and
+floorplan are given in section "Four-lane form".
+
+At 2 lanes a bank gives a word at most every fourth cycle. The word four
+words later is then needed at e+16 in the credit loop of the next section,
+so the loop has nine cycles to spare. The second sample of a lane runs one
+edge behind the table above, so the updated words of a lane's two slots
+leave the tile at X+4 and X+5. The pixel of the first sample waits one
+cycle for the second, so the 16 pixels still leave together, at X+10 on the
+pins.
 
 Banks and feeders
 -----------------
@@ -251,8 +260,9 @@ logic between. The bank serves tile ``t = b / 4`` and slot ``k = b mod 4``.
 A slot bit alternates every cycle. Each feeder keeps its own copy, and all
 copies leave reset together, so every bank reads in the same cycles. A bank
 starts a read only in a read slot and a write only in a write slot, so each
-bank moves one word each way every second cycle, which is a lane's rate.
-The feeder drives the macro from registers.
+bank moves one word each way every second cycle. That is exactly a lane's
+demand at four lanes and the full rate, so the queue gains no slack within
+a row. The feeder drives the macro from registers.
 
 The feeder keeps a queue of four words in the lane full. It starts with four
 credits, spends one per read and gets one back with each ``coef_credit``. A
@@ -270,9 +280,10 @@ capture register                   e+5 or e+6
 queue                              e+6 or e+7
 =================================  ==========
 
-The word four columns later is needed at e+8, so one cycle is left. Gaps in
-``col_valid`` only add slack. A three-word queue would miss this in one slot
-phase.
+At four lanes the word four words later in the same bank (column c+64 for
+column c) is needed at e+8, so one cycle is left. Gaps in ``col_valid`` only
+add slack. A three-word queue would need its word at e+6 and so be one cycle
+short in one slot phase.
 
 The word of a ring access goes west to the ring core through one register
 above each tile. The register of tile ``t`` takes the capture registers of
@@ -313,16 +324,49 @@ next ``row_sync``. Once the last write-back has been written (``coef_busy``
 low), an access may be served at any time. So a host can write the banks
 while rows are stopped.
 
-The least lead of ``row_sync`` follows from the worst case, tile 3 with a
-pending access: restart at R+7, access at R+8 or R+9, first read address at
-R+10 or R+11, queue at R+13. The first sample must be in S0 no earlier than
-R+14, so the first sample may be on the pins at R+13. We require R+14 to keep
-one cycle of margin. At minimum blanking (last signal sample at X, 16 idle
-cycles, so ``row_sync`` at X+3 at the latest) the last write-back of the
-previous row leaves the tile at X+5 and is written at X+9 at the latest. A
-pending access goes at X+9 to X+12, the latest in tile 3, whose drain ends
-at R+7. Word 0 is then in the queue by X+16, two cycles before the first
-sample enters S0 at X+18.
+The least lead of ``row_sync`` follows from the worst case, a read access
+to a bank of tile 3 with cycle R in a write slot. Tile 3's feeder may issue
+from cycle R+6 on, for its input registers at R+7 (R+t+4). Cycle R+6 is
+then a write slot too, so the access waits for the read slot of R+7 and is
+in the SRAM input registers at edge R+8. Word 0 follows in the next read
+slot, with its read address register at R+10, and it is in the queue from
+edge R+13. A reset sample that entered S0 at edge R+13 would
+still find it, so the first sample could be on the pins at R+12. The take
+rule opens at R+14, which leaves two cycles of margin. No other tile, access
+kind or slot phase brings word 0 later, and neither does a row whose last
+sample came in cycle R itself.
+
+At four lanes the 16 idle cycles of minimum blanking must hold the drain of
+the last write-backs, the access and the refill of the queue. The table
+counts them for that worst case, with the last signal sample of the row on
+the pins at X and ``row_sync`` at X+3, the latest that minimum blanking
+allows. Edges are counted as in the credit loop of "Banks and feeders".
+
+==============  ===================================================================
+Edge            Event
+==============  ===================================================================
+X+4 (R+1)       last write-back leaves the tile, ``row_sync`` in the top's port
+                register
+X+5 (R+2)       write-back in the feeder's buffer, reads stop, credits set to four
+X+6 (R+3)       write-back in the SRAM input registers (write slot), written at X+7
+X+8 (R+5)       ``row_sync`` in tile 3's row bus register
+X+9 (R+6)       tile 3's queues empty and its drain wait over, write slot
+X+11 (R+8)      access in the SRAM input registers (issued in the read slot of
+                X+10), feeder in its row state
+X+12 (R+9)      macro reads the access word
+X+13 (R+10)     word 0 in the read address register
+X+15            word 1 in the read address register, word 0 in the capture register
+X+16 (R+13)     word 0 in the queue
+X+17, X+19      words 2 and 3 in the read address register
+X+18            first reset sample in S0 (on the pins at X+17), pops word 0
+==============  ===================================================================
+
+Words 1 to 3 reach the queue at X+18, X+20 and X+22, and the reset samples
+of groups 1 to 3 pop them at X+20, X+22 and X+24. So each of the four
+prefetched words arrives two cycles before it is needed, and from the fifth
+word on the credit loop of "Banks and feeders" takes over. At two lanes the
+second slot's write-back leaves the tile at X+5 and is written at X+9 at the
+latest, and the rest of the count is the same.
 
 Bank initialization
 -------------------
@@ -500,6 +544,54 @@ of the tile's own run.
 The worst path from a pad to a tile's cell is then about 0.22% on either
 rail. The supplies are ideal at the top's TopMetal2 pins, so the package and
 the chip's own grid come on top of these figures.
+
+Four-lane form
+--------------
+
+The four-lane form is the faster speed grade. It is the same RTL built with
+``LANES = 4`` from a size package of its own (``rtl/l4/cadc_size_pkg.sv``),
+which the RTL, both flows and the bench read, and ``make FORM=l4`` builds
+and checks it. Its sign-off names are ``cadc_tile_l4`` and ``cadc_top_l4``.
+Modules, ports, clocks, modes, port budgets and targets are the release's.
+A row takes 528 cycles (3.77 us, about 86 frames a second at 3,072 rows)
+and a signal sample reaches its pixel in 9 cycles. The count rule chose
+the release and does not apply here. This form is built because the
+planned row time needs it.
+
+The first synthesis of the form (``make count``) gave 21,091 placed cells a
+tile and 12,414 in the top, ABC's buffers left out, against the estimates
+of 17,000 and 12,000, so 96,778 in all. With its scan flops the tile's
+cells take 301,199 um2 at the start of placement, which at 62% needs
+485,806 um2 of core.
+
+The tile is sized so that the die comes to four to one. Across, the die is
+four tiles, three 29.76 um channels, the 100.32 um west strip, the
+30.24 um east strip and two 17.76 um margins, so 4 W + 255.36 um for a
+tile die width W. Up, the strips and SRAM rows of the floorplan above add
+555.66 um to the tile die height H. Four to one then asks for
+W = H + 491.82 um. Solved together with the height that 62% gives, in
+whole sites and rows, that is a core of 2,060 sites (988.80 um) and 130
+rows (491.40 um) at 61.99%, so a tile die of 990.72 by 498.96 um. The
+extra 90.24 um over the release's tile all goes into the channel between
+the tile's two banks, which widens from 67.20 to 157.44 um and gives the
+north-bound buses more room.
+
+=========================  ===================  ===================
+Size                       Release (two lanes)  Four-lane form
+=========================  ===================  ===================
+tile cells at placement    14,095               21,091
+tile core                  898.56 x 393.12 um   988.80 x 491.40 um
+tile die                   900.48 x 400.68 um   990.72 x 498.96 um
+channel between banks      67.20 um             157.44 um
+top die                    3,857.28 x 956.34    4,218.24 x 1,054.62
+aspect                     4.03 to 1            4.00 to 1
+=========================  ===================  ===================
+
+The top's floorplan script reads the tile's size from its LEF, so the
+strips, the SRAM rows over each tile and the channels between tiles follow
+without a setting of their own. The power grid, the static drop (1% in a
+tile, 2% in the top) and the clock targets are checked again at the form's
+power and size.
 
 Timing budgets
 --------------

@@ -169,7 +169,7 @@ tile_picture = echo 'read_db $(cadc_tile_RESULTS)/$(1).odb; write_def $(cadc_til
 
 .PHONY: cadc_tile-picture cadc_tile-picture-routed
 cadc_tile-picture: cadc_tile-place
-	$(call tile_picture,3_place,cadc_tile_placed.png,0)
+	$(call tile_picture,3_place,cadc_tile$(FORM_SUFFIX)_placed.png,0)
 
 cadc_tile-picture-routed: cadc_tile-finish
-	$(call tile_picture,6_final,cadc_tile_routed.png,1)
+	$(call tile_picture,6_final,cadc_tile$(FORM_SUFFIX)_routed.png,1)

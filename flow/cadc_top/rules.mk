@@ -90,8 +90,8 @@ cadc_top-picture: cadc_top-place
 	CADC_PICTURE_DB=$(cadc_top_RESULTS)/3_place.odb CADC_PICTURE_BOXES=$(cadc_top_RESULTS)/3_place_boxes.txt \
 	  openroad -no_init -no_splash -exit flow/cadc_top/picture_dump.tcl > $(cadc_top_LOGS)/picture.log 2>&1
 	klayout -zz -r flow/cadc_top/picture.py -rd boxes=$(cadc_top_RESULTS)/3_place_boxes.txt \
-	  -rd out=runs/cadc_top_placed.png -rd width=2400
-	rm -f runs/cadc_top_placed.gds
+	  -rd out=runs/cadc_top$(FORM_SUFFIX)_placed.png -rd width=2400
+	rm -f runs/cadc_top$(FORM_SUFFIX)_placed.gds
 
 # Picture of the routed top, drawn from its DEF with the macros' LEFs
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -104,7 +104,7 @@ cadc_top-picture-routed: cadc_top-finish
 	echo 'read_db $(cadc_top_RESULTS)/6_final.odb; write_def $(cadc_top_RESULTS)/6_final_picture.def' \
 	  | openroad -no_init -no_splash -exit > $(cadc_top_LOGS)/6_final_def.log 2>&1
 	klayout -zz -r flow/common/picture.py -rd def_file=$(cadc_top_RESULTS)/6_final_picture.def \
-	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd out=runs/cadc_top_routed.png -rd width=2400 -rd routed=1
+	  -rd lefs="$(TOP_PICTURE_LEFS)" -rd out=runs/cadc_top$(FORM_SUFFIX)_routed.png -rd width=2400 -rd routed=1
 
 # The chain report must fail on a broken chain.
 .PHONY: cadc_top-scan-check-bad

@@ -66,16 +66,18 @@ count:
 # the release and then for the four-lane form.
 SIGNOFF_OUT = build/signoff
 
-.PHONY: check check-form check-l4 model-test function-check early-check
+# The two forms are checked side by side, each in a make of its own.
+.PHONY: check check-base check-l4 check-form model-test function-check early-check
 check: model-test release-netlist-check release-netlist-check-bad
-	$(MAKE) FORM=base check-form
-	$(MAKE) FORM=l4 check-form
-	$(MAKE) slot-phase-check slot-phase-check-bad
+	$(MAKE) -j2 --output-sync=recurse check-base check-l4
 
-check-form: reset-check reset-check-bad function-check ci early-check
+check-base:
+	$(MAKE) -j1 FORM=base check-form
 
 check-l4:
-	$(MAKE) FORM=l4 check-form
+	$(MAKE) -j1 FORM=l4 check-form slot-phase-check slot-phase-check-bad
+
+check-form: reset-check reset-check-bad function-check ci early-check
 
 model-test:
 	cd model && $(PYTHON) -m unittest discover -s . -q

@@ -115,10 +115,17 @@ TILE_LIB_slow = $(TILE_SLOW_LIBS)
 TILE_LIB_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TILE_LIB_fast = $(TILE_FAST_LIBS)
 
-# Transition at the clock pins in ns, from the top's pin buffers through 20 um of Metal4 (make cadc_tile-clock-edge)
-TILE_CLOCK_EDGE_slow = clk 0.058 ring_clk 0.030
-TILE_CLOCK_EDGE_typ = clk 0.038 ring_clk 0.019
-TILE_CLOCK_EDGE_fast = clk 0.026 ring_clk 0.012
+# Transition at the clock pins in ns, from the top's pin buffers through 20 um
+# of Metal4 (make cadc_tile-clock-edge), for each form
+TILE_CLOCK_EDGE_base_slow = clk 0.058 ring_clk 0.030
+TILE_CLOCK_EDGE_base_typ = clk 0.038 ring_clk 0.019
+TILE_CLOCK_EDGE_base_fast = clk 0.026 ring_clk 0.012
+TILE_CLOCK_EDGE_l4_slow = clk 0.062 ring_clk 0.029
+TILE_CLOCK_EDGE_l4_typ = clk 0.040 ring_clk 0.019
+TILE_CLOCK_EDGE_l4_fast = clk 0.027 ring_clk 0.012
+TILE_CLOCK_EDGE_slow = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_slow)
+TILE_CLOCK_EDGE_typ = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_typ)
+TILE_CLOCK_EDGE_fast = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_fast)
 
 # $(call abstract,CORNER,LEF)
 abstract = CADC_HOME=$(CADC_HOME) CADC_ABSTRACT_DB=$(cadc_tile_RESULTS)/$(TILE_ABSTRACT_FROM).odb \

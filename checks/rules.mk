@@ -148,12 +148,12 @@ clock-check-tile-bad:
 hold-buffer-check:
 	@$(layout_check) hold-buffer-check $(LAYOUT_CHECKS_OUT)/hold_buffer tile=$(tile_final).odb
 
-# The check must fail the tile with 1,500 more cells named as hold buffers.
+# The check must fail the tile with 2,500 more cells named as hold buffers.
 hold-buffer-check-bad:
 	@rc=0; $(layout_check) hold-buffer-check $(LAYOUT_CHECKS_OUT)/hold_buffer_bad tests/cases/hold_buffer_check_bad.tcl \
 		tile=$(tile_final).odb || rc=$$?; \
 	if [ $$rc -ne 1 ]; then echo "the hold buffer check did not fail the added buffers (exit $$rc)"; exit 1; fi
-	@awk '/^FAIL hold-buffer-check: / { found = $$3 >= 1500 } END { exit !found }' $(LAYOUT_CHECKS_OUT)/hold_buffer_bad/hold-buffer-check.log
+	@awk '/^FAIL hold-buffer-check: / { found = $$3 >= 2500 } END { exit !found }' $(LAYOUT_CHECKS_OUT)/hold_buffer_bad/hold-buffer-check.log
 	@echo "the hold buffer check failed the added buffers, as it must"
 
 # Wide TopMetal2 lines of the top's grid

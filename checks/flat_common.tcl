@@ -135,19 +135,76 @@ proc write_summary { file } {
 # arrival. The model view does not see the tiles' registers, so it picks an
 # earlier pin, and every port path would differ by that offset whatever the
 # view does. So each budget is stated again without its reference pin, the
-# same in both views. Ports bounded by set_max_delay -ignore_clock_latency
-# (resets, and the scan or functional ports of the other mode) are cut: a
-# view's check values already hold the tile's own clock latency, which such a
-# bound leaves out of the flat view.
+# same in both views.
+# Ports bounded by set_max_delay -ignore_clock_latency (the resets, and the
+# scan or functional ports of the other mode) can't keep that bound. A view's
+# check values already hold the tile's own clock latency, which such a bound
+# leaves out of the flat view. So each bound becomes a budget against the
+# ideal edge of the clock that captures or launches the port's paths, with the
+# period less the bound as its maximum and 0 as its minimum, and recovery and
+# removal are timed as well. Ports left without a budget (the constants) are
+# cut.
+proc sdc_statements { file } {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  return [split [regsub -all {\\\n\s*} $text " "] \n]
+}
+
+proc sdc_ports { statement } {
+  return [lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $statement] { set name }]
+}
+
+proc latency_free_bounds { statements } {
+  set bounds {}
+  foreach statement $statements {
+    if { ![string match "set_max_delay *get_ports*" $statement] } {
+      continue
+    }
+    if { ![regexp {^set_max_delay -ignore_clock_latency -(from|to) (.*) ([0-9.]+)$} $statement -> side objects bound]
+         || [regexp { -(from|to|through) } $objects] || [string match "*get_clocks*" $objects] } {
+      error "port bound not understood: $statement"
+    }
+    foreach name [sdc_ports $objects] {
+      dict set bounds $name [list [expr { $side eq "from" ? "input" : "output" }] $bound]
+    }
+  }
+  return $bounds
+}
+
+# The clocks that capture the paths from an input, or launch those to an output
+proc port_clocks { port direction } {
+  if { $direction eq "input" } {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100]
+  }
+  set clocks {}
+  foreach end $ends {
+    if { $direction eq "input" } {
+      set edge [$end target_clk_edge]
+      set clock [expr { $edge eq "NULL" ? "" : [get_name [$edge clock]] }]
+    } else {
+      set clock [get_property $end startpoint_clock]
+      set clock [expr { $clock eq "NULL" || $clock eq "" ? "" : [get_name $clock] }]
+    }
+    if { $clock ne "" && $clock ni $clocks } {
+      lappend clocks $clock
+    }
+  }
+  return $clocks
+}
+
 proc restate_port_budgets { } {
   set sdc [file join $::out ports.sdc]
   write_sdc -no_timestamp -digits 6 $sdc
-  set channel [open $sdc r]
-  set lines [split [read $channel] \n]
-  close $channel
+  set statements [sdc_statements $sdc]
+
+  # Budgets
   set budgeted {}
   set restated {}
-  foreach line $lines {
+  foreach line $statements {
     if { ![regexp {^set_(input|output)_delay .* \[get_ports \{(.+)\}\]$} $line -> direction names] } {
       continue
     }
@@ -162,31 +219,87 @@ proc restate_port_budgets { } {
   if { [llength $restated] == 0 } {
     error "no port budget found in the constraints"
   }
+
+  # Bounds and their clocks, found before anything changes
+  set bounds [latency_free_bounds $statements]
+  set bounded {}
+  foreach name [lsort -dictionary [dict keys $bounds]] {
+    lassign [dict get $bounds $name] direction bound
+    if { [dict exists $budgeted $name] } {
+      error "$name has a budget and a bound"
+    }
+    set port [get_ports $name]
+    set clocks [port_clocks $port $direction]
+    if { [llength $clocks] > 1 } {
+      error "the paths of $name run on [join $clocks { and }], so one budget can't restate its bound"
+    }
+    if { [llength $clocks] == 1 } {
+      lappend bounded [list $name $direction [lindex $clocks 0] $bound]
+    }
+  }
+
   foreach name [dict keys $budgeted] {
     unset_[dict get $budgeted $name]_delay [get_ports $name]
   }
   foreach line $restated {
     eval $line
   }
+
+  set table [open [file join $::out budgets.tsv] w]
+  foreach entry $bounded {
+    lassign $entry name direction clock bound
+    set port [get_ports $name]
+    set period [get_property [get_clocks $clock] period]
+    set latest [format %.4f [expr { $period - $bound }]]
+    if { $direction eq "input" } {
+      unset_path_exceptions -from $port
+      set_input_delay -clock [get_clocks $clock] -max $latest $port
+      set_input_delay -clock [get_clocks $clock] -min 0 $port
+    } else {
+      unset_path_exceptions -to $port
+      set_output_delay -clock [get_clocks $clock] -max $latest $port
+      set_output_delay -clock [get_clocks $clock] -min 0 $port
+    }
+    dict set budgeted $name $direction
+    puts $table [join [list $name $direction $clock $bound $latest 0] "\t"]
+  }
+
+  # Cuts
   set cut_inputs {}
   foreach port [all_inputs -no_clocks] {
     if { ![dict exists $budgeted [get_name $port]] } {
       lappend cut_inputs $port
+      puts $table [join [list [get_name $port] input - - cut cut] "\t"]
     }
   }
   set cut_outputs {}
   foreach port [all_outputs] {
     if { ![dict exists $budgeted [get_name $port]] } {
       lappend cut_outputs $port
+      puts $table [join [list [get_name $port] output - - cut cut] "\t"]
     }
   }
+  close $table
   if { [llength $cut_inputs] > 0 } {
     set_false_path -from $cut_inputs
   }
   if { [llength $cut_outputs] > 0 } {
     set_false_path -to $cut_outputs
   }
-  puts "port budgets restated on [dict size $budgeted] ports, [llength $cut_inputs] inputs and [llength $cut_outputs] outputs cut"
+
+  # No exception may be left on a restated port
+  write_sdc -no_timestamp -digits 6 $sdc
+  foreach statement [sdc_statements $sdc] {
+    if { [regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $statement] } {
+      foreach name [sdc_ports $statement] {
+        if { [lsearch -index 0 $bounded $name] >= 0 } {
+          error "$name keeps an exception after its bound was restated: $statement"
+        }
+      }
+    }
+  }
+  puts "port budgets restated on [expr { [dict size $budgeted] - [llength $bounded] }] ports,\
+    [llength $bounded] bounds restated as budgets, [llength $cut_inputs] inputs and [llength $cut_outputs] outputs cut"
 }
 
 # Worst slack through each tile pin
@@ -200,8 +313,26 @@ proc restate_port_budgets { } {
 # that path's clock reconvergence credit, and a path from inside the tile shares
 # more of the clock tree with the capture register than one from the top. So
 # the pin slack behind an input came out optimistic by up to 0.2 ns.
+# Each pin also gets the check behind each worst path, its constant value
+# and, in the model view, the kinds of arc that the Liberty view gives it, so
+# that the verdict can tell why a pin goes untimed.
+proc view_arcs { } {
+  set arcs {}
+  foreach cell [get_lib_cells -quiet */cadc_tile] {
+    foreach arc_set [$cell timing_arc_sets] {
+      set kind [string map {{Reg Clk to Q} clock_to_output} [$arc_set role]]
+      set name [get_name [$arc_set to]]
+      if { ![dict exists $arcs $name] || $kind ni [dict get $arcs $name] } {
+        dict lappend arcs $name $kind
+      }
+    }
+  }
+  return $arcs
+}
+
 proc write_tile_pins { file } {
   restate_port_budgets
+  set arcs [expr { $::view eq "model" ? [view_arcs] : {} }]
   set out [open $file w]
   foreach tile [tile_instances] {
     set tile_name [get_full_name $tile]
@@ -230,16 +361,21 @@ proc write_tile_pins { file } {
         $connected finish
       }
       set worst [dict create max INF min INF]
+      set checks [dict create max - min -]
       if { [llength $loads] > 0 } {
         foreach end [find_timing_paths -path_delay min_max -through $loads] {
           set side [$end min_max]
           set slack [get_property $end slack]
           if { [dict get $worst $side] eq "INF" || $slack < [dict get $worst $side] } {
             dict set worst $side $slack
+            dict set checks $side [string map {{ } _} [$end check_role]]
           }
         }
       }
-      puts $out [join [list $tile_name/$port $direction [llength $loads] [dict get $worst max] [dict get $worst min]] "\t"]
+      set value [expr { [llength $loads] > 0 ? [sta::pin_sim_logic_value [lindex $loads 0]] : "-" }]
+      set kinds [expr { [dict exists $arcs $port] ? [join [dict get $arcs $port] ,] : "-" }]
+      puts $out [join [list $tile_name/$port $direction [llength $loads] [dict get $worst max] [dict get $worst min] \
+        [dict get $checks max] [dict get $checks min] $value $kinds] "\t"]
     }
   }
   close $out

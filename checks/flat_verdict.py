@@ -114,58 +114,191 @@ def flat_timing(scenes, pairs):
 
 def read_pins(folder):
     pins = {}
-    for name, direction, loads, setup, hold in read_table(folder / "pins.tsv", 5):
+    for name, direction, loads, setup, hold, setup_check, hold_check, value, arcs in read_table(folder / "pins.tsv", 9):
         if name.rsplit("/", 1)[-1] in SUPPLY_PINS:
             continue
         where = f"{folder / 'pins.tsv'} {name}"
-        pins[name] = {"direction": direction, "setup": number(setup, where), "hold": number(hold, where)}
+        if not loads.isdigit():
+            raise CannotRun(f"{where}: '{loads}' is not a load count")
+        pins[name] = {"direction": direction, "loads": int(loads),
+                      "setup": number(setup, where), "hold": number(hold, where),
+                      "setup check": setup_check, "hold check": hold_check, "value": value,
+                      "arcs": set() if arcs == "-" else set(arcs.split(","))}
     if not pins:
         raise CannotRun(f"{folder / 'pins.tsv'} lists no tile pin")
     return pins
+
+
+def read_budgets(scenes, mode, corner):
+    budgets = {}
+    for view in ("flat", "model"):
+        rows = read_table(scene_folder(scenes, view, mode, corner) / "budgets.tsv", 6)
+        budgets[view] = sorted(tuple(row) for row in rows)
+    if budgets["flat"] != budgets["model"]:
+        different = sorted(set(budgets["flat"]) ^ set(budgets["model"]))
+        raise CannotRun(f"the two views restated the bounds of {mode} at {corner} differently, "
+                        f"first at {different[0][0]}")
+    return budgets["flat"]
+
+
+VIEW_ARCS = {"setup": {"setup", "recovery"}, "hold": {"hold", "removal"}}
+
+# The views are written from the tile's func constraints, where each raw reset
+# reaches only its synchronizer. In shift scan_mode bypasses the synchronizers
+# and the reset reaches every flop of its domain, which the views do not hold,
+# so these pins are compared in func alone.
+FUNC_ONLY_PORTS = {"rst_n", "ring_rst_n"}
+OUTPUT_ARCS = {"clock_to_output", "combinational"}
+
+
+def missing_arc(model_pin, check):
+    """The reason why the Liberty view can't time the pin, or None if it has an arc."""
+    if model_pin["direction"] == "output":
+        return None if model_pin["arcs"] & OUTPUT_ARCS else "the view has no arc to this output"
+    return None if model_pin["arcs"] & VIEW_ARCS[check] else f"the view has no {check} arc at this pin"
+
+
+def untimed_reason(flat_pin, model_pin):
+    if flat_pin["value"] in ("0", "1") and model_pin["value"] == flat_pin["value"]:
+        return f"held at {flat_pin['value']} by case analysis"
+    if flat_pin["loads"] == 0:
+        return "left unconnected in the top" if flat_pin["direction"] == "output" else "no load inside the tile"
+    return None
+
+
+def port_group(pin):
+    return re.sub(r"\[\d+\]$", "", pin.split("/", 1)[-1])
+
+
+def pin_list(pins):
+    bits = {}
+    for pin in sorted(pins):
+        match = re.fullmatch(r"(.+)\[(\d+)\]", pin)
+        base, index = (match.group(1), int(match.group(2))) if match else (pin, None)
+        bits.setdefault(base, []).append(index)
+    names = []
+    for base, indices in bits.items():
+        if None in indices:
+            names.append(base)
+            continue
+        runs = []
+        for index in sorted(indices):
+            if runs and index == runs[-1][1] + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index])
+        names.append(base + "[" + ",".join(str(a) if a == b else f"{a}:{b}" for a, b in runs) + "]")
+    return ", ".join(names)
 
 
 def model_check(scenes, pairs):
     compared = set()
     over = []
     unmatched = []
+    uncompared = []
+    untimed = {}
+    groups = {}
     worst = None
     count = 0
-    for mode, corner, check in [(mode, corner, check) for mode, corner in pairs
-                                for check in {"slow": ["setup"], "fast": ["hold"]}.get(corner, ["setup", "hold"])]:
+    checks = [(mode, corner, check) for mode, corner in pairs
+              for check in {"slow": ["setup"], "fast": ["hold"]}.get(corner, ["setup", "hold"])]
+    budgets = {(mode, corner): read_budgets(scenes, mode, corner) for mode, corner in pairs}
+    for mode, corner, check in checks:
+        where = f"{check} {mode} {corner}"
         flat = read_pins(scene_folder(scenes, "flat", mode, corner))
         model = read_pins(scene_folder(scenes, "model", mode, corner))
-        untimed = 0
+        untimed_here = 0
+        uncompared_here = 0
         differences = []
+        worst_here = None
         for pin in sorted(set(flat) | set(model)):
             if pin not in flat or pin not in model:
                 view = "model" if pin in model else "flat"
-                unmatched.append((pin, f"{check} {mode} {corner}", f"only in the {view} view"))
+                unmatched.append((pin, where, f"only in the {view} view"))
                 continue
             flat_slack = flat[pin][check]
             model_slack = model[pin][check]
             if flat_slack is None and model_slack is None:
-                untimed += 1
+                reason = untimed_reason(flat[pin], model[pin])
+                if reason is None:
+                    unmatched.append((pin, where, "untimed in both views, for no known reason"))
+                else:
+                    untimed.setdefault(mode, {}).setdefault(pin, [reason, set()])[1].add(f"{check} {corner}")
+                    untimed_here += 1
+                continue
+            reason = missing_arc(model[pin], check) if model_slack is None else None
+            if mode == "shift" and port_group(pin) in FUNC_ONLY_PORTS:
+                reason = "the view holds the func reset arcs only, and scan_mode bypasses the synchronizers in shift"
+            if reason:
+                flat_check = flat[pin][f"{check} check"].replace("_", " ")
+                uncompared.append((pin, where, f"{reason}, the flat view times {flat_check} at {flat_slack:+.3f} ns"))
+                uncompared_here += 1
                 continue
             if flat_slack is None or model_slack is None:
                 side = "flat" if flat_slack is None else "model"
-                unmatched.append((pin, f"{check} {mode} {corner}", f"no path in the {side} view"))
+                unmatched.append((pin, where, f"no path in the {side} view"))
                 continue
             difference = model_slack - flat_slack
             differences.append(difference)
             compared.add(pin)
             count += 1
-            entry = (abs(difference), difference, pin, f"{check} {mode} {corner}", flat_slack, model_slack)
+            groups.setdefault(mode, {}).setdefault(port_group(pin), {}).setdefault((check, corner), []).append(difference)
+            entry = (abs(difference), difference, pin, where, flat_slack, model_slack)
             if worst is None or entry[0] > worst[0]:
                 worst = entry
+            if worst_here is None or entry[0] > worst_here[0]:
+                worst_here = entry
             if abs(difference) > MODEL_LIMIT_NS:
                 over.append(entry)
+        counts = f"{untimed_here} untimed in both views, {uncompared_here} not compared"
         if differences:
-            print(f"{check} {mode} {corner}: {len(differences)} pins compared, {untimed} untimed in both views, "
+            print(f"{where}: {len(differences)} pins compared, {counts}, "
                   f"model less flat median {statistics.median(differences):+.3f} ns, "
-                  f"from {min(differences):+.3f} to {max(differences):+.3f} ns")
+                  f"from {min(differences):+.3f} to {max(differences):+.3f} ns, "
+                  f"worst {worst_here[1]:+.3f} ns at {worst_here[2]}")
         else:
-            print(f"{check} {mode} {corner}: no pin compared, {untimed} untimed in both views")
+            print(f"{where}: no pin compared, {counts}")
 
+    print("\nBounds restated as budgets against the ideal clock edge")
+    for mode, corner in pairs:
+        clocks = {}
+        cut = []
+        for name, _, clock, *_ in budgets[(mode, corner)]:
+            if clock == "-":
+                cut.append(name)
+            else:
+                clocks.setdefault(clock, []).append(name)
+        restated = "; ".join(f"{clock}: {len(names)} ports ({pin_list(names)})" for clock, names in sorted(clocks.items()))
+        print(f"  {mode} {corner}: {restated or 'none'}; cut: {pin_list(cut) or 'none'}")
+
+    for mode, ports in groups.items():
+        columns = [(check, corner) for m, corner, check in checks if m == mode]
+        print(f"\nModel less flat slack by port, {mode} (ns)")
+        print(f"  {'port':16} {'pins':>5}  " + "  ".join(f"{check + ' ' + corner:17}" for check, corner in columns))
+        for port in sorted(ports):
+            pins = max(len(ports[port].get(column, [])) for column in columns)
+            cells = []
+            for column in columns:
+                values = ports[port].get(column)
+                cells.append(f"{min(values):+.3f} to {max(values):+.3f}" if values else f"{'-':17}")
+            print(f"  {port:16} {pins:5d}  " + "  ".join(f"{cell:17}" for cell in cells))
+
+    if untimed:
+        print("\nPins untimed in both views")
+        for mode, pins in untimed.items():
+            mode_checks = {f"{check} {corner}" for m, corner, check in checks if m == mode}
+            print(f"  {mode}: {len(pins)} pins")
+            reasons = {}
+            for pin, (reason, where) in pins.items():
+                if where != mode_checks:
+                    reason = f"{reason}, in {', '.join(sorted(where))} only"
+                reasons.setdefault(reason, []).append(pin)
+            for reason, names in sorted(reasons.items()):
+                print(f"    {reason} ({len(names)}): {pin_list(names)}")
+    if uncompared:
+        print("\nPins not compared, for want of an arc in the view or of a view of the mode")
+        for pin, where, reason in uncompared:
+            print(f"  {pin:32} {where:17} {reason}")
     if over:
         print(f"\nPins over {MODEL_LIMIT_NS:.3f} ns (slack flat, model, model less flat)")
         for _, difference, pin, where, flat_slack, model_slack in sorted(over, reverse=True):
@@ -178,8 +311,10 @@ def model_check(scenes, pairs):
     if worst is None:
         raise CannotRun("no tile pin could be compared")
     _, difference, pin, where, _, _ = worst
+    untimed_counts = ", ".join(f"{mode} {len(pins)}" for mode, pins in untimed.items()) or "none"
     figure = (f"{len(compared)} pins compared in {count} checks, worst difference {difference:+.3f} ns "
-              f"at {pin} ({where}), limit {MODEL_LIMIT_NS:.3f} ns")
+              f"at {pin} ({where}), limit {MODEL_LIMIT_NS:.3f} ns, {len(uncompared)} checks not compared "
+              f"for want of an arc in the view or of a view of the mode, untimed in both views: {untimed_counts}")
     if over or unmatched:
         print(f"FAIL model-check: {figure}, {len(over)} over the limit, {len(unmatched)} unmatched")
         return False

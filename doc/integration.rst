@@ -54,7 +54,9 @@ None of the views are committed.
      - ``make cadc_tile-abstract``, one corner a session
      - each corner against flat timing, pin by pin (``make model-check``),
        every compared pin within 88 ps on the final layout (below)
-     - crosstalk
+     - crosstalk, the reset pins in shift (the views hold the func arcs
+       only and leave out up to 3.2 ns of the tile's reset tree), and
+       removal at the reset pins, where the views have no value
    * - tile SDC
      - ``cadc_tile/cadc_tile.{func,shift}.sdc``
      - copied from ``constraints/``
@@ -147,35 +149,167 @@ of the four tiles both ways, in one session each: the top with the views,
 and the top with every tile expanded (the tiles' final netlist and SPEF,
 antenna diodes put back from the SPEF). For each pin it takes the worst path
 through the pin, setup at slow, hold at fast and both at typical, in func
-and shift, and
-compares the slacks against a limit of 100 ps. The clock pins are compared
-in the top's clock check instead. Crosstalk is not computed.
+and shift, and compares the slacks against a limit of 100 ps. Recovery
+counts as setup and removal as hold. The clock pins are compared in the
+top's clock check instead. Crosstalk is not computed.
 
 The port budgets in the SDC count from the register clock pin nearest the
 mean arrival, which differs between the two views, so before the pins are
 read the check states each budget again against the ideal clock edge, the
 same in both. That moves the port paths' slacks by the clock's mean
-arrival, so only their difference counts here. Ports bounded only by ``set_max_delay -ignore_clock_latency``
-(the resets in both modes, the scan ports in func, the column, row and pixel
-ports in shift) are cut, since a view's check values already hold the
-tile's own clock latency, which such a bound leaves out of the flat view.
-In func that leaves 60 pins untimed in both views: the tiles' resets (8),
-``scan_mode`` and ``scan_en`` (8, constants), the scan inputs of
-``u_tile0`` (5) and scan outputs of ``u_tile3`` (4), and the outputs that
-the top leaves unconnected (``pix_valid`` of ``u_tile1`` to ``u_tile3`` and
-the row bus out of ``u_tile3``, 35).
+arrival, so only their difference counts here.
 
-On the top's final layout (``flat_s20``, run after the release on the
-databases of ``c4b5130``, in ``build/flat_s20``) every compared pin agrees
-within 88 ps: 1,869 pins in 13,828 checks, worst +0.088 ns at
-``u_tile2/col_data[30]`` for setup. The view reads the larger setup slack
-by a median of 0.041 ns in func and the smaller hold slack by a median of
-0.012 ns. At typical every pin agrees within 55 ps, for setup and hold
-alike. In the closing run itself the check still cut every port path,
-and compared 1,588 pins within 76 ps at slow and fast alone (``own_s19``
-gave the same).
+Some ports are bounded only by ``set_max_delay -ignore_clock_latency``.
+Such a bound can't be compared as it stands, because a view's check values
+already hold the tile's own clock latency, which the bound leaves out of the
+flat view. The check turns each of these bounds into a budget against the
+ideal edge of the clock that captures the port's paths (or launches them,
+for an output), with the period less the bound as the maximum and 0 as the
+minimum. The clock is found from the paths before the constraints change,
+and a port whose paths run on two clocks stops the session. Both views write
+their budgets to ``budgets.tsv``, and the check can't run if the two differ.
 
-.. list-table:: View less flat slack at the tile pins, func (``build/flat_s20``)
+.. list-table:: Bounds restated as budgets
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Bound
+     - Budget, max and min
+   * - func
+     - ``rst_n``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 7.142 ns
+     - 0 and 0 ns
+   * - func
+     - ``ring_rst_n``
+     - ``ring_clk``
+     - 50.0 ns
+     - 0 and 0 ns
+   * - func
+     - ``scan_in[7]``, ``scan_out[7]`` (the ring chain)
+     - ``ring_clk``
+     - 7.142 ns
+     - 42.858 and 0 ns
+   * - shift
+     - ``rst_n``, ``ring_rst_n``, ``col_*``, ``row_*``, ``pix_*`` (503)
+     - ``ring_clk``
+     - 50.0 ns
+     - 0 and 0 ns
+
+So the tiles' resets are now compared in func, the scan inputs of
+``u_tile0`` and scan outputs of ``u_tile3`` in func, and ``col_data`` in
+shift. In the flat
+view the reset paths end in recovery and removal checks at the reset
+synchronizers, and in the model view at the recovery values that the view
+gives the reset pins as setup arcs.
+
+Four groups of pins stay outside the comparison, and the check lists each
+with its reason. The first two are untimed in both views, 43 pins in each
+mode, and the check fails on any untimed pin that has no such reason.
+
+.. list-table:: Pins not compared
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Pins
+     - Reason
+     - func
+     - shift
+   * - ``scan_mode`` and ``scan_en`` of every tile
+     - held constant by case analysis (0 in func, 1 in shift)
+     - 8
+     - 8
+   * - ``pix_valid`` of ``u_tile1`` to ``u_tile3``, the row bus out of
+       ``u_tile3``
+     - left unconnected in the top
+     - 35
+     - 35
+   * - ``rst_n`` and ``ring_rst_n`` of every tile, hold only
+     - the view has no hold arc at these pins
+     - 8
+     - 8
+   * - ``rst_n`` and ``ring_rst_n`` of every tile, setup in shift
+     - the view holds the func reset arcs only, and ``scan_mode``
+       bypasses the synchronizers in shift
+     -
+     - 8
+
+The view has no removal value at the reset pins because the tile's SDC
+drops hold on its raw resets, so the tile abstract writes the recovery
+value alone. The flat view does time removal there. These 32 checks (8 pins
+in the four hold checks) are listed as not compared and are not counted
+among the compared pins. The reset pins in shift are set aside for the
+reason given below the table of results, 16 more checks.
+
+We ran the check on the release's final databases (those of ``c4b5130``,
+the same inputs as ``build/flat_s20``) into ``build/flat_modelports``. It
+compared 1,877 pins in 14,984 checks and failed, with 16 checks over the
+limit, all of them the reset pins in setup in shift at slow and typical.
+With those pins set aside in shift, the same sessions give a pass: 1,877
+pins compared in 14,968 checks, worst +0.088 ns, and 48 checks not
+compared.
+
+.. list-table:: Model check on the final layout (``build/flat_modelports``)
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Pins compared
+     - Worst difference
+     - At
+   * - func
+     - setup at slow
+     - 1,877
+     - +0.088 ns
+     - ``u_tile2/col_data[30]``
+   * - func
+     - hold at fast
+     - 1,869
+     - -0.042 ns
+     - ``u_tile1/pix_data[12]``
+   * - func
+     - setup at typical
+     - 1,877
+     - +0.055 ns
+     - ``u_tile2/col_data[30]``
+   * - func
+     - hold at typical
+     - 1,869
+     - -0.039 ns
+     - ``u_tile0/row_in_dgain[6]``
+   * - shift
+     - setup at slow
+     - 1,869
+     - +0.088 ns
+     - ``u_tile2/col_data[30]``
+   * - shift
+     - hold at fast
+     - 1,869
+     - -0.042 ns
+     - ``u_tile1/pix_data[12]``
+   * - shift
+     - setup at typical
+     - 1,869
+     - +0.055 ns
+     - ``u_tile2/col_data[30]``
+   * - shift
+     - hold at typical
+     - 1,869
+     - -0.039 ns
+     - ``u_tile0/row_in_dgain[6]``
+
+Every compared pin agrees within 88 ps.
+The view reads the larger setup slack by a median of 0.041 ns at slow and
+the smaller hold slack by a median of 0.012 ns at fast. At typical the
+same pins agree within 55 ps, for setup and hold alike. Shift gives the same
+ranges as func to within 1 ps, with ``col_data`` now among them, except at
+the reset pins. In the closing run itself the check still cut every port
+path, and compared 1,588 pins within 76 ps at slow and fast alone
+(``own_s19`` gave the same).
+
+.. list-table:: View less flat slack at the tile pins, func (``build/flat_modelports``)
    :header-rows: 1
 
    * - Pins compared (all four tiles)
@@ -202,18 +336,39 @@ gave the same).
    * - ring hops (16)
      - -0.001 to +0.046 ns
      - -0.017 to -0.001 ns
-   * - scan hops (31)
-     - -0.001 to +0.055 ns
-     - -0.015 to -0.001 ns
+   * - scan hops (40)
+     - -0.012 to +0.055 ns
+     - -0.018 to +0.005 ns
    * - ``col_valid`` (4)
      - +0.029 to +0.038 ns
      - -0.011 to -0.010 ns
    * - ``col_data`` (272)
      - +0.032 to +0.088 ns
      - -0.021 to -0.012 ns
+   * - ``rst_n`` (4)
+     - +0.037 to +0.062 ns
+     - not compared
+   * - ``ring_rst_n`` (4)
+     - +0.044 to +0.056 ns
+     - not compared
 
-Shift gives the same ranges, without ``col_data``, and with the scan hops
-(40) at -0.012 to +0.055 ns for setup and -0.018 to +0.005 ns for hold.
+The reset pins in shift differ because the view is written from the tile's
+functional constraints. There ``scan_mode`` is 0 and each raw reset reaches
+only the two flops of its synchronizer, so the view's recovery value at
+``rst_n`` (-0.682 ns at slow) is that of ``u_core_reset_sync``. In shift
+``scan_mode`` selects the raw reset at the synchronizer's bypass mux, and
+``rst_n`` reaches all 1,639 core registers of the tile through the mux and
+a chain of seven buffers. In ``u_tile0`` at slow the last of them
+(``g_lane[0].u_lane/wb_word[61]``) sees the reset 3.2 ns after the tile
+pin. The view knows nothing of that tree, so it reads a slack 3.160 ns
+larger (52.332 ns against 49.172 ns flat). ``ring_rst_n`` reaches the four
+ring registers through its own bypass mux, and there the view is off by
+0.26 ns at slow and 0.16 ns at typical. The view is optimistic there, so the top's shift timing
+with the views does not cover the reset trees inside the tiles. The tile's
+own shift constraints bound those trees to 20 ns, and the flat slack is
+still over 48 ns. The check therefore compares the reset pins in func
+alone and lists them in shift as not compared, with this reason, until the
+views also carry the shift reset paths and removal values.
 
 On the third layout the same check found 1,110 checks over the limit, worst
 +0.604 ns at ``u_tile1/coef_word[38]`` (``build/flat_s14``). Every one of

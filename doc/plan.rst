@@ -707,3 +707,12 @@ frozen again at commit ``ca25cf6``, the last that changed ``rtl/``.
 
 The fourth review covered these changes and the hop budgets (design review
 table, U1 to U10).
+
+The four-lane form (section "Four-lane form") is frozen too. It is the RTL
+of ``ca25cf6`` with the form's size package, added at ``92127e0``, and no
+other change. Its placement trial asked for no RTL change, and the one
+setup miss of its first top layout, on the ``row_sync`` pin's long net to
+the take registers, was fixed in the top's flow (runs page, "Four-lane
+form: first synthesis, trial and first layouts"). At its freeze the form's
+outline is a tile die of 990.72 by 498.96 um (494,330 um2) and a top die
+of 4,218.24 by 1,054.62 um (4,448,640 um2).

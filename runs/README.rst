@@ -307,6 +307,51 @@ The record beside a row gives the cause and the fix.
      - 0
      - 0
      - 255,957 um2 of cells, the same layout
+   * - Four-lane form, first synthesis (``make count``)
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 96,778 cells (21,091 a tile, 12,414 in the top)
+   * - Four-lane tile placed (trial)
+     - tile
+     - placement
+     - +0.04
+     - 0
+     - -0.95 (ideal clocks)
+     -
+     -
+     - 990.72 x 498.96 um, 61.99%
+   * - Four-lane top placed on placed tile views (trial)
+     - top
+     - placement
+     - -0.027
+     - -0.08
+     - -0.44 (ideal clocks)
+     -
+     -
+     - 4,218.24 x 1,054.62 um
+   * - Four-lane tile, first pass (``tile_l4_s1``)
+     - tile
+     - sign-off, open on the bench's access run
+     - +0.225
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 348,620 um2 of cells
+   * - Four-lane top, first layout (``top_l4_s1``)
+     - top
+     - sign-off
+     - -0.091
+     - -0.315
+     - met
+     - 0
+     - see record
+     - 4,218.24 x 1,054.62 um
 
 Records
 -------
@@ -328,6 +373,7 @@ Records
 * Fourth layout of the top
 * Fifth layout of the top
 * Closing runs of release 1.0
+* Four-lane form: first synthesis, trial and first layouts
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

@@ -15,6 +15,22 @@ cadc_tile,setup_slack_ns,0.141615
 cadc_tile,synth_cells,15122
 cadc_tile,timed_endpoints,10336
 cadc_tile,wire_length_um,541234
+cadc_tile_l4,bench_lanes,4
+cadc_tile_l4,bench_latency_cycles,9
+cadc_tile_l4,bench_row_cycles,528
+cadc_tile_l4,cell_area_um2,348617
+cadc_tile_l4,core_area_um2,485896
+cadc_tile_l4,die_area_um2,494330
+cadc_tile_l4,excepted_endpoints,4070
+cadc_tile_l4,exceptions,8
+cadc_tile_l4,hold_slack_ns,0.063284
+cadc_tile_l4,max_delays_ns,27.142
+cadc_tile_l4,period_ns,7.142
+cadc_tile_l4,power_mw,35.31
+cadc_tile_l4,setup_slack_ns,0.225404
+cadc_tile_l4,synth_cells,22660
+cadc_tile_l4,timed_endpoints,12624
+cadc_tile_l4,wire_length_um,703575
 cadc_top,bench_lanes,2
 cadc_top,bench_latency_cycles,10
 cadc_top,bench_row_cycles,1040

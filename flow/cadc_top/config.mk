@@ -68,6 +68,9 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/tile_inputs.tcl
+ifeq ($(TOP_FORM),l4)
+export PRE_RESIZE_TCL = $(TOP_FLOW)/port_drivers.tcl
+endif
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair_place.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -6,6 +6,8 @@ $(eval $(call level,cadc_top))
 cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
+# At four lanes the place stage's hook sources the tile input script.
+cadc_top_place_FILES = $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/tile_inputs.tcl)
 cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl
 cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl

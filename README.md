@@ -9,11 +9,22 @@ and digital gain, and saturates. A background loop tracks every column's
 gain from the dither. The block is hardened on IHP SG13G2 at 140 MHz as four
 copies of one calibration tile (`cadc_tile`) under a top level (`cadc_top`)
 with sixteen 256x32 SRAM banks, a configuration ring with CRC-8 frames, and
-full scan.
+full scan. It comes in two forms from the same RTL: release 1.0 with two
+lanes a tile (a row in 1,040 cycles), and the four-lane form, a faster
+speed grade with its own outline and sign-off names (`cadc_tile_l4`,
+`cadc_top_l4`), which reaches the planned row of 528 cycles.
 
 ![Routed top level: four tiles along the south edge, two SRAM rows above](runs/cadc_top_routed.png)
 
 ## Status
+
+Release 1.0 (two lanes) is signed off. The four-lane form is not: its
+layouts are built and its tile passes every sign-off check that the
+locked testbench lets run, but its top is still being closed, and the
+testbench's `access` run fails at four lanes on a stimulus check of its own
+(below, "Four-lane form").
+
+### Release 1.0
 
 Signed off. One `make signoff` on a clean clone of `c4b5130`, the closing
 run, gave SIGNOFF PASS at `cadc_tile` and `cadc_top`, passed every own
@@ -64,8 +75,52 @@ Closed:
   reset check, channels, hold buffers and TopMetal2 spacing;
 - the hand-off views from one target, `make views`, with a manifest.
 
-Open, and listed under "Release 1.0": the four-lane form, the kit's
-density rules, and the model check's uncompared reset pins.
+Open, and listed under "Release 1.0": the kit's density rules.
+
+### Four-lane form
+
+`make FORM=l4 ...` builds and checks the four-lane form, the release's RTL
+(frozen at `ca25cf6`) with its own size package (`LANES = 4`). Its RTL
+freeze is declared in the plan with its outline: a tile die of 990.72 by
+498.96 um and a top die of 4,218.24 by 1,054.62 um, 4.00 to 1. The
+release's synthesized netlists stay byte for byte those of release 1.0
+(`make release-netlist-check`, in the landing check).
+
+Closed:
+
+- the first synthesis count (21,091 cells a tile, 12,414 in the top) and
+  the outline derived from it (plan, "Four-lane form");
+- the interface and the plan at four lanes (bus rate, back-to-back valid
+  cycles, latency 9 cycles, the credit loop's one cycle of slack, the 16
+  blanking cycles with a ring access, the pixel stream at its full rate),
+  and review rows L1 to L3;
+- the bench at four lanes on the RTL: 11 of 12 runs pass, row time 528
+  cycles, latency 9, `FIGURE lanes 4`; rows at minimum blanking start in
+  both slot phases with every pixel right in `config`, `core_reset` and
+  `rows` (`make slot-phase-check`);
+- the tile (`tile_l4_s1`, figures recorded by `tile_l4_rec`): setup
+  +0.225 ns, hold +0.063 ns, 35.3 mW, DRC and LVS clean, every sign-off
+  check passing apart from those that the `access` run holds open; own
+  checks: floorplan, scan flush, clock insertion 1.274 ns and skew
+  0.228 ns, 39 hold buffers (0.17%);
+- the reset check at four lanes.
+
+Open:
+
+- the bench's `access` run fails at four lanes on the locked testbench's
+  own stimulus check ("frame at a set edge asked for too late", 16
+  errors, every transfer right), because its overlap steps send four
+  frames into a row that is 512 cycles shorter than at two lanes. Coverage
+  and mutants need every run to pass, so neither can run at four lanes,
+  and the gate-level runs fail on the same run. All are listed in
+  `signoff/pending`;
+- the top: its first layout missed setup by 0.091 ns on four take
+  registers behind the `row_sync` pin (record "Four-lane form: first
+  synthesis, trial and first layouts"), and the second layout, with a
+  strong buffer at that pin, is not yet signed off;
+- the top's own checks at four lanes (flat timing, model check, the top's
+  clock check), its hand-off views and `make signoff-l4` on a clean clone;
+- `signoff run --release` at both four-lane levels, and release 1.1.
 
 ## Targets and results
 
@@ -142,14 +197,16 @@ Open items:
   ran them at both levels and found nothing.
 - The closing run's model check cut every port path and left 332 tile pins
   uncompared, `col_data` among them. After the release the check was
-  changed to restate the port budgets in both views and to compare the
-  typical view too, and on the same databases (`flat_s20`) it compares
-  1,869 pins within 0.088 ns at slow and fast and 0.055 ns at typical. The
-  tiles' resets and the port paths of the other mode stay uncompared
-  (integration notes, "Tile model against flat timing").
-- The four-lane form, which the planned row time of 528 cycles needs, has
-  not been laid out. The built two-lane form meets the specification's
-  formula, 2,048/L + 16 cycles, at 1,040.
+  changed to restate every port bound in both views and to compare the
+  typical view too. On the same databases (`flat_modelports`) it compares
+  1,877 pins in 14,968 checks within 0.088 ns, the tiles' resets in func
+  (within 62 ps) among them. It leaves out the reset pins in shift, where
+  the views hold only the func arcs and miss up to 3.2 ns of the tile's
+  reset tree (flat slack still over 48 ns), and removal at the reset pins,
+  for which the views have no value (integration notes, "Tile model against
+  flat timing").
+- The four-lane form is built beside the release as a form of its own
+  (above).
 - Neither level was checked against the kit's density rules (sign-off
   notes "density was not checked"), and neither GDS has metal fill. Fill
   and its density check are left to the chip's assembly.
@@ -157,11 +214,13 @@ Open items:
 ## Building and testing
 
 The test command is `make check`. CI runs it through `.ci/run` on a clean
-clone. It runs the model's tests, the reset check and its failing case,
-the bench with its coverage and mutants at both levels
-through `signoff`, the tile's flow to global placement with its constraint,
-supply and floorplan checks, and `signoff run --early` on the placed tile
-and on the top's synthesized netlist.
+clone. It runs the model's tests and the comparison of the release's
+synthesized netlists with those of release 1.0, then both forms side by
+side: for each, the reset check and its failing case, the bench with its
+coverage and mutants at both levels through `signoff`, the tile's flow to
+global placement with its constraint, supply and floorplan checks, and
+`signoff run --early` on the placed tile and on the top's synthesized
+netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
@@ -173,6 +232,10 @@ and on the top's synthesized netlist.
 | `make views` | the hand-off views of both levels from their final layouts, with a manifest |
 | `make own-checks` | the own checks of `checks/` on the final layouts |
 | `make count` | the first-synthesis cell count at four and two lanes |
+| `make FORM=l4 TARGET` | any target above for the four-lane form, with its own build variants, sign-off names and output folders |
+| `make signoff-l4` | `make signoff` for the four-lane form (not yet run as a whole) |
+| `make release-netlist-check` | both levels' synthesized netlists at two lanes against the digests of release 1.0 |
+| `make slot-phase-check` | the four-lane bench with a monitor: rows at minimum blanking in each slot phase |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 
 The hand-off views are written by `make views` into `build/views/`: the

@@ -110,3 +110,27 @@ placement repair, the buffer at the ``row_sync`` pin becomes a ``buf_8``
 (``flow/cadc_top/port_drivers.tcl``), so that the 1.1 mm net is driven
 strongly from the pin. The second layout is built with that and with the
 tile views at the form's own clock edges.
+
+The first layout's DRC deck was stopped after 105 minutes, once the second
+layout was in sign-off. By then its main, back-end and well parts and four
+of the six parts of the kit's extra rules had ended with no marker. The
+two longest extra parts had not ended.
+
+Top, second layout
+------------------
+
+The second layout (``make FORM=l4 cadc_top-eco`` at ``00c6b31``) took 66
+minutes from synthesis. The buffer at the ``row_sync`` pin is now a
+``buf_8``::
+
+   [INFO FLW-0951] input4172 at the row_sync pin is a sg13g2_buf_8.
+
+After the tree the worst setup at slow was +0.15 ns on placement
+parasitics, and the take registers no longer appeared among the worst
+endpoints. Global routing ended without overflow and detailed routing with
+no violation (1,928 s). On the routed layout the west strip's clock group
+arrived 0.43 ns after the others (4.456 against 4.039 ns at slow), so the
+layout entered the ECO at -1.082 ns setup and -0.397 ns hold. The ECO
+trimmed the groups to within 0.02 ns of their target, sized two feeder
+gates, added 44 hold buffers and routed 135 nets again, which left
++0.095 and +0.038 ns on its own estimate.

@@ -48,3 +48,20 @@ cadc_top,setup_slack_ns,0.075974
 cadc_top,synth_cells,13475
 cadc_top,timed_endpoints,20204
 cadc_top,wire_length_um,2.15258e+06
+cadc_top_l4,bench_lanes,4
+cadc_top_l4,bench_latency_cycles,9
+cadc_top_l4,bench_row_cycles,528
+cadc_top_l4,cell_area_um2,419108
+cadc_top_l4,core_area_um2,4.25307e+06
+cadc_top_l4,die_area_um2,4.44864e+06
+cadc_top_l4,excepted_endpoints,4048
+cadc_top_l4,exceptions,22
+cadc_top_l4,hold_slack_ns,0.04525
+cadc_top_l4,max_delays_ns,57.142
+cadc_top_l4,period_ns,7.142
+cadc_top_l4,power_mw,235.384
+cadc_top_l4,row_cycles_over_specification,0
+cadc_top_l4,setup_slack_ns,0.095319
+cadc_top_l4,synth_cells,13460
+cadc_top_l4,timed_endpoints,20214
+cadc_top_l4,wire_length_um,2.14978e+06

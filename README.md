@@ -224,7 +224,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 11.4 minutes on a clean clone of `4c9333a` here |
+| `make check` | the landing check above, 16.3 minutes on a clean clone of `29ff07c` here, with a top route and a DRC deck running beside it |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

@@ -95,7 +95,8 @@ a tool that reads them needs it as well.
 Placement
 ---------
 
-The die is 3,857.28 by 956.34 um, with the column bus along the south edge
+The die is 3,857.28 by 956.34 um in release 1.0 and 4,218.24 by
+1,054.62 um in the four-lane form, with the column bus along the south edge
 and the pixel stream along the north edge. ``col_data`` bits sit directly
 under the tile that takes them, and ``pix_data`` bits directly over the
 tile that makes them, so the converters and the serializer can abut with
@@ -122,12 +123,14 @@ meet one mean arrival of about 4.1 ns at the slow corner after the tree
 Rows and throughput
 -------------------
 
-The block is built with two lanes a tile, so the timing generator must
-never drive ``col_valid`` in two cycles in a row, and a row takes at least
-1,040 cycles (about 43 frames a second at 3,072 rows), which is the
-specification's 2,048/L + 16 cycles at two lanes. The planned 528 cycles
-needs the four-lane form, which the first synthesis did not choose. ``row_sync`` must lead the first sample of its row by at
-least 14 cycles, and the blanking between rows must be at least 16 cycles.
+Release 1.0 has two lanes a tile, so the timing generator must never
+drive ``col_valid`` in two cycles in a row, and a row takes at least 1,040
+cycles (about 43 frames a second at 3,072 rows), which is the
+specification's 2,048/L + 16 cycles at two lanes. The four-lane form takes
+a sample in every cycle, so ``col_valid`` may be high in every cycle of a
+row, and a row takes 528 cycles (about 86 frames a second). In both forms
+``row_sync`` must lead the first sample of its row by at least 14 cycles,
+and the blanking between rows must be at least 16 cycles.
 
 Configuration
 -------------
@@ -396,13 +399,35 @@ the scaled values, and the second closing run's files gave the same.
 sign-off runs. The closing run predates that, so the comparison was run
 afterwards on its files.
 
+Four-lane form
+--------------
+
+The four-lane form has the same ports, pin order and constraints as
+release 1.0 on a wider outline (plan, "Four-lane form"), so a chip can take
+either. ``make FORM=l4 views`` writes its views into ``build/views_l4/``
+with their own ``MANIFEST.txt``: the tile's GDS, LEF and Liberty at slow,
+typical and fast and SDC by mode, and the top's GDS, netlist, SPEF at each
+corner and SDC by mode. The checks of the table above apply to them in the
+same way, with these differences.
+
+* The top's second layout meets timing at sign-off (``top_l4_s2``, setup
+  +0.095 ns and hold +0.045 ns) and draws 235.4 mW on the workload, its
+  tiles included.
+* The tile passes its sign-off (``tile_l4_s1``) apart from the checks that
+  the testbench's ``access`` run holds open, and the views' own checks
+  (flat timing, model against flat timing, the top's clock check) were run
+  on the second layout as the run record says.
+* Neither level is signed off, because the testbench's ``access`` run fails
+  at four lanes on a stimulus check of its own, so coverage, mutants and
+  the gate-level runs stay open.
+
 Open for integration
 --------------------
 
-* The block is built with two lanes a tile, so it needs the longer row
-  time above. The four-lane form of the RTL has not been laid out.
-* The model check leaves the tiles' resets and the port paths of the
-  other mode uncompared (above).
+* Release 1.0 needs the longer row time above. The four-lane form is laid
+  out but not signed off (section "Four-lane form").
+* The model check leaves the reset pins in shift and removal at the reset
+  pins uncompared, because the views hold neither (above).
 * Neither GDS has metal fill, and the kit's density rules were run on
   neither level (sign-off notes "density was not checked"). Fill and its
   density check are left to the chip's assembly.

@@ -541,8 +541,31 @@ of the tile's own run.
      - 0.105% (1.26 mV)
      - 2%
 
+The four-lane form draws more, with the same grid on larger levels, and
+stays well inside the same shares (sign-off runs ``tile_l4_rec`` and
+``top_l4_s2``):
+
+.. list-table:: Power and static drop of the four-lane form
+   :header-rows: 1
+
+   * - Level
+     - Power, typical
+     - VDD drop
+     - VSS drop
+     - Share of the 3%
+   * - ``cadc_tile_l4``
+     - 35.3 mW
+     - 0.121% (1.45 mV)
+     - 0.105% (1.26 mV)
+     - 1%
+   * - ``cadc_top_l4``, tiles included
+     - 235.4 mW
+     - 0.14% (1.70 mV)
+     - 0.20% (2.45 mV)
+     - 2%
+
 The worst path from a pad to a tile's cell is then about 0.22% on either
-rail. The supplies are ideal at the top's TopMetal2 pins, so the package and
+rail in release 1.0 and 0.31% in the four-lane form. The supplies are ideal at the top's TopMetal2 pins, so the package and
 the chip's own grid come on top of these figures.
 
 Four-lane form

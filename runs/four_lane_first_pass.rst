@@ -134,3 +134,36 @@ layout entered the ECO at -1.082 ns setup and -0.397 ns hold. The ECO
 trimmed the groups to within 0.02 ns of their target, sized two feeder
 gates, added 44 hold buffers and routed 135 nets again, which left
 +0.095 and +0.038 ns on its own estimate.
+
+Sign-off of the second layout (``top_l4_s2``, and ``top_l4_rec`` with
+``--record`` on the same database) met setup and hold in both modes at every
+corner, +0.095 ns and +0.045 ns, and passed the electrical limits, clocks
+and port skew, placement, routing, antennas, LVS, the grid, static drop
+(VDD 0.14%, VSS 0.20%) and power (235.4 mW). What stays open is the
+bench's ``access`` run and the checks that need it.
+
+The own checks on the second layout:
+
+======================  ========================================================  =======
+Check                   Result                                                    Verdict
+======================  ========================================================  =======
+floorplan               75 items, outline 4.00 to 1                               pass
+scan flush              8 chains, 2,216 shift cycles                              pass
+channels                widest 29.76 um                                           pass
+TopMetal2 spacing       widest line 4.50 um                                       pass
+flat timing             setup +0.202 ns (func slow), hold +0.005 ns (shift fast)  pass
+model check             1,877 pins in 14,968 checks; 1,876 within 0.077 ns,       fail
+                        ``u_tile0/pix_valid`` hold +0.130 ns fast, +0.213 typ
+top clock check         insertion 4.277 ns, skew 0.535 ns, ring -0.209 ns in      fail
+                        shift; SRAM pins 0.097 to 0.413 ns before their tile's
+======================  ========================================================  =======
+
+Every bad case failed as it must. The model check's miss is a limit of the
+view. At four lanes ``pix_valid`` is the OR of the four lanes' registers
+across the tile, and the view gives the pin one clock-to-output arc, that of
+the longest path, so its hold is that of the far lane. At two lanes the
+spread of two lanes stays within the limit. The clock check's miss is the
+spread of the SRAM clock groups: the ECO meets each group's mean, but over
+the wider die the SRAM pins of one group differ by 0.24 ns, and the four
+middle banks come earliest. Both are listed in ``signoff/pending`` for the
+next layout.

@@ -103,7 +103,13 @@ Closed:
   check passing apart from those that the `access` run holds open; own
   checks: floorplan, scan flush, clock insertion 1.274 ns and skew
   0.228 ns, 39 hold buffers (0.17%);
-- the reset check at four lanes.
+- the reset check at four lanes;
+- the top's second layout (a `buf_8` at the `row_sync` pin, which the first
+  layout's 0.091 ns setup miss called for): sign-off setup +0.095 ns and
+  hold +0.045 ns in both modes at every corner, electrical limits, clocks
+  and port skew, LVS, grid, static drop and power; own checks: floorplan,
+  scan flush of 8 chains, channels, TopMetal2, flat timing (+0.202 and
+  +0.005 ns); the hand-off views in `build/views_l4/` with their manifest.
 
 Open:
 
@@ -114,15 +120,20 @@ Open:
   and mutants need every run to pass, so neither can run at four lanes,
   and the gate-level runs fail on the same run. All are listed in
   `signoff/pending`;
-- the top: its first layout missed setup by 0.091 ns on four take
-  registers behind the `row_sync` pin (record "Four-lane form: first
-  synthesis, trial and first layouts"), and the second layout, with a
-  strong buffer at that pin, is not yet signed off;
-- the top's own checks at four lanes (flat timing, model check, the top's
-  clock check), its hand-off views and `make signoff-l4` on a clean clone;
-- `signoff run --release` at both four-lane levels, and release 1.1.
+- the top's model check: `u_tile0/pix_valid` reads up to 0.213 ns more
+  hold slack in the tile view than flat, because the view has one arc for
+  the OR of four lane registers; every other pin is within 0.077 ns;
+- the top's clock check: the SRAM clock pins arrive up to 0.413 ns before
+  their tile's clock pin, against the plan's bound of 0.15 ns (insertion,
+  skew and the ring tree pass);
+- the top's DRC deck on the second layout (running at landing; on the
+  first layout the main deck ended clean before it was stopped);
+- `make signoff-l4` on a clean clone, `signoff run --release` at both
+  four-lane levels, and release 1.1.
 
 ## Targets and results
+
+### Release 1.0
 
 Every figure below comes from the closing run (`make signoff` on a clean
 clone of `c4b5130`): the sign-off runs of both levels, and the own checks
@@ -160,12 +171,45 @@ outside the project's folder, so its sign-off runs had no lock to compare
 and gave `lock` as not applicable. The release runs and the second closing
 run compared it and passed.
 
+### Four-lane form
+
+From this checkout's runs of the second layout (sign-off `tile_l4_rec` and
+`top_l4_s2`, own checks in `build/flat_l4` and `build/checks_l4`); no
+clean-clone run of `make signoff-l4` yet.
+
+| Target | Specification | Measured | Check |
+|---|---|---|---|
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.225 ns; top +0.095 ns | sign-off `slack` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.063 ns; top +0.045 ns | sign-off `slack` |
+| Row time | 2,048/L + 16 cycles: 528 at four lanes | 528 | bench workload |
+| Latency, signal sample to pixel | at most 13 cycles | 9 on the RTL; the netlist runs pass but for `access` | bench and gate-level runs |
+| Outline | about four to one, limit to join at the form's freeze | tile 990.72 x 498.96 um; top 4,218.24 x 1,054.62 um, 4.00 to 1 | floorplan check |
+| Clock insertion in the tile, skew in the tile | 1.6 ns, 0.5 ns | 1.274 ns, 0.228 ns | `make FORM=l4 clock-check-tile` |
+| Insertion from the clock port, skew over all core registers | 5.1 ns, 0.7 ns | 4.277 ns, 0.535 ns | `make FORM=l4 clock-check-top` |
+| SRAM clock pins against their tile's pin | within 0.15 ns | 0.097 to 0.413 ns early, missed | `make FORM=l4 clock-check-top` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.202 ns, hold +0.005 ns | `make FORM=l4 flat-timing` |
+| Tile model against flat timing | 100 ps | 1,876 of 1,877 pins within 0.077 ns; `u_tile0/pix_valid` hold 0.213 ns, missed | `make FORM=l4 model-check` |
+| Hold buffers | under 8% of tile cell area | 39 buffers, 0.17% | `make FORM=l4 hold-buffer-check` |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.121%; top 0.20% | sign-off `ir` |
+| Power, workload at 140 MHz | none | tile 35.3 mW; top 235.4 mW with its tiles (typical) | sign-off `power` |
+| Channels between tiles | at most 30 um | 29.76 um | `make FORM=l4 channel-check` |
+| Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make FORM=l4 scan-check-tile`, `scan-check-top` |
+| DRC and LVS | clean | tile clean; top LVS clean, DRC not finished | sign-off `drc`, `lvs` |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not run: the locked bench's `access` run fails at four lanes | sign-off `coverage`, `mutants` |
+
 ## Release 1.0
 
 Release 1.0 is commit `c4b5130`: the RTL frozen at `ca25cf6`, the tile's
 layout of `d4ed515` and the top's fifth layout. The commits after it change
-documents and the own checks (the model check's port paths and typical view,
-the SPEF comparison), not the design, its constraints or its flow.
+documents and the own checks (the model check's port paths, resets and
+typical view, the SPEF comparison, the floorplan check's outline aspect,
+the hold buffer check's bad case) and add the four-lane form beside the
+release. For the release they change neither the design, its constraints
+nor its flow: at the commit that this README describes, every stage stamp
+of both release levels (a hash of the stage's resolved settings and input
+files) still matches the databases built at `c4b5130`, and the synthesized
+netlists are byte for byte those of release 1.0
+(`make release-netlist-check`).
 
 - Closing run: `make signoff` on a clean clone of `c4b5130`, SIGNOFF PASS at
   both levels, every own check passing, 13,504 s on this machine.

@@ -173,9 +173,12 @@ run compared it and passed.
 
 ### Four-lane form
 
-From this checkout's runs of the second layout (sign-off `tile_l4_rec` and
-`top_l4_s2`, own checks in `build/flat_l4` and `build/checks_l4`); no
-clean-clone run of `make signoff-l4` yet.
+From this checkout's runs: the tile's first layout (built at `92127e0`,
+sign-off `tile_l4_s1`, figures recorded by `tile_l4_rec`) and the top's
+second layout (built at `00c6b31`, sign-off `top_l4_s2`, figures recorded
+by `top_l4_rec`), with the own checks in `build/flat_l4` and
+`build/checks_l4`. There has been no clean-clone run of `make signoff-l4`
+yet.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -268,7 +271,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 16.3 minutes on a clean clone of `29ff07c` here, with a top route and a DRC deck running beside it |
+| `make check` | the landing check above, 17.4 minutes on a clean clone of `2cdd7fe` here, with a DRC deck running beside it |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

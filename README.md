@@ -126,8 +126,10 @@ Open:
 - the top's clock check: the SRAM clock pins arrive up to 0.413 ns before
   their tile's clock pin, against the plan's bound of 0.15 ns (insertion,
   skew and the ring tree pass);
-- the top's DRC deck on the second layout (running at landing; on the
-  first layout the main deck ended clean before it was stopped);
+- the top's DRC deck on the second layout: seven of its nine parts ended
+  with no marker, and the two longest parts of the kit's extra rules were
+  still running at landing after 2 h 25 min (on the first layout the main
+  deck ended clean before it was stopped);
 - `make signoff-l4` on a clean clone, `signoff run --release` at both
   four-lane levels, and release 1.1.
 
@@ -235,7 +237,10 @@ netlists are byte for byte those of release 1.0
   identical at typical, within rounding (9.2e-6) at slow and fast.
   `make signoff` has not been run as a whole since the own checks changed;
   the changed and new targets were each run alone on the release's
-  databases and views.
+  databases and views, and flat timing and the top's clock check, whose
+  session script changed with the model check, gave the closing run's
+  figures again (`flat_rel_s21`: +0.106 and +0.039 ns, insertion 4.474 ns,
+  skew 0.595 ns).
 
 Open items:
 

@@ -69,6 +69,7 @@ needed="top_v tile_v"
 for corner in $corners; do
   needed="$needed cells_$corner sram_$corner"
   [ "$check" = model-check ] && needed="$needed model_$corner"
+  [ "$check" = model-check ] && [ -n "${file[model_early_$corner]:-}" ] && needed="$needed model_early_$corner"
 done
 for mode in $modes; do
   needed="$needed sdc_$mode"
@@ -126,6 +127,7 @@ run_scene() {
     script=$here/model_check.tcl
     scripts=("$here/flat_common.tcl" "$script")
     names="top_v top_spef cells_$corner sram_$corner sdc_$mode model_$corner"
+    [ -n "${file[model_early_$corner]:-}" ] && names="$names model_early_$corner"
     scene_fault=
   fi
   local files=() inputs=

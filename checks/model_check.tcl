@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] flat_common.tcl]
 
 read_libraries [list cells_$::corner sram_$::corner model_$::corner]
+# The early view, where the tile has one, serves min analysis.
+if { [info exists ::input(model_early_$::corner)] } {
+  read_liberty -min $::input(model_early_$::corner)
+}
 read_verilog $::input(top_v)
 link_design cadc_top
 puts "tiles: [llength [tile_instances]]"

@@ -197,6 +197,7 @@ flat_inputs = top_v=$(FLAT_TOP_V) tile_v=$(FLAT_TILE_V) \
 	sram_typ=$(FLAT_SRAM)_typ_1p20V_25C.lib \
 	model_slow=$(FLAT_TILE_VIEWS)/cadc_tile_slow.lib model_fast=$(FLAT_TILE_VIEWS)/cadc_tile_fast.lib \
 	model_typ=$(FLAT_TILE_VIEWS)/cadc_tile_typ.lib \
+	$(if $(filter l4,$(FORM)),$(foreach corner,slow fast typ,model_early_$(corner)=$(FLAT_TILE_VIEWS)/cadc_tile_$(corner)_early.lib)) \
 	sdc_func=constraints/cadc_top.func.sdc sdc_shift=constraints/cadc_top.shift.sdc
 
 .PHONY: flat-checks

@@ -127,12 +127,16 @@ TILE_CLOCK_EDGE_slow = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_slow)
 TILE_CLOCK_EDGE_typ = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_typ)
 TILE_CLOCK_EDGE_fast = $(TILE_CLOCK_EDGE_$(cadc_tile_VARIANT)_fast)
 
+# The four-lane form has an early view of each corner as well.
+TILE_EARLY_VIEWS = $(if $(filter l4,$(cadc_tile_VARIANT)),1,0)
+
 # $(call abstract,CORNER,LEF)
 abstract = CADC_HOME=$(CADC_HOME) CADC_ABSTRACT_DB=$(cadc_tile_RESULTS)/$(TILE_ABSTRACT_FROM).odb \
 	CADC_ABSTRACT_CORNER=$(1) CADC_ABSTRACT_LIBS="$(TILE_LIB_$(1))" \
 	CADC_ABSTRACT_CLOCK_EDGE="$(TILE_CLOCK_EDGE_$(1))" \
 	CADC_ABSTRACT_SDC=$(CADC_HOME)/constraints/cadc_tile.flow.sdc \
 	CADC_ABSTRACT_DIR=$(cadc_tile_RESULTS) CADC_ABSTRACT_LEF=$(2) CADC_ABSTRACT_TREE=$(TILE_ABSTRACT_TREE) \
+	CADC_ABSTRACT_EARLY=$(TILE_EARLY_VIEWS) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CADC_HOME)/flow/common/abstract.tcl \
 	> $(cadc_tile_LOGS)/abstract_$(1).log 2>&1 || (tail -20 $(cadc_tile_LOGS)/abstract_$(1).log; false)
 

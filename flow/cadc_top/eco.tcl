@@ -40,6 +40,21 @@ proc masters { } {
   return $found
 }
 
+# The detailed placer leaves a new cell in the orientation it was made with,
+# and a delay cell made at its chain's root stood flipped against its row,
+# with its VDD pin on the VSS rail (PSM-0069).
+proc orient_to_row { inst } {
+  lassign [$inst getLocation] x y
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if { $row_y == $y } {
+      $inst setOrient [$row getOrient]
+      return
+    }
+  }
+  utl::error FLW 929 "[$inst getName] stands in no row."
+}
+
 # Cells that are new or of another master since SINCE are the only ones the
 # detailed placer may move. Returns them. The bank registers beside the SRAM
 # pins are FIRM, and one that repair sized up must move too, or it overlaps its
@@ -63,6 +78,9 @@ proc place_touched { since } {
     }
   }
   detailed_placement
+  foreach inst $touched {
+    orient_to_row $inst
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -101,6 +119,13 @@ foreach pin {clk ring_clk} {
   clock_balance::level [clock_groups::tile_pin_drivers $pin] {} trim
 }
 clock_balance::trim [clock_groups::find]
+
+# SRAM clock pins against their tiles' pins, in the four-lane top
+set sram_clock [expr { [info exists ::env(CADC_SRAM_CLOCK)] && $::env(CADC_SRAM_CLOCK) }]
+if { $sram_clock } {
+  source $::env(CADC_HOME)/flow/cadc_top/sram_clock.tcl
+  sram_clock::trim
+}
 
 # Clock pins at the far end of a tree wire
 # The sign-off limit is 150 ps at typical, and the slow edge is the slower.
@@ -232,4 +257,7 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 }
 report_state "After the ECO"
 report_clocks
+if { $sram_clock } {
+  sram_clock::report
+}
 utl::info FLW 993 "ECO finished."

@@ -120,6 +120,99 @@ puts $channel [join $patched \n]
 close $channel
 utl::info FLW 925 "$replaced setup and hold values of $view derated."
 
+# Early view
+# write_timing_model gives an output one arc per clock, from its latest path.
+# Where registers far apart reach one pin (at four lanes the tile's pix_valid is
+# the OR of four lanes' registers), the top would then time hold from the far
+# one. So a second view of the corner, for min analysis (read_liberty -min),
+# takes each such arc from the earliest path. The release's tile is written
+# without it.
+proc output_spreads { } {
+  set spreads {}
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      set pin [get_name [lindex [get_property $clock sources] 0]]
+      foreach rf {rise fall} {
+        set arrivals {}
+        foreach side {max min} {
+          set end [find_timing_paths -from $clock -${rf}_to $port -path_delay $side -unconstrained]
+          if { $end ne "" } {
+            dict set arrivals $side [sta::time_sta_ui [$end data_arrival_time]]
+          }
+        }
+        if { [dict size $arrivals] == 1 } {
+          utl::error FLW 926 "Only one side of the paths from $pin to [get_name $port] ($rf) was found."
+        }
+        if { [dict size $arrivals] == 2 } {
+          dict set spreads [list [get_name $port] $pin $rf] \
+            [expr { [dict get $arrivals max] - [dict get $arrivals min] }]
+        }
+      }
+    }
+  }
+  return $spreads
+}
+
+proc shifted_arc { lines spread_rise spread_fall } {
+  set copy {}
+  set table ""
+  foreach line $lines {
+    if { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table] } {
+    } elseif { $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([-0-9.e,]+)("\);)$} $line -> head values tail] } {
+      set spread [expr { $table eq "cell_rise" ? $spread_rise : $spread_fall }]
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr { $value - $spread }] }] ,]$tail
+    }
+    lappend copy $line
+  }
+  return $copy
+}
+
+if { [info exists ::env(CADC_ABSTRACT_EARLY)] && $::env(CADC_ABSTRACT_EARLY) } {
+  set spreads [output_spreads]
+  set channel [open $view r]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  set early_view [file rootname $view]_early.lib
+  set patched {}
+  set group {}
+  set shifted 0
+  foreach line $lines {
+    if { [regexp {^library \((\S+)\) \{$} $line -> name] } {
+      set line "library (${name}_early) \{"
+    }
+    regexp {^\s*pin\("(.+)"\) \{} $line -> pin
+    if { [llength $group] == 0 && [regexp {^(\s*)timing\(\) \{$} $line -> indent] } {
+      set group [list $line]
+      continue
+    }
+    if { [llength $group] == 0 } {
+      lappend patched $line
+      continue
+    }
+    lappend group $line
+    if { $line ne "$indent\}" } {
+      continue
+    }
+    set text [join $group \n]
+    if { [regexp {related_pin : "(\S+)";} $text -> clock_pin] && [regexp {timing_type : rising_edge;} $text] } {
+      set rise [expr { [dict exists $spreads [list $pin $clock_pin rise]] ? [dict get $spreads [list $pin $clock_pin rise]] : 0.0 }]
+      set fall [expr { [dict exists $spreads [list $pin $clock_pin fall]] ? [dict get $spreads [list $pin $clock_pin fall]] : 0.0 }]
+      if { max($rise, $fall) > 0.001 } {
+        set group [shifted_arc $group $rise $fall]
+        incr shifted
+        utl::info FLW 927 [format "%s from %s: earliest path %.3f ns (rise) and %.3f ns (fall) ahead of the latest." \
+          $pin $clock_pin $rise $fall]
+      }
+    }
+    lappend patched {*}$group
+    set group {}
+  }
+  set channel [open $early_view w]
+  puts $channel [join $patched \n]
+  close $channel
+  utl::info FLW 928 "$early_view written, $shifted clock-to-output arcs from the earliest path."
+}
+
 if { $::env(CADC_ABSTRACT_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(CADC_ABSTRACT_DIR)/$design.lef
 }

@@ -28,6 +28,7 @@ VIEWS_COPIES = \
 	cadc_tile/cadc_tile.gds=$(VIEWS_TILE_RESULTS)/6_final.gds \
 	cadc_tile/cadc_tile.lef=$(VIEWS_TILE_RESULTS)/cadc_tile.lef \
 	$(foreach corner,$(VIEWS_CORNERS),cadc_tile/cadc_tile_$(corner).lib=$(VIEWS_TILE_RESULTS)/cadc_tile_$(corner).lib) \
+	$(if $(filter l4,$(FORM)),$(foreach corner,$(VIEWS_CORNERS),cadc_tile/cadc_tile_$(corner)_early.lib=$(VIEWS_TILE_RESULTS)/cadc_tile_$(corner)_early.lib)) \
 	cadc_tile/cadc_tile.func.sdc=constraints/cadc_tile.func.sdc \
 	cadc_tile/cadc_tile.shift.sdc=constraints/cadc_tile.shift.sdc \
 	cadc_top/cadc_top.gds=$(VIEWS_TOP_RESULTS)/6_final.gds \

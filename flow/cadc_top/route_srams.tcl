@@ -1,0 +1,23 @@
+# After global routing, four-lane top: SRAM clock pins level with each other on
+# the global routes, then the release's steps
+
+source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
+source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
+source $::env(CADC_HOME)/flow/cadc_top/sram_clock.tcl
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+clock_balance::run [sram_clock::groups] {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+source $::env(CADC_HOME)/flow/common/supplies.tcl
+detailed_placement
+global_route -end_incremental
+
+source $::env(CADC_HOME)/flow/cadc_top/route_repair.tcl

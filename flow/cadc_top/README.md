@@ -163,6 +163,32 @@ The ECO's layout is the top's final one: `make signoff` runs the stage, and
 sign-off and the own checks judge its database. `make cadc_top-eco-run` runs
 the ECO alone on whatever routed layout the variant holds.
 
+## Four-lane form
+
+`make FORM=l4` runs the same flow in variants `l4` and `l4_eco` on the
+four-lane tile's views, with three more scripts.
+
+Before placement repair `port_drivers.tcl` makes the buffer at the `row_sync`
+pin a `sg13g2_buf_8` and then runs `tile_inputs.tcl`. On the first layout
+the pin's 1.1 mm net to the take logic mid-die had a `sg13g2_buf_2` and
+0.79 ns of slew, and four take registers missed setup by 0.091 ns.
+
+The SRAM groups reach their pins over long leaf wires. On the second layout
+the tree builder drove each row's eight SRAMs from three leaf buffers, each
+wire about 1.2 mm long, so the pins spread by 0.24 ns and the four middle
+banks came up to 0.41 ns ahead of their tile's `clk` pin. After the tree,
+`clock_srams.tcl` puts a `sg13g2_buf_8` below each SRAM's pin
+(`g_bankN_clock_driver`) and levels the sixteen with delay cells ahead of
+them, and then runs `clock.tcl`. After global routing `route_srams.tcl`
+levels them again on the global routes before `route_repair.tcl`. The ECO
+then sets each SRAM pin against the `clk` pin of its own tile
+(`sram_clock.tcl`), by resizing, adding or taking out delay cells below the
+top cell of its chain, so that no leaf wire is routed again. A first try put
+the buffers in during the ECO alone. Their leaf wires were then routed
+again, one came back at 0.34 pF instead of 0.15 pF, and the pins ended
+0.04 to 0.54 ns late (record "Four-lane top: SRAM clock pins and the early
+tile views").
+
 ## Results of the first placement on the two-lane tile
 
 These figures come from the first run of the top on the two-lane tile, which

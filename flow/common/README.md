@@ -137,6 +137,17 @@ the setup and hold values are found again with them and written back. The
 clock pin's `max_clock_tree_path` is the tile's insertion, which the top's tree
 takes into account.
 
+`write_timing_model` gives an output one arc for each clock, from its latest
+path, and the top reads that arc for hold as well. In the four-lane tile
+`pix_valid` is the OR of the four lanes' registers, which stand across the
+tile, so the earliest path to the pin is 0.13 ns (fast) to 0.35 ns (slow)
+shorter than the latest, and the top read its hold that much too optimistic.
+The four-lane form (`l4`) therefore also writes `cadc_tile_CORNER_early.lib`
+beside each view. It is the same view with every clock-to-output arc whose
+paths spread by more than 1 ps taken from the earliest path, and a top reads
+it for min analysis (`read_liberty -min`). Only `pix_valid` spreads. The
+release's tile is written without it.
+
 `make cadc_tile-abstract TILE_ABSTRACT_FROM=3_place` writes the same files from
 the placed tile with ideal clocks, so that the top can be placed before the
 tile is routed. Their clock insertion is that of the unbuffered clock net

@@ -42,13 +42,17 @@ proc masters { } {
 
 # The detailed placer leaves a new cell in the orientation it was made with,
 # and a delay cell made at its chain's root stood flipped against its row,
-# with its VDD pin on the VSS rail (PSM-0069).
+# with its VDD pin on the VSS rail (PSM-0069). setOrient turns the cell about
+# its origin, so the cell is put back on its row after it.
 proc orient_to_row { inst } {
   lassign [$inst getLocation] x y
   foreach row [[ord::get_db_block] getRows] {
     lassign [$row getOrigin] row_x row_y
     if { $row_y == $y } {
-      $inst setOrient [$row getOrient]
+      if { [$inst getOrient] ne [$row getOrient] } {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+      }
       return
     }
   }

@@ -32,10 +32,16 @@ proc report_clocks { } {
   }
 }
 
+# Master and location of every cell, by name. A delay cell that a trim took
+# out and put back keeps its name and master, so its place tells it apart.
+proc cell_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 proc masters { } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set found [$inst getName] [[$inst getMaster] getName]
+    dict set found [$inst getName] [cell_state $inst]
   }
   return $found
 }
@@ -59,7 +65,7 @@ proc orient_to_row { inst } {
   utl::error FLW 929 "[$inst getName] stands in no row."
 }
 
-# Cells that are new or of another master since SINCE are the only ones the
+# Cells that are new, moved or of another master since SINCE are the only ones the
 # detailed placer may move. Returns them. The bank registers beside the SRAM
 # pins are FIRM, and one that repair sized up must move too, or it overlaps its
 # neighbours. It keeps its status after the move.
@@ -70,7 +76,7 @@ proc place_touched { since } {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set status [$inst getPlacementStatus]
-    if { ![dict exists $since $name] || [dict get $since $name] ne [[$inst getMaster] getName] } {
+    if { ![dict exists $since $name] || [dict get $since $name] ne [cell_state $inst] } {
       lappend touched $inst
       if { $status eq "FIRM" || $status eq "LOCKED" } {
         lappend held $inst $status

@@ -410,9 +410,22 @@ typical and fast and SDC by mode, and the top's GDS, netlist, SPEF at each
 corner and SDC by mode. The checks of the table above apply to them in the
 same way, with these differences.
 
+* The tile has an early Liberty view beside each corner's view
+  (``cadc_tile/cadc_tile_{slow,typ,fast}_early.lib``), to be read for min
+  analysis (``read_liberty -min`` in OpenSTA, or the min library of the
+  corner in other tools). At four lanes ``pix_valid`` is the OR of the four
+  lanes' registers, and a Liberty arc holds one delay, that of the latest
+  path. The early view takes that arc from the earliest path, 0.13 ns
+  (fast) to 0.35 ns (slow) shorter. Timed with the late views alone, the
+  hold at the register that takes ``pix_valid`` reads that much too
+  optimistic. Every other arc is the same in both views.
+
 * The top's second layout meets timing at sign-off (``top_l4_s2``, setup
   +0.095 ns and hold +0.045 ns) and draws 235.4 mW on the workload, its
-  tiles included.
+  tiles included. The third layout, with a buffer of its own at each SRAM
+  clock pin, meets timing too (``top_l4_s4``, setup +0.138 ns and hold
+  +0.023 ns), but its power, drop, DRC and LVS have not been run, and its
+  views have not been written yet.
 * The tile passes its sign-off (``tile_l4_s1``) apart from the checks that
   the testbench's ``access`` run holds open, and the views' own checks
   (flat timing, model against flat timing, the top's clock check) were run

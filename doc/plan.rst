@@ -610,6 +610,15 @@ top die                    3,857.28 x 956.34    4,218.24 x 1,054.62
 aspect                     4.03 to 1            4.00 to 1
 =========================  ===================  ===================
 
+Over the wider die each row's SRAM pins hang on leaf wires of about
+1.2 mm, which spread them by 0.24 ns. So in this form each SRAM clock pin
+has a buffer of its own below it, with delay cells that bring it level with
+the ``clk`` pin of the tile whose lanes it serves, within the 0.15 ns that
+the top's clock check allows. The tile's ``pix_valid`` is the OR of four
+lanes' registers here, so the tile gets an early Liberty view of each
+corner for min analysis beside its views (integration notes, "Four-lane
+form").
+
 The top's floorplan script reads the tile's size from its LEF, so the
 strips, the SRAM rows over each tile and the channels between tiles follow
 without a setting of their own. The power grid, the static drop (1% in a

@@ -352,6 +352,42 @@ The record beside a row gives the cause and the fix.
      - 0
      - see record
      - 4,218.24 x 1,054.62 um
+   * - Four-lane top, second layout (``top_l4_s2``)
+     - top
+     - sign-off, open on the bench's access run
+     - +0.095
+     - 0
+     - +0.045
+     - 0
+     - not finished
+     - 4,218.24 x 1,054.62 um
+   * - Four-lane top, SRAM pin buffers in the ECO alone (not kept)
+     - top
+     - ECO, own extraction
+     -
+     -
+     - -0.245
+     -
+     - not run
+     - SRAM pins 0.04 to 0.54 ns late
+   * - Four-lane top, third layout, ECO hold margin 0.03 ns
+     - top
+     - sign-off timing only
+     - met
+     - 0
+     - -0.008
+     - 0
+     - not run
+     - 4,218.24 x 1,054.62 um
+   * - Four-lane top, third layout (``top_l4_s4``, timing and layout checks)
+     - top
+     - sign-off, partial
+     - +0.138
+     - 0
+     - +0.023
+     - 0
+     - not run
+     - 419,464 um2 of cells
 
 Records
 -------
@@ -374,6 +410,7 @@ Records
 * Fifth layout of the top
 * Closing runs of release 1.0
 * Four-lane form: first synthesis, trial and first layouts
+* Four-lane top: SRAM clock pins and the early tile views
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in

@@ -129,10 +129,14 @@ cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
 cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc \
   $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/sram_clock.tcl)
+# The four-lane top's SRAMs are clocked later than the release's, level with
+# their tiles, and with the ECO's 0.03 ns its third layout missed hold at
+# three SRAM data pins by 0.008 ns at sign-off, so its ECO repairs to 0.05 ns.
+cadc_top_ECO_MARGIN = $(if $(filter l4,$(cadc_top_VARIANT)),CADC_ECO_MARGIN=0.05)
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
 	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)
-orfs_eco = CADC_SRAM_CLOCK=$(if $(filter l4,$(cadc_top_VARIANT)),1,0) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_eco = CADC_SRAM_CLOCK=$(if $(filter l4,$(cadc_top_VARIANT)),1,0) $(cadc_top_ECO_MARGIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) \
 	FLOW_VARIANT=$(cadc_top_ECO_VARIANT) NUM_CORES=$(cadc_top_CORES) CADC_HOME=$(CADC_HOME)
 

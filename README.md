@@ -19,10 +19,12 @@ speed grade with its own outline and sign-off names (`cadc_tile_l4`,
 ## Status
 
 Release 1.0 (two lanes) is signed off. The four-lane form is not: its
-layouts are built and its tile passes every sign-off check that the
-locked testbench lets run, but its top is still being closed, and the
-testbench's `access` run fails at four lanes on a stimulus check of its own
-(below, "Four-lane form").
+layouts are built, its tile passes every sign-off check that the locked
+testbench lets run, and its top's third layout meets timing at sign-off,
+but the top's clock check still misses on one SRAM pin, several of the
+top's checks were not run on its last layout, and the testbench's `access`
+run fails at four lanes on a stimulus check of its own (below, "Four-lane
+form").
 
 ### Release 1.0
 
@@ -84,7 +86,9 @@ Open, and listed under "Release 1.0": the kit's density rules.
 freeze is declared in the plan with its outline: a tile die of 990.72 by
 498.96 um and a top die of 4,218.24 by 1,054.62 um, 4.00 to 1. The
 release's synthesized netlists stay byte for byte those of release 1.0
-(`make release-netlist-check`, in the landing check).
+(`make release-netlist-check`, in the landing check), and the flow changes
+for the four-lane top left the release's ECO database byte for byte as it
+was (rerun after each change).
 
 Closed:
 
@@ -102,14 +106,18 @@ Closed:
   +0.225 ns, hold +0.063 ns, 35.3 mW, DRC and LVS clean, every sign-off
   check passing apart from those that the `access` run holds open; own
   checks: floorplan, scan flush, clock insertion 1.274 ns and skew
-  0.228 ns, 39 hold buffers (0.17%);
+  0.228 ns, 39 hold buffers (0.17%); early Liberty views for min analysis
+  beside its views, for `pix_valid`, the OR of four lane registers;
 - the reset check at four lanes;
-- the top's second layout (a `buf_8` at the `row_sync` pin, which the first
-  layout's 0.091 ns setup miss called for): sign-off setup +0.095 ns and
-  hold +0.045 ns in both modes at every corner, electrical limits, clocks
-  and port skew, LVS, grid, static drop and power; own checks: floorplan,
-  scan flush of 8 chains, channels, TopMetal2, flat timing (+0.202 and
-  +0.005 ns); the hand-off views in `build/views_l4/` with their manifest.
+- the top's third layout (each SRAM clock pin behind a buffer of its own,
+  set against its tile's clock pin; record "Four-lane top: SRAM clock pins
+  and the early tile views"), built at `567b141` with the ECO's hold margin
+  of this commit: sign-off timing, clocks, electrical limits, placement,
+  routing and antennas pass (`top_l4_s4`, setup +0.138 ns, hold
+  +0.023 ns); own checks: floorplan, scan flush of 8 chains, channels,
+  TopMetal2 (`build/checks_l4`);
+- the tile model against flat timing, on the second layout with the early
+  views: 1,877 pins within 0.077 ns (`pix_valid` within 0.011 ns).
 
 Open:
 
@@ -120,16 +128,18 @@ Open:
   and mutants need every run to pass, so neither can run at four lanes,
   and the gate-level runs fail on the same run. All are listed in
   `signoff/pending`;
-- the top's model check: `u_tile0/pix_valid` reads up to 0.213 ns more
-  hold slack in the tile view than flat, because the view has one arc for
-  the OR of four lane registers; every other pin is within 0.077 ns;
-- the top's clock check: the SRAM clock pins arrive up to 0.413 ns before
-  their tile's clock pin, against the plan's bound of 0.15 ns (insertion,
-  skew and the ring tree pass);
-- the top's DRC deck on the second layout: seven of its nine parts ended
-  with no marker, and the two longest parts of the kit's extra rules were
-  still running at landing after 2 h 25 min (on the first layout the main
-  deck ended clean before it was stopped);
+- the top's clock check on the third layout: the SRAM clock pins arrive
+  -0.055 to +0.182 ns from their tile's clock pin, and only bank 1 is over
+  the plan's 0.15 ns (0.182 ns); on the second layout they were up to
+  0.413 ns early. Insertion 4.472 ns and skew 0.481 ns pass;
+- flat timing and the model check on the third layout were still running at
+  landing (`build/flat_l4_s4`); on that layout's ECO before the hold margin
+  changed, flat timing missed hold by 0.018 ns at fast, the miss that the
+  margin was changed for;
+- on the third layout, sign-off's DRC, LVS, grid, power, static drop and
+  the bench on its netlist were not run before landing; on the second
+  layout all but DRC passed, and seven of DRC's nine parts ended with no
+  marker;
 - `make signoff-l4` on a clean clone, `signoff run --release` at both
   four-lane levels, and release 1.1.
 
@@ -176,30 +186,32 @@ run compared it and passed.
 ### Four-lane form
 
 From this checkout's runs: the tile's first layout (built at `92127e0`,
-sign-off `tile_l4_s1`, figures recorded by `tile_l4_rec`) and the top's
+sign-off `tile_l4_s1`, figures recorded by `tile_l4_rec`), the top's
 second layout (built at `00c6b31`, sign-off `top_l4_s2`, figures recorded
-by `top_l4_rec`), with the own checks in `build/flat_l4` and
-`build/checks_l4`. There has been no clean-clone run of `make signoff-l4`
-yet.
+by `top_l4_rec`, own checks in `build/flat_l4`) and, where the row says
+so, the top's third layout (built at `567b141` with this commit's ECO
+margin, sign-off `top_l4_s4` of timing, clocks, electrical limits,
+placement, routing and antennas, clock check in `build/flat_l4_s4`).
+There has been no clean-clone run of `make signoff-l4` yet.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.225 ns; top +0.095 ns | sign-off `slack` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.063 ns; top +0.045 ns | sign-off `slack` |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.225 ns; top +0.095 ns, third layout +0.138 ns | sign-off `slack` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.063 ns; top +0.045 ns, third layout +0.023 ns | sign-off `slack` |
 | Row time | 2,048/L + 16 cycles: 528 at four lanes | 528 | bench workload |
 | Latency, signal sample to pixel | at most 13 cycles | 9 on the RTL; the netlist runs pass but for `access` | bench and gate-level runs |
 | Outline | about four to one, limit to join at the form's freeze | tile 990.72 x 498.96 um; top 4,218.24 x 1,054.62 um, 4.00 to 1 | floorplan check |
 | Clock insertion in the tile, skew in the tile | 1.6 ns, 0.5 ns | 1.274 ns, 0.228 ns | `make FORM=l4 clock-check-tile` |
-| Insertion from the clock port, skew over all core registers | 5.1 ns, 0.7 ns | 4.277 ns, 0.535 ns | `make FORM=l4 clock-check-top` |
-| SRAM clock pins against their tile's pin | within 0.15 ns | 0.097 to 0.413 ns early, missed | `make FORM=l4 clock-check-top` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.202 ns, hold +0.005 ns | `make FORM=l4 flat-timing` |
-| Tile model against flat timing | 100 ps | 1,876 of 1,877 pins within 0.077 ns; `u_tile0/pix_valid` hold 0.213 ns, missed | `make FORM=l4 model-check` |
+| Insertion from the clock port, skew over all core registers | 5.1 ns, 0.7 ns | third layout 4.472 ns, 0.481 ns | `make FORM=l4 clock-check-top` |
+| SRAM clock pins against their tile's pin | within 0.15 ns | third layout -0.055 to +0.182 ns, missed on bank 1 (second layout 0.097 to 0.413 ns early) | `make FORM=l4 clock-check-top` |
+| Flat timing across the hierarchy | slack at least 0 | second layout: setup +0.202 ns, hold +0.005 ns; third layout not finished at landing | `make FORM=l4 flat-timing` |
+| Tile model against flat timing | 100 ps | second layout with the early views: 1,877 pins within 0.077 ns; third layout not finished at landing | `make FORM=l4 model-check` |
 | Hold buffers | under 8% of tile cell area | 39 buffers, 0.17% | `make FORM=l4 hold-buffer-check` |
 | Static drop, worst rail | 1% tile, 2% top | tile 0.121%; top 0.20% | sign-off `ir` |
 | Power, workload at 140 MHz | none | tile 35.3 mW; top 235.4 mW with its tiles (typical) | sign-off `power` |
 | Channels between tiles | at most 30 um | 29.76 um | `make FORM=l4 channel-check` |
 | Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make FORM=l4 scan-check-tile`, `scan-check-top` |
-| DRC and LVS | clean | tile clean; top LVS clean, DRC not finished | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | tile clean; top second layout LVS clean, DRC not finished; third layout not run | sign-off `drc`, `lvs` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not run: the locked bench's `access` run fails at four lanes | sign-off `coverage`, `mutants` |
 
 ## Release 1.0
@@ -276,7 +288,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 17.4 minutes on a clean clone of `2cdd7fe` here, with a DRC deck running beside it |
+| `make check` | the landing check above, 17.1 minutes on a clean clone of `fe6426b` here, with an ECO running beside it |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

@@ -187,7 +187,9 @@ top cell of its chain, so that no leaf wire is routed again. A first try put
 the buffers in during the ECO alone. Their leaf wires were then routed
 again, one came back at 0.34 pF instead of 0.15 pF, and the pins ended
 0.04 to 0.54 ns late (record "Four-lane top: SRAM clock pins and the early
-tile views").
+tile views"). With the SRAMs now level with their tiles rather than ahead of
+them, the hold time of the SRAM inputs leaves less room, and the form's ECO
+repairs hold to 0.05 ns instead of 0.03 ns (`cadc_top_ECO_MARGIN`).
 
 ## Results of the first placement on the two-lane tile
 

@@ -111,8 +111,7 @@ Closed:
 - the reset check at four lanes;
 - the top's third layout (each SRAM clock pin behind a buffer of its own,
   set against its tile's clock pin; record "Four-lane top: SRAM clock pins
-  and the early tile views"), built at `567b141` with the ECO's hold margin
-  of this commit: sign-off timing, clocks, electrical limits, placement,
+  and the early tile views"), built at `bd9ab1c`: sign-off timing, clocks, electrical limits, placement,
   routing and antennas pass (`top_l4_s4`, setup +0.138 ns, hold
   +0.023 ns); own checks: floorplan, scan flush of 8 chains, channels,
   TopMetal2 (`build/checks_l4`);
@@ -189,8 +188,7 @@ From this checkout's runs: the tile's first layout (built at `92127e0`,
 sign-off `tile_l4_s1`, figures recorded by `tile_l4_rec`), the top's
 second layout (built at `00c6b31`, sign-off `top_l4_s2`, figures recorded
 by `top_l4_rec`, own checks in `build/flat_l4`) and, where the row says
-so, the top's third layout (built at `567b141` with this commit's ECO
-margin, sign-off `top_l4_s4` of timing, clocks, electrical limits,
+so, the top's third layout (built at `bd9ab1c`, sign-off `top_l4_s4` of timing, clocks, electrical limits,
 placement, routing and antennas, clock check in `build/flat_l4_s4`).
 There has been no clean-clone run of `make signoff-l4` yet.
 

@@ -142,8 +142,11 @@ Fifteen of the sixteen SRAM pins are within 0.15 ns, and bank 1 is over at
 the cell on the leaf wire, so the ECO cannot make it earlier without
 routing that wire again. A next attempt would level the SRAM pins at global
 routing against their tiles' pins instead of against each other, so that
-the ECO is left only small steps in both directions. Flat timing and the
-model check on the third layout were still running at landing.
+the ECO is left only small steps in both directions.
+
+Flat timing on the third layout passed: setup +0.316 ns (func, slow), hold
++0.023 ns (func, fast), where the ECO at the old margin had -0.018 ns. The
+model check on it was still running at landing.
 
 Not run on the third layout before landing: sign-off's DRC, LVS, grid,
 power, static drop, and the bench and gate-level runs on its netlist, and

@@ -188,7 +188,7 @@ sign-off `tile_l4_s1`, figures recorded by `tile_l4_rec`), the top's
 second layout (built at `00c6b31`, sign-off `top_l4_s2`, figures recorded
 by `top_l4_rec`, own checks in `build/flat_l4`) and, where the row says
 so, the top's third layout (built at `bd9ab1c`, sign-off `top_l4_s4` of timing, clocks, electrical limits,
-placement, routing and antennas, clock check in `build/flat_l4_s4`).
+placement, routing and antennas, clock check and flat timing in `build/flat_l4_s4`).
 There has been no clean-clone run of `make signoff-l4` yet.
 
 | Target | Specification | Measured | Check |
@@ -285,7 +285,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 17.1 minutes on a clean clone of `fe6426b` here, with an ECO running beside it |
+| `make check` | the landing check above, 16.4 minutes on a clean clone of `0801187` here, with the flat checks running beside it |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

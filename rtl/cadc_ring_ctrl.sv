@@ -286,9 +286,10 @@ module cadc_ring_ctrl (
   end
 
   // Held data has no reset, so that a ring reset cannot change it under a capture in
-  // the core.
+  // the core. Only a commit or the reset's defaults load it: a start on the core's
+  // request alone sends the set last transferred, never values staged since.
   always_ff @(posedge ring_clk) begin
-    if (cfg_start) begin
+    if (cfg_start & commit_wanted) begin
       cfg_data <= {cal, dgain, black};
     end
   end

@@ -50,9 +50,9 @@ module cadc_top (
   );
 
   // Ring port registers, in and out
-  // The input registers have no reset. A frame may start in the first ring_clk cycle
-  // after ring_rst_n rises, and its first bit is captured while the synchronized reset
-  // is still low. The controller behind them leaves reset one edge later.
+  // The input registers have no reset. A frame may start from the second ring_clk
+  // cycle after ring_rst_n rises, because the release reaches the controller behind
+  // them through a synchronizer that can resolve it one edge late.
   logic ring_in_sync_q;
   logic ring_in_data_q;
   logic ring_tile_sync;

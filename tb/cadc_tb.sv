@@ -393,6 +393,18 @@ module cadc_tb;
     entry.black = staged_black;
     entry.dgain = staged_dgain;
     entry.cal = staged_cal;
+    // After a core reset the ring sends the last set that it transferred again,
+    // never staged values that no COMMIT followed
+    if (origin == SET_FROM_CORE_RESET) begin
+      for (int i = sets.size() - 1; i >= 0; i--) begin
+        if (sets[i].start != NEVER && sets[i].start <= t) begin
+          entry.black = sets[i].black;
+          entry.dgain = sets[i].dgain;
+          entry.cal = sets[i].cal;
+          break;
+        end
+      end
+    end
     entry.sent = t;
     entry.origin = origin;
     entry.valid = 1'b1;
@@ -2437,6 +2449,22 @@ module cadc_tb;
     ring_write(REG_CLEAR, 16'h001C);
     ring_idle(8);
     expect_status(16'h007F, 16'h0002, "after the resets in each phase and CLEAR");
+
+    // Staged values without a COMMIT stay out of use across a core reset. The
+    // core asks for its set again and must get the one last committed.
+    commit_set(16'h0140, 12'h3A0, 1'b1);
+    ring_idle(30);
+    ring_write(REG_BLACK, 16'h0300);
+    ring_write(REG_DGAIN, 16'h0520);
+    ring_idle(8);
+    core_reset_pulse(4);
+    wait_core_ready();
+    drive_row(SCENE_LIT, MIN_LEAD, ROW_SAMPLES, 1'b1);
+    drain(30);
+    if (sets[set_floor].black !== 16'h0140 || sets[set_floor].dgain !== 12'h3A0)
+      stimulus_error("the row after the core reset did not run on the committed set");
+    commit_set(16'h0180, 12'h3C0, 1'b1);
+    ring_idle(30);
 
     // A bank command and a row_sync in the first cycle after rst_n rises
     early_before = flag_events[ST_EARLY_SAMPLE];

@@ -62,7 +62,7 @@ one bus cycle (plan, "Two-lane form"), so ``col_valid`` must never be high
 in two cycles in a row, and the take rule below drops a valid cycle that
 follows a taken one.
 
-The timing generator must keep the rules in the first four rows of this
+The timing generator must keep the rules in the first five rows of this
 table. The other rows are figures of each form.
 
 ==============================================================  ======================  ======================
@@ -72,6 +72,7 @@ first sample of a row after ``row_sync``                        at least 14 (R+1
 last sample of a row before the next ``row_sync``               at least 1              at least 1
 idle cycles from the last sample of a row to the next's first   at least 16             at least 16
 cycles from one valid cycle to the next                         at least 2              at least 1
+cycles from one ``row_sync`` to the next                        at least 2              at least 2
 ``row_sync`` period at the full rate                            1,040 (7.43 us)         528 (3.77 us)
 least ``row_sync`` period under the rules                       1,039                   528
 least cycles from one pixel transfer to the next                4                       2
@@ -83,9 +84,9 @@ All figures are in ``clk`` cycles unless a unit is given.
 A sample at the pins in cycle ``c`` is taken into the lanes when all of the
 following hold. Otherwise it is dropped, and the drop raises a flag.
 
-* The row was accepted. A row is accepted when, at its ``row_sync``, the
-  core has finished bank initialization and holds a configuration set
-  (``STATUS.core_ready``).
+* The row was accepted. A row is accepted when the core has finished bank
+  initialization and holds a set at the edge that samples its
+  ``row_sync``. ``core_ready`` rises one edge later.
 * ``c`` is at least R+14. An earlier sample raises ``early_sample``.
 * Fewer than 512 samples have been taken in this row. A later one raises
   ``long_row``.
@@ -162,7 +163,8 @@ runs over the 32 bits of ``op``, ``reg`` and ``data`` in the order sent. Its
 check value for the ASCII string "123456789" is 0xDA.
 
 Frames may follow back to back or with idle cycles between them, in which
-``ring_in_sync`` is low and ``ring_in_data`` is ignored. A marker that comes
+``ring_in_sync`` is low. ``ring_in_data`` is not read there, but it is
+forwarded like every other bit. A marker that comes
 before the 40 bits of a frame are in ends that frame early. The cut frame
 is not applied and counts as a failing frame. The bits that went out before
 the cut were formed as for a whole frame, so a cut read carries the replaced
@@ -292,7 +294,8 @@ them then.
 The bank serves the access when it holds no word of the current row. That
 is after the last write-back of a full row, or between a ``row_sync`` and the
 first read of the next row, or at any time after a full row while no new row
-has started. A row that stops before its 512th sample still holds words of
+has started. A row that is not accepted holds no bank word. A row that
+stops before its 512th sample still holds words of
 its bank in the queues until the next ``row_sync`` ends it, so an access
 made then waits for that ``row_sync`` and is served before the new row's
 prefetch. A write stores both halves together. A read loads
@@ -358,7 +361,7 @@ through a synchronizer in each level.
        write slot per word, 512 ``clk`` cycles), then the core asks the
        ring for the set again unless one has reached it meanwhile.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles, with ``clk`` running throughout
      - Clears the ring domain: the staged set to its reset values, the
        access registers, the ring flags and count, and the ring stages of
        the tiles. After release the staged defaults are sent to the core
@@ -371,7 +374,8 @@ meets ends after the release, and the core has a set again either way. The
 core takes no row until then. ``pix_valid`` is low during a core reset and
 after it until the first accepted row gives pixels.
 
-A ring reset alone leaves the banks, rows and pixels running. The set in use
+A ring reset alone leaves the banks, rows and pixels running. ``clk`` must
+run throughout a ring reset. The set in use
 stays until the defaults arrive and a ``row_sync`` loads them. The core's
 flags and ``core_ready`` are kept, and ``STATUS`` shows them again within 3
 ``ring_clk`` cycles of the release. A busy bank access is forgotten as given
@@ -387,19 +391,24 @@ The core takes them after its release, as a rule during bank
 initialization, so one transfer serves both resets, and ``STATUS`` reads
 0x0002 once ``core_ready`` is back.
 
-After ``rst_n`` rises, the core is initialized at the 514th ``clk`` edge
-(plan, "Bank initialization"). ``core_ready`` follows one edge later when a
+After ``rst_n`` rises, the core is initialized at the 514th ``clk`` edge,
+or the 515th when the release resolves one edge late (plan, "Bank
+initialization"). ``core_ready`` follows one edge later when a
 set has reached the core during initialization, and up to 4 ``ring_clk``
 cycles later when the core has to ask for it. Until then no row is
 accepted, its samples raise ``early_sample``, and every bank command is
 refused. This includes a ``row_sync`` in the first ``clk`` cycle after
-``rst_n`` rises. A timing generator that starts rows once
-``STATUS.core_ready`` reads high is always in time, because the level
-reaches ``STATUS`` after the core has started to accept rows.
+``rst_n`` rises. A ``row_sync`` or a sample taken at the first two ``clk``
+edges after ``rst_n`` rises (three when the release resolves late) is
+ignored. It does not count for the row index and raises no flag. A timing
+generator that starts rows once ``STATUS.core_ready`` reads high is always
+in time, because the level reaches ``STATUS`` after the core has started to
+accept rows.
 
-A ring frame may start in the first ``ring_clk`` cycle after ``ring_rst_n``
-rises. With the core running, the defaults reach it before that frame
-ends, so a ``COMMIT`` or an ``ACC_CMD`` in it is served as usual.
+A ring frame may start from the second ``ring_clk`` cycle after
+``ring_rst_n`` rises. Bits before then may be lost. With the core running,
+the defaults reach it before that frame ends, so a ``COMMIT`` or an
+``ACC_CMD`` in it is served as usual.
 
 Test mode
 ---------

@@ -316,8 +316,8 @@ R+t+3. Pushes at that edge are lost.
    pending access to the same word.
 3. Access. A pending bank access for this bank is performed in the next
    slot of its kind.
-4. Prefetch. Credits are set to four and word 0 is read in the next read
-   slot.
+4. Prefetch for an accepted row. Credits are set to four and word 0 is
+   read in the next read slot.
 
 After the last word of a row is read the feeder reads nothing more until the
 next ``row_sync``. Once the last write-back has been written (``coef_busy``
@@ -374,10 +374,11 @@ Bank initialization
 After a core reset the feeders write ``{4096, 0}`` (gain 256.0, clear
 accumulator) to all 256 words of every bank, one write slot per word, which
 takes 512 cycles. Only then does the core raise its initialized level, at
-the 514th edge after ``rst_n`` rises: two edges for the reset synchronizer,
-511 for the 256 writes at every second edge and one for the level's
-register. Rows are accepted once this level and a received configuration
-set are both high at a ``row_sync``.
+the 514th edge after ``rst_n`` rises, or the 515th when the release
+resolves one edge late: two edges for the reset synchronizer, 511 for the
+256 writes at every second edge and one for the level's register. Rows are
+accepted once this level and a received configuration set are both high at
+a ``row_sync``.
 
 Configuration ring controller
 -----------------------------
@@ -420,8 +421,9 @@ synchronizers. A tile never takes a synchronized reset from across the die.
 The least length of 4 cycles of the reset's own clock covers the
 synchronizers. Nothing else depends on the length. The other domain sees a
 reset only through the handshake levels. A ring reset of 4 ``ring_clk``
-cycles (200 ns, 28 core cycles) lasts long enough for the core to see the
-request fall and drop its acknowledge before the ring restarts.
+cycles (200 ns, 28 core cycles, for which ``clk`` must run) lasts long
+enough for the core to see the request fall and drop its acknowledge before
+the ring restarts.
 
 Clocks, modes and scan
 ----------------------

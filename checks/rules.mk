@@ -22,8 +22,8 @@ reset-check-bad:
 	@echo "the reset check failed the patched RTL on ring_out_sync, as it must"
 
 # The release's RTL is frozen, so its synthesized netlists at two lanes must
-# stay those of release 1.0.
-RELEASE_NETLISTS = runs/release_1.0_netlists.sha256
+# stay those of release 1.0.1.
+RELEASE_NETLISTS = runs/release_1.0.1_netlists.sha256
 
 .PHONY: release-netlist-check release-netlist-check-bad
 release-netlist-check:
@@ -31,8 +31,8 @@ release-netlist-check:
 	@$(MAKE) --no-print-directory FORM=base cadc_tile-synth cadc_top-netlist > $(CHECKS_OUT)/release_netlists_synth.log 2>&1 \
 	  || { tail -20 $(CHECKS_OUT)/release_netlists_synth.log; echo "FAIL release-netlist-check: synthesis failed"; exit 1; }
 	@grep -v '^#' $(RELEASE_NETLISTS) | sha256sum --check --strict \
-	  && echo "PASS release-netlist-check: both netlists of release 1.0 unchanged" \
-	  || { echo "FAIL release-netlist-check: a netlist differs from release 1.0"; exit 1; }
+	  && echo "PASS release-netlist-check: both netlists of release 1.0.1 unchanged" \
+	  || { echo "FAIL release-netlist-check: a netlist differs from release 1.0.1"; exit 1; }
 
 # The comparison must fail on a digest list with the tile's digest changed.
 release-netlist-check-bad: release-netlist-check

@@ -719,8 +719,8 @@ RTL freeze
 The RTL was first frozen at commit ``bb78d2b``, after both levels had been
 taken to GDS and through sign-off on it. From then on an RTL change needs a
 reason from a report, a review or a failing test, and it gets the same
-review as the plan. Three changes were made on such reasons, and the RTL is
-frozen again at commit ``ca25cf6``, the last that changed ``rtl/``.
+review as the plan. Four changes were made on such reasons, and the RTL is
+frozen again at commit ``14e8427``, the last that changed ``rtl/``.
 
 * The word of a ring access passes one register above each tile on its way
   west, because the top's sign-off missed setup by 1.082 ns on 34 endpoints
@@ -738,13 +738,18 @@ frozen again at commit ``ca25cf6``, the last that changed ``rtl/``.
   lanes only. The tile's mutant draw had left two bits of that bypass
   alive, which only this forbidden input reaches, and the interface gave no
   outcome for it.
+* The ring controller loads its held set only for a commit or the ring
+  reset's defaults. Before, a transfer that the core asked for after a core
+  reset copied the staged registers, so values written without a
+  ``COMMIT`` went into use, which a testbench run showed (run record
+  "Release 1.0.1: the set sent again after a core reset").
 
-The fourth review covered these changes and the hop budgets (design review
+The fourth review covered the first three changes and the hop budgets (design review
 table, U1 to U10).
 
-The four-lane form (section "Four-lane form") is frozen too. It is the RTL
-of ``ca25cf6`` with the form's size package, added at ``92127e0``, and no
-other change. Its placement trial asked for no RTL change, and the one
+The four-lane form (section "Four-lane form") is frozen too. It is the
+release's RTL (``14e8427``) with the form's size package, added at
+``92127e0``, and no other change. Its placement trial asked for no RTL change, and the one
 setup miss of its first top layout, on the ``row_sync`` pin's long net to
 the take registers, was fixed in the top's flow (runs page, "Four-lane
 form: first synthesis, trial and first layouts"). At its freeze the form's

@@ -1,5 +1,6 @@
 # Before the tree: clock sinks in groups by strip, each behind a root buffer in the west strip
 
+source $::env(CADC_HOME)/flow/cadc_top/wire_rc.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 
 set block [ord::get_db_block]

@@ -10,6 +10,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(CADC_HOME)/flow/cadc_top/wire_rc.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
 source $::env(CADC_HOME)/flow/cadc_top/scan_mode.tcl

@@ -8,9 +8,9 @@ cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl fl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
 # At four lanes the place, tree and routing hooks source further scripts.
 cadc_top_place_FILES = $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/tile_inputs.tcl)
-cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl \
+cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/wire_rc.tcl flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl \
   $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/clock.tcl flow/cadc_top/sram_clock.tcl)
-cadc_top_grt_FILES = flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+cadc_top_grt_FILES = flow/cadc_top/wire_rc.tcl flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl \
   $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/route_repair.tcl flow/cadc_top/sram_clock.tcl)
 
@@ -126,7 +126,7 @@ cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VA
 cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/wire_rc.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc \
   $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/sram_clock.tcl)
 # The four-lane top's SRAMs are clocked later than the release's, level with

@@ -126,7 +126,7 @@ cadc_top_ECO_VARIANT = $(if $(filter base,$(cadc_top_VARIANT)),eco,$(cadc_top_VA
 cadc_top_ECO_RESULTS = $(cadc_top_WORK)/results/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VARIANT)
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
-cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/wire_rc.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
+cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_steps.tcl flow/cadc_top/eco_size.tcl flow/cadc_top/wire_rc.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc \
   $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/sram_clock.tcl)
 # The four-lane top's SRAMs are clocked later than the release's, level with
@@ -154,7 +154,8 @@ cadc_top-eco: cadc_top-finish
 # run target does not pass on the tool's exit code. The second round starts
 # from the first one's routed layout and its extraction: nets that the first
 # round routed again can come out longer than their estimate, and only the
-# extraction shows it.
+# extraction shows it. The sizing pass after the rounds sizes up the drivers
+# that the last round's routes leave over a limit.
 cadc_top_ECO_ROUNDS ?= 1
 
 cadc_top-eco-run:
@@ -174,6 +175,9 @@ cadc_top-eco-run:
 	  echo "cadc_top eco: round $$round done after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$round -lt $(cadc_top_ECO_ROUNDS) ]; then cp $$results/6_1_fill.odb $$results/5_eco_in.odb || exit 1; fi; \
 	done; \
+	$(orfs_eco) run RUN_SCRIPT=$(CADC_HOME)/flow/cadc_top/eco_size.tcl RUN_LOG_NAME_STEM=5_eco_size > /dev/null && \
+	grep -q "FLW-0965" $(cadc_top_ECO_LOGS)/5_eco_size.log || \
+	{ tail -20 $(cadc_top_ECO_LOGS)/5_eco_size.log; echo "cadc_top eco: sizing failed"; exit 1; }; \
 	cp $$results/6_1_fill.sdc $$results/6_final.sdc && \
 	$(orfs_eco) do-6_report do-gds && \
 	echo "cadc_top eco: done in $$(( $$(date +%s) - start )) s" || \

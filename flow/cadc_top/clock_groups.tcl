@@ -40,15 +40,9 @@ proc clock_groups::of_inst { inst domain plan } {
   if { $master eq $tile_master } {
     return tiles
   }
-  # Each SRAM has a group of its own. With one group a row, the tree's leaves
-  # spread a row's pins over 0.25 ns, and the four in the middle of the die
-  # came 0.14 to 0.22 ns before their tiles' pins.
   if { $master eq $sram_master } {
     lassign [dict get $plan strip_b] strip_b_bottom -
-    if { ![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank] } {
-      utl::error FLW 969 "No bank number in SRAM [$inst getName]."
-    }
-    return [expr { $y < $strip_b_bottom ? "sram_a$bank" : "sram_b$bank" }]
+    return [expr { $y < $strip_b_bottom ? "sram_a" : "sram_b" }]
   }
   if { $x < $tiles_x } {
     return west
@@ -72,9 +66,9 @@ proc clock_groups::root_location { group plan } {
   lassign [lindex [dict get $plan tiles] 0] tiles_x tiles_y
   lassign [dict get $plan tile_size] - tile_height
   set x [expr { $tiles_x - 40.0 }]
-  switch -glob $group {
-    a - sram_a* { set strip strip_a }
-    b - sram_b* { set strip strip_b }
+  switch $group {
+    a - sram_a { set strip strip_a }
+    b - sram_b { set strip strip_b }
     north { set strip north_strip }
     default { set strip "" }
   }
@@ -115,8 +109,8 @@ proc clock_groups::tile_latency { pin } {
 # How much earlier than the registers a group's sinks must be clocked: the tile's
 # latency for its pins and for the SRAMs, which stand level with the tile pins
 proc clock_groups::offset { group } {
-  switch -glob $group {
-    tiles - sram_* { return [clock_groups::tile_latency clk] }
+  switch $group {
+    tiles - sram_a - sram_b { return [clock_groups::tile_latency clk] }
     ring_tiles { return [clock_groups::tile_latency ring_clk] }
   }
   return 0.0
@@ -161,10 +155,8 @@ proc clock_groups::find { } {
   # Arrivals are read off pins, which crashes before the timing graph exists.
   sta::worst_slack_cmd max
   set groups {}
-  # A group's name is words with a bank number at most, so the delay cells
-  # below its root (clock_root_a_delay_cell_3) are no groups.
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^(?:ring_)?clock_root_((?:[a-z]+_)*[a-z]+[0-9]*)$} [$inst getName] -> group] } {
+    if { ![regexp {^(?:ring_)?clock_root_([a-z_]+)$} [$inst getName] -> group] } {
       continue
     }
     set pins {}

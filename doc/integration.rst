@@ -17,8 +17,8 @@ checkout, marked when it had uncommitted changes. Figures and the commit of
 a set of views are those in the ``MANIFEST.txt`` of the run that built it,
 and this page quotes none. A sign-off result holds for a view only when that
 run's report lists the same sha256 among its inputs. The closing run is
-``make signoff`` on a clean clone of the release commit ``c4b5130``
-(README, "Release 1.0").
+``make signoff`` on a clean clone of the release commit ``359441a``
+(README, "Release 1.0.1").
 
 The target first brings the tile's abstract and the top's ECO stage up to
 date. ``make -o cadc_tile-abstract -o cadc_top-eco views`` takes the results
@@ -95,7 +95,7 @@ a tool that reads them needs it as well.
 Placement
 ---------
 
-The die is 3,857.28 by 956.34 um in release 1.0 and 4,218.24 by
+The die is 3,857.28 by 956.34 um in release 1.0.1 and 4,218.24 by
 1,054.62 um in the four-lane form, with the column bus along the south edge
 and the pixel stream along the north edge. ``col_data`` bits sit directly
 under the tile that takes them, and ``pix_data`` bits directly over the
@@ -123,7 +123,7 @@ meet one mean arrival of about 4.1 ns at the slow corner after the tree
 Rows and throughput
 -------------------
 
-Release 1.0 has two lanes a tile, so the timing generator must never
+Release 1.0.1 has two lanes a tile, so the timing generator must never
 drive ``col_valid`` in two cycles in a row, and a row takes at least 1,040
 cycles (about 43 frames a second at 3,072 rows), which is the
 specification's 2,048/L + 16 cycles at two lanes. The four-lane form takes
@@ -246,13 +246,16 @@ in the four hold checks) are listed as not compared and are not counted
 among the compared pins. The reset pins in shift are set aside for the
 reason given below the table of results, 16 more checks.
 
-We ran the check on the release's final databases (those of ``c4b5130``,
-the same inputs as ``build/flat_s20``) into ``build/flat_modelports``. It
+We ran the check on the final databases of release 1.0 (those of
+``c4b5130``, the same inputs as ``build/flat_s20``) into
+``build/flat_modelports``. It
 compared 1,877 pins in 14,984 checks and failed, with 16 checks over the
 limit, all of them the reset pins in setup in shift at slow and typical.
 With those pins set aside in shift, the same sessions give a pass: 1,877
 pins compared in 14,968 checks, worst +0.088 ns, and 48 checks not
-compared.
+compared. The closing run of release 1.0.1 (``359441a``) gave the same
+counts, worst +0.088 ns at ``u_tile1/col_data[30]``. The tables below are
+those of release 1.0.
 
 .. list-table:: Model check on the final layout (``build/flat_modelports``)
    :header-rows: 1
@@ -396,14 +399,15 @@ capacitances and 114,615 resistances. Typical is identical, and slow and
 fast differ by at most 9.2e-6 in one capacitance, which is the rounding of
 the scaled values, and the second closing run's files gave the same.
 ``make signoff`` now runs the comparison after both
-sign-off runs. The closing run predates that, so the comparison was run
-afterwards on its files.
+sign-off runs. The closing run of release 1.0 predates that, so the
+comparison was run afterwards on its files. In the closing run of release
+1.0.1 it passed at every corner, every value within 1 part in 10,000.
 
 Four-lane form
 --------------
 
 The four-lane form has the same ports, pin order and constraints as
-release 1.0 on a wider outline (plan, "Four-lane form"), so a chip can take
+release 1.0.1 on a wider outline (plan, "Four-lane form"), so a chip can take
 either. ``make FORM=l4 views`` writes its views into ``build/views_l4/``
 with their own ``MANIFEST.txt``: the tile's GDS, LEF and Liberty at slow,
 typical and fast and SDC by mode, and the top's GDS, netlist, SPEF at each
@@ -437,7 +441,7 @@ same way, with these differences.
 Open for integration
 --------------------
 
-* Release 1.0 needs the longer row time above. The four-lane form is laid
+* Release 1.0.1 needs the longer row time above. The four-lane form is laid
   out but not signed off (section "Four-lane form").
 * The model check leaves the reset pins in shift and removal at the reset
   pins uncompared, because the views hold neither (above).

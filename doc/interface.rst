@@ -3,7 +3,7 @@ Interface of the column ADC back end
 
 This page gives what is seen at the ports of ``cadc_top`` and in its ring
 registers, and the ports of the hardened tile ``cadc_tile``. It covers both
-forms of the block. Release 1.0 has two lanes a tile. The four-lane form is
+forms of the block. Release 1.0.1 has two lanes a tile. The four-lane form is
 a faster speed grade with an outline of its own and the sign-off names
 ``cadc_top_l4`` and ``cadc_tile_l4`` (plan, "Four-lane form"). Both forms
 have the same ports, registers, clocks and modes, and the text names a form
@@ -430,7 +430,7 @@ Ports of cadc_tile
 ------------------
 
 The tile is hardened once and placed four times. Its parameter ``LANES``
-is 2 in release 1.0 and 4 in the four-lane form (``cadc_tile_l4``), and the
+is 2 in release 1.0.1 and 4 in the four-lane form (``cadc_tile_l4``), and the
 ports are the same in both. The table is for bank slot ``k`` (0 to 3), which
 is bank 4t+k of tile ``t``. With two lanes, lane ``j`` serves slots 2j and
 2j+1. With four lanes, lane ``j`` serves slot ``j`` alone, so lane ``j`` of

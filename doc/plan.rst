@@ -234,7 +234,7 @@ at 3,072 rows. That meets the specification's row time of 2,048/L + 16
 cycles at the built lane count, while the planned 528 cycles (86 frames a
 second) needs four lanes.
 
-Release 1.0 is this two-lane design. The four-lane form is now hardened as
+Release 1.0.1 is this two-lane design. The four-lane form is now hardened as
 a derivative, a faster speed grade with an outline of its own. It is the
 same RTL elaborated with ``LANES = 4``, and its sign-off names are
 ``cadc_tile_l4`` and ``cadc_top_l4``. Its modules, ports, clocks, modes,
@@ -524,7 +524,7 @@ sustained workload at typical (``workload``, seed 1, 140 MHz), with the
 supplies ideal at the level's pins. The top counts each tile with the power
 of the tile's own run.
 
-.. list-table:: Power and static drop (sign-off runs ``tile_s14`` and ``top_s19_rec``)
+.. list-table:: Power and static drop (sign-off runs ``tile_s14`` and the closing run of release 1.0.1)
    :header-rows: 1
 
    * - Level
@@ -538,9 +538,9 @@ of the tile's own run.
      - 0.102% (1.23 mV)
      - 1%
    * - ``cadc_top``, tiles included
-     - 173.8 mW
-     - 0.096% (1.15 mV)
-     - 0.105% (1.26 mV)
+     - 174.4 mW
+     - 0.097% (1.16 mV)
+     - 0.103% (1.24 mV)
      - 2%
 
 The four-lane form draws more, with the same grid on larger levels, and
@@ -567,7 +567,7 @@ stays well inside the same shares (sign-off runs ``tile_l4_rec`` and
      - 2%
 
 The worst path from a pad to a tile's cell is then about 0.22% on either
-rail in release 1.0 and 0.31% in the four-lane form. The supplies are ideal at the top's TopMetal2 pins, so the package and
+rail in release 1.0.1 and 0.31% in the four-lane form. The supplies are ideal at the top's TopMetal2 pins, so the package and
 the chip's own grid come on top of these figures.
 
 Four-lane form
@@ -739,10 +739,9 @@ frozen again at commit ``14e8427``, the last that changed ``rtl/``.
   alive, which only this forbidden input reaches, and the interface gave no
   outcome for it.
 * The ring controller loads its held set only for a commit or the ring
-  reset's defaults. Before, a transfer that the core asked for after a core
-  reset copied the staged registers, so values written without a
-  ``COMMIT`` went into use, which a testbench run showed (run record
-  "Release 1.0.1: the set sent again after a core reset").
+  reset's defaults, so that a core that asks for its set after a core reset
+  gets the set last transferred (run record "Release 1.0.1: the set sent
+  again after a core reset").
 
 The fourth review covered the first three changes and the hop budgets (design review
 table, U1 to U10).

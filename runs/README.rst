@@ -388,6 +388,60 @@ The record beside a row gives the cause and the fix.
      - 0
      - not run
      - 419,464 um2 of cells
+   * - Release 1.0.1, first layout (clean clone of ``14e8427``, stopped in sign-off)
+     - top
+     - sign-off, partial
+     - -1.040
+     - -1.886
+     - +0.025
+     - 0
+     - not finished
+     - 2 nets over 300 fF, 1 SRAM clock pin over its slew limit
+   * - Release 1.0.1, second layout, fitted wire capacitance (clean clone of ``b643bb9``)
+     - top
+     - sign-off, failed on one net
+     - +0.052
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 426,272 um2 of cells; 1 net at 347 fF; SRAM clock pins 0.221 ns early
+   * - Release 1.0.1, second layout, second ECO round on a copy (not kept)
+     - top
+     - ECO, own extraction
+     - -0.549
+     -
+     - -0.034
+     -
+     - not run
+     - 1 net at 380 fF
+   * - Release 1.0.1, closing run (clean clone of ``359441a``)
+     - top
+     - ``make signoff``, SIGNOFF PASS, clock check missed
+     - +0.086
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 426,270 um2 of cells; SRAM clock pins up to 0.217 ns early
+   * - Release 1.0.1, a clock group for each SRAM (clean clone of ``3d309e3``, reverted)
+     - top
+     - sign-off, failed
+     - -0.108
+     - -0.108
+     - +0.033 (ECO)
+     - 0
+     - not finished at landing
+     - fanout 17 at the clock mux's load buffer
+   * - Four-lane top, fourth layout, fitted wire capacitance (``top_l4_s5``, built at ``b643bb9``)
+     - top
+     - sign-off, partial
+     - +0.116
+     - 0
+     - +0.008
+     - 0
+     - not run
+     - 433,370 um2 of cells; 4 port registers 2.3 ns early
 
 Records
 -------
@@ -411,6 +465,7 @@ Records
 * Closing runs of release 1.0
 * Four-lane form: first synthesis, trial and first layouts
 * Four-lane top: SRAM clock pins and the early tile views
+* Release 1.0.1: the set sent again after a core reset
 
 Tile sign-off run 2 repeated run 1 after the bench stopped judging
 ``scan_out`` in functional mode and the tile's port budgets were entered in
@@ -419,5 +474,7 @@ its configuration. It passed 24 checks where run 1 passed 20.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by ``signoff run ... --record``. The tile's come from
 ``tile_s8_record`` on the third-pass layout, which is the signed-off one,
-and the top's from ``top_s19_rec`` on the fifth layout.
+and the top's from ``top_rec`` on the second layout of release 1.0.1 (built
+at ``b643bb9``). The four-lane levels' come from ``tile_l4_rec`` and
+``top_l4_rec``.
 

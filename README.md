@@ -9,7 +9,7 @@ and digital gain, and saturates. A background loop tracks every column's
 gain from the dither. The block is hardened on IHP SG13G2 at 140 MHz as four
 copies of one calibration tile (`cadc_tile`) under a top level (`cadc_top`)
 with sixteen 256x32 SRAM banks, a configuration ring with CRC-8 frames, and
-full scan. It comes in two forms from the same RTL: release 1.0 with two
+full scan. It comes in two forms from the same RTL: release 1.0.1 with two
 lanes a tile (a row in 1,040 cycles), and the four-lane form, a faster
 speed grade with its own outline and sign-off names (`cadc_tile_l4`,
 `cadc_top_l4`), which reaches the planned row of 528 cycles.
@@ -18,36 +18,36 @@ speed grade with its own outline and sign-off names (`cadc_tile_l4`,
 
 ## Status
 
-Release 1.0 (two lanes) is signed off. The four-lane form is not: its
-layouts are built, its tile passes every sign-off check that the locked
-testbench lets run, and its top's third layout meets timing at sign-off,
-but the top's clock check still misses on one SRAM pin, several of the
-top's checks were not run on its last layout, and the testbench's `access`
-run fails at four lanes on a stimulus check of its own (below, "Four-lane
-form").
+Release 1.0.1 (two lanes) replaces release 1.0. Its top's ring controller
+sends the core the set last transferred when the core asks for one after a
+core reset, and never values written without a `COMMIT` (run record
+"Release 1.0.1: the set sent again after a core reset"). The tile is
+release 1.0's, and its synthesized netlist is byte for byte the same. The
+top was laid out again from synthesis. Release 1.0.1 is not signed off:
+sign-off gives SIGNOFF PASS at both levels, and every own check passes but
+the top's clock check, where three SRAM clock pins come up to 0.217 ns
+before their tile's clock pin, against the plan's 0.15 ns. The four-lane
+form is not signed off either (below, "Four-lane form").
 
-### Release 1.0
+### Release 1.0.1
 
-Signed off. One `make signoff` on a clean clone of `c4b5130`, the closing
-run, gave SIGNOFF PASS at `cadc_tile` and `cadc_top`, passed every own
-check and built the hand-off views in 3 h 45 min (13,504 s, of which the
-top's DRC deck took 8,717 s). A second `make signoff` on another clean
-clone of `c4b5130` gave the same figures, databases and views, and passed
-the lock check as well (record "Closing runs of release 1.0"). Both levels
-also give SIGNOFF PASS under `signoff run --release` (`top_s19_rel` at
-`c4b5130`, and `tile_s19_rel` at `c237e4f`, which changes only documents
-after it).
-`signoff/pending` is empty. The databases of both levels from the closing
-run are byte for byte those of the release runs and of `own_s19`, and their
-GDS files hold the same layouts by KLayout's layout comparison (the files'
-sha256 differ), so the figures below hold for all of them.
+One `make signoff` on a clean clone of `359441a`, the closing run, gave
+SIGNOFF PASS at `cadc_tile` and `cadc_top` with the lock passing, built the
+hand-off views and passed every own check but the top's clock check, in
+5,948 s (the top's DRC deck took 3,386 s of it; record "Release 1.0.1: the
+set sent again after a core reset"). Both levels also give SIGNOFF PASS
+under `signoff run --release` on the same databases (`tile_rel101_rel`,
+`top_rel101_rel`). `signoff/pending` lists the clock check's miss with the
+four-lane form's open items.
 
-The top's final layout is the fifth, built by `make cadc_top-eco` at
-`c4b5130`: the tile views with derated checks, a buffer beside every tile
-input, synchronizer stages placed side by side, and the ECO stage, which
-sizes gates for setup and buffers the drivers of routed nets over the slew
-or capacitance limit (records "Fourth layout of the top" and "Fifth layout
-of the top"). The RTL is frozen at `ca25cf6` (plan, "RTL freeze").
+The top's layout was built by `make cadc_top-eco` at `359441a`. Its flow
+is release 1.0's with two changes that the new layout needed: the tree,
+global routing and the ECO estimate wire capacitance from values fitted
+to the top's own extraction (`flow/cadc_top/wire_rc.tcl`; the platform's
+Metal5 value is less than half of what the top's long runs over the SRAMs
+see), and the ECO ends with a sizing pass for drivers that its own routes
+leave over a limit (`flow/cadc_top/eco_size.tcl`). The RTL is frozen at
+`14e8427` (plan, "RTL freeze").
 
 Closed:
 
@@ -61,34 +61,47 @@ Closed:
 - RTL of both levels at two lanes, the lane count taken from one size
   package by the RTL, both flows and the bench (`FIGURE lanes 2`);
 - the self-checking bench, 12 runs, on the RTL and on the final netlists
-  (latency 10 cycles on every pixel, row time 1,040 cycles): coverage
-  99.7% of lines and 99.4% of branches at the top (100% and 99.2% at the
-  tile), mutants 28 of 30 and 19 of 20 at the top, 27 of 30 and 18 of 20 at
-  the tile, both levels' mutants in the landing check;
-- the tile: SIGNOFF PASS with setup +0.142 ns and hold +0.081 ns, its views
+  (latency 10 cycles on every pixel, row time 1,040 cycles), with the step
+  of the `core_reset` run that found the fault: coverage 99.7% of lines and
+  99.4% of branches at the top (100% and 99.2% at the tile), mutants 28 of
+  30 and 19 of 20 at the top, 27 of 30 and 18 of 20 at the tile, both
+  levels' mutants in the landing check;
+- the tile, release 1.0's: SIGNOFF PASS with setup +0.142 ns and hold
+  +0.081 ns, the same figures as in release 1.0, its views
   at slow, typical and fast written one corner a session with the tile's
   derates in their setup and hold values;
-- on the top's fifth layout: timing in both modes at every corner (setup
-  +0.076 ns, hold +0.067 ns), the electrical limits, placement, routing,
-  antennas, DRC, LVS, power and static drop, the clock trees and port skew,
-  the bench on its netlist; and every own check: the floorplan, flat timing,
-  the tile model against flat timing (every boundary path within 76 ps), the
-  clock check (skew 0.595 ns), the scan flush through every chain, the
-  reset check, channels, hold buffers and TopMetal2 spacing;
+- on the top's layout: timing in both modes at every corner (setup
+  +0.086 ns, hold +0.048 ns), the electrical limits, placement, routing,
+  antennas, DRC with the kit's extra rules, LVS, power and static drop, the
+  clock trees and port skew, the bench on its netlist; and the own checks:
+  the floorplan, flat timing (+0.067 and +0.045 ns), the tile model against
+  flat timing (1,877 pins in 14,968 checks within 0.088 ns), the scan flush
+  through every chain, the reset check, channels, hold buffers and
+  TopMetal2 spacing, and of the clock check insertion (4.834 ns), skew
+  (0.643 ns) and the tile pins;
 - the hand-off views from one target, `make views`, with a manifest.
 
-Open, and listed under "Release 1.0": the kit's density rules.
+Open:
+
+- the top's clock check: the SRAM clock pins arrive -0.217 to +0.038 ns
+  from their tile's clock pin, and banks 6, 7 and 8 are over the plan's
+  0.15 ns. Each SRAM row hangs on one clock group, whose tree spreads its
+  pins over 0.25 ns (listed in `signoff/pending`). A group for each SRAM
+  (`3d309e3`) missed sign-off setup by 0.108 ns and the fanout limit at the
+  clock mux's load buffer, and was reverted;
+- the kit's density rules (below, "Release 1.0.1").
 
 ### Four-lane form
 
 `make FORM=l4 ...` builds and checks the four-lane form, the release's RTL
-(frozen at `ca25cf6`) with its own size package (`LANES = 4`). Its RTL
+(frozen at `14e8427`) with its own size package (`LANES = 4`). Its RTL
 freeze is declared in the plan with its outline: a tile die of 990.72 by
 498.96 um and a top die of 4,218.24 by 1,054.62 um, 4.00 to 1. The
-release's synthesized netlists stay byte for byte those of release 1.0
-(`make release-netlist-check`, in the landing check), and the flow changes
-for the four-lane top left the release's ECO database byte for byte as it
-was (rerun after each change).
+release's synthesized netlists are held to the digests of release 1.0.1
+(`make release-netlist-check`, in the landing check). Both forms share the
+top's flow. The tile and the top's first three layouts below were built
+from the RTL before the ring controller's fix, which changes the top alone;
+the top's fourth layout has it.
 
 Closed:
 
@@ -98,7 +111,7 @@ Closed:
   cycles, latency 9 cycles, the credit loop's one cycle of slack, the 16
   blanking cycles with a ring access, the pixel stream at its full rate),
   and review rows L1 to L3;
-- the bench at four lanes on the RTL: 11 of 12 runs pass, row time 528
+- the bench at four lanes on the RTL of `14e8427`: 11 of 12 runs pass, row time 528
   cycles, latency 9, `FIGURE lanes 4`; rows at minimum blanking start in
   both slot phases with every pixel right in `config`, `core_reset` and
   `rows` (`make slot-phase-check`);
@@ -117,7 +130,10 @@ Closed:
   TopMetal2 (`build/checks_l4`), and flat timing (+0.316 ns setup,
   +0.023 ns hold, `build/flat_l4_s4`);
 - the tile model against flat timing, on the second layout with the early
-  views: 1,877 pins within 0.077 ns (`pix_valid` within 0.011 ns).
+  views: 1,877 pins within 0.077 ns (`pix_valid` within 0.011 ns);
+- the top's fourth layout, built at `b643bb9` with the fixed RTL and the
+  fitted wire capacitance (`top_l4_s5`): sign-off timing (setup +0.116 ns,
+  hold +0.008 ns), electrical limits, placement, routing and antennas pass.
 
 Open:
 
@@ -128,6 +144,13 @@ Open:
   and mutants need every run to pass, so neither can run at four lanes,
   and the gate-level runs fail on the same run. All are listed in
   `signoff/pending`;
+- port skew on the top's fourth layout: four pixel port registers are
+  clocked 2.3 ns before the mean (`pix_data[181]` at 2.147 ns against
+  4.491 ns). They hang on a copy of the north group's root buffer
+  (`clone_1_clock_root_north`, already in the routed layout before the ECO)
+  that bypasses the group's delay cells; which step made the copy was not
+  traced. That layout was built before the ECO's sizing pass, and none of
+  its own checks, DRC or LVS were run;
 - the top's clock check on the third layout: the SRAM clock pins arrive
   -0.055 to +0.182 ns from their tile's clock pin, and only bank 1 is over
   the plan's 0.15 ns (0.182 ns); on the second layout they were up to
@@ -143,43 +166,42 @@ Open:
 
 ## Targets and results
 
-### Release 1.0
+### Release 1.0.1
 
 Every figure below comes from the closing run (`make signoff` on a clean
-clone of `c4b5130`): the sign-off runs of both levels, and the own checks
+clone of `359441a`): the sign-off runs of both levels, and the own checks
 of `checks/` on the same layouts.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.076 ns | sign-off `slack` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.067 ns | sign-off `slack` |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.086 ns | sign-off `slack` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.048 ns | sign-off `slack` |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload |
 | Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs |
 | Tile outline | at most 370,000 um2 | 360,804 um2 | sign-off `goals` |
 | Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | sign-off `goals` |
 | Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` |
-| Clock insertion from the clock port | at most 5.1 ns | 4.474 ns | `make clock-check-top` |
+| Clock insertion from the clock port | at most 5.1 ns | 4.834 ns | `make clock-check-top` |
 | Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` |
-| Skew over all core registers | at most 0.7 ns | 0.595 ns | `make clock-check-top` |
-| Port skew at port registers | 0.5 ns | met | sign-off `clocks` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.106 ns, hold +0.039 ns | `make flat-timing` |
-| Tile model against flat timing | 100 ps at each boundary path | worst 0.076 ns of 6,352 checks; 0.088 ns of 13,828 with the port paths and the typical view (`flat_s20`) | `make model-check` |
+| Skew over all core registers | at most 0.7 ns | 0.643 ns | `make clock-check-top` |
+| SRAM clock pins against their tile's pin | within 0.15 ns (plan) | -0.217 to +0.038 ns, **missed** on banks 6, 7, 8 | `make clock-check-top` |
+| Port skew at port registers | 0.5 ns | 0.167 ns | sign-off `clocks` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.067 ns, hold +0.045 ns | `make flat-timing` |
+| Tile model against flat timing | 100 ps at each boundary path | worst 0.088 ns of 14,968 checks over 1,877 pins, with the port paths and the typical view | `make model-check` |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` |
-| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.105% | sign-off `ir` |
-| Power, workload at 140 MHz | none | tile 27.3 mW; top 173.8 mW with its tiles (typical) | sign-off `power` |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.103% | sign-off `ir` |
+| Power, workload at 140 MHz | none | tile 27.3 mW; top 174.4 mW with its tiles (typical) | sign-off `power` |
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check` |
 | Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make scan-check-tile`, `scan-check-top` |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| Cells, tile and top | 34,000 and 24,000 planned, at most 51,000 and 36,000 | 14,085 and 12,453, buffers and ties aside (15,122 and 13,475 synthesized) | sign-off `size` |
+| DRC and LVS | clean | clean at both levels, the kit's extra rules included | sign-off `drc`, `lvs` |
+| Cells, tile and top | 34,000 and 24,000 planned, at most 51,000 and 36,000 | 14,085 and 12,386, buffers and ties aside (15,122 and 13,451 synthesized) | sign-off `size` |
 
 Figures from placement and global routing use estimated parasitics. The
 SRAM and tile timing at the top rests on their Liberty views; flat timing
-and the model comparison expand the tiles. The release runs and `own_s19`
-gave the same figures on the same databases. The closing run's clone lay
-outside the project's folder, so its sign-off runs had no lock to compare
-and gave `lock` as not applicable. The release runs and the second closing
-run compared it and passed.
+and the model comparison expand the tiles. The closing run's clone lay
+beside the project's folder, so its sign-off runs compared the lock and
+passed it.
 
 ### Four-lane form
 
@@ -189,7 +211,10 @@ second layout (built at `00c6b31`, sign-off `top_l4_s2`, figures recorded
 by `top_l4_rec`, own checks in `build/flat_l4`) and, where the row says
 so, the top's third layout (built at `bd9ab1c`, sign-off `top_l4_s4` of timing, clocks, electrical limits,
 placement, routing and antennas, clock check and flat timing in `build/flat_l4_s4`).
-There has been no clean-clone run of `make signoff-l4` yet.
+The fourth layout (built at `b643bb9` with the fixed RTL, `top_l4_s5`)
+gave setup +0.116 ns and hold +0.008 ns and missed port skew (above); its
+other checks were not run. There has been no clean-clone run of
+`make signoff-l4` yet.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -211,61 +236,44 @@ There has been no clean-clone run of `make signoff-l4` yet.
 | DRC and LVS | clean | tile clean; top second layout LVS clean, DRC not finished; third layout not run | sign-off `drc`, `lvs` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | not run: the locked bench's `access` run fails at four lanes | sign-off `coverage`, `mutants` |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit `c4b5130`: the RTL frozen at `ca25cf6`, the tile's
-layout of `d4ed515` and the top's fifth layout. The commits after it change
-documents and the own checks (the model check's port paths, resets and
-typical view, the SPEF comparison, the floorplan check's outline aspect,
-the hold buffer check's bad case) and add the four-lane form beside the
-release. For the release they change neither the design, its constraints
-nor its flow: at the commit that this README describes, every stage stamp
-of both release levels (a hash of the stage's resolved settings and input
-files) still matches the databases built at `c4b5130`, and the synthesized
-netlists are byte for byte those of release 1.0
-(`make release-netlist-check`).
+Release 1.0.1 is commit `359441a`: the RTL frozen at `14e8427`, the tile of
+release 1.0 and the top laid out again with the flow of `359441a`. The
+commits after it change documents, `signoff/pending` and runs/, and one
+tried other SRAM clock groups, which its revert (`b987f8b`) took out again,
+so the flow at this README's commit is that of `359441a`.
 
-- Closing run: `make signoff` on a clean clone of `c4b5130`, SIGNOFF PASS at
-  both levels, every own check passing, 13,504 s on this machine.
-- Second closing run: `make signoff` on another clean clone of `c4b5130`,
-  13,007 s. `runs/compare_runs.py` found every sign-off figure and verdict,
-  every database and netlist, the Liberty, LEF, SDC and netlist views and
-  the own checks' verdicts the same, the GDS views the same layouts and the
-  SPEF views the same apart from their date line. `lock`, not applicable in
-  the first run, passed in the second.
-- Release runs: `signoff run --release`, SIGNOFF PASS at both levels
-  (`top_s19_rel`, `tile_s19_rel`).
+- Closing run: `make signoff` on a clean clone of `359441a`, beside the
+  project's folder, SIGNOFF PASS at both levels, every own check passing
+  but the top's clock check, 5,948 s on this machine.
+- Release runs: `signoff run --release` gives SIGNOFF PASS at both levels
+  on the closing run's databases (`tile_rel101_rel`, `top_rel101_rel`).
 - Views: `make views` in the closing run wrote the tile's GDS, LEF,
   Liberty at slow, typical and fast and SDC for `func` and `shift`, and the
-  top's GDS, netlist, SPEF at
-  slow, typical and fast and SDC for `func` and `shift`, with
-  `MANIFEST.txt` (commit `c4b5130`). The integration notes say what was
-  checked on each view and what was not.
-- After the release, the top's SPEF views of both closing runs were
-  compared with the parasitics of their top sign-off (`make spef-compare`):
-  identical at typical, within rounding (9.2e-6) at slow and fast.
-  `make signoff` has not been run as a whole since the own checks changed;
-  the changed and new targets were each run alone on the release's
-  databases and views, and flat timing and the top's clock check, whose
-  session script changed with the model check, gave the closing run's
-  figures again (`flat_rel_s21`: +0.106 and +0.039 ns, insertion 4.474 ns,
-  skew 0.595 ns).
+  top's GDS, netlist, SPEF at slow, typical and fast and SDC for `func` and
+  `shift`, with `MANIFEST.txt` (commit `359441a`). `make spef-compare`
+  found the top's SPEF views within 0.0001 of its sign-off's parasitics at
+  every corner. The integration notes say what was checked on each view
+  and what was not.
+- The synthesized netlists are held to the digests of the closing run
+  (`make release-netlist-check`); the tile's is release 1.0's.
+
+Release 1.0 (`c4b5130`) is withdrawn: its ring controller puts staged
+values into use after a core reset. Its closing runs stay in runs/ (record
+"Closing runs of release 1.0").
 
 Open items:
 
+- The top's clock check on the SRAM clock pins (above).
 - The release DRC of both levels leaves out the kit's extra rules, as
   `signoff` does for every release of over 10,000 cells. The closing run
   ran them at both levels and found nothing.
-- The closing run's model check cut every port path and left 332 tile pins
-  uncompared, `col_data` among them. After the release the check was
-  changed to restate every port bound in both views and to compare the
-  typical view too. On the same databases (`flat_modelports`) it compares
-  1,877 pins in 14,968 checks within 0.088 ns, the tiles' resets in func
-  (within 62 ps) among them. It leaves out the reset pins in shift, where
-  the views hold only the func arcs and miss up to 3.2 ns of the tile's
-  reset tree (flat slack still over 48 ns), and removal at the reset pins,
-  for which the views have no value (integration notes, "Tile model against
-  flat timing").
+- The model check leaves out the reset pins in shift, where the views hold
+  only the func arcs and miss up to 3.2 ns of the tile's reset tree (flat
+  slack still over 48 ns), and removal at the reset pins, for which the
+  views have no value (integration notes, "Tile model against flat
+  timing").
 - The four-lane form is built beside the release as a form of its own
   (above).
 - Neither level was checked against the kit's density rules (sign-off
@@ -276,7 +284,7 @@ Open items:
 
 The test command is `make check`. CI runs it through `.ci/run` on a clean
 clone. It runs the model's tests and the comparison of the release's
-synthesized netlists with those of release 1.0, then both forms side by
+synthesized netlists with those of release 1.0.1, then both forms side by
 side: for each, the reset check and its failing case, the bench with its
 coverage and mutants at both levels through `signoff`, the tile's flow to
 global placement with its constraint, supply and floorplan checks, and
@@ -285,9 +293,9 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 16.4 minutes on a clean clone of `0801187` here, with the flat checks running beside it |
-| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (3 h 45 min and 3 h 37 min on two clean clones of `c4b5130`, before the SPEF comparison joined it); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 55 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
+| `make check` | the landing check above, 9.3 minutes on a clean clone of `359441a` here, with a top layout and a DRC deck running beside it |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (1 h 39 min on a clean clone of `359441a`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 42 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |
 | `make views` | the hand-off views of both levels from their final layouts, with a manifest |
@@ -295,7 +303,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 | `make count` | the first-synthesis cell count at four and two lanes |
 | `make FORM=l4 TARGET` | any target above for the four-lane form, with its own build variants, sign-off names and output folders |
 | `make signoff-l4` | `make signoff` for the four-lane form (not yet run as a whole) |
-| `make release-netlist-check` | both levels' synthesized netlists at two lanes against the digests of release 1.0 |
+| `make release-netlist-check` | both levels' synthesized netlists at two lanes against the digests of release 1.0.1 |
 | `make slot-phase-check` | the four-lane bench with a monitor: rows at minimum blanking in each slot phase |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` |
 

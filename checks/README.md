@@ -172,7 +172,7 @@ share a path, so it is never below the figure of `report_clock_skew`.
 The ring item asks for the ring tree to be built to the core tree's
 arrival, as the port budgets count from the mean arrival at the registers.
 The tile meets it with delay cells at its `ring_clk` pin, and the item
-passes. In the closing run (`make signoff` on a clean clone of `c4b5130`)
+passes. In the closing run of release 1.0.1 (`make signoff` on a clean clone of `359441a`)
 the four `ring_clk` registers arrive at 1.292 ns, 0.082 ns after the mean of
 the `clk` registers:
 

@@ -118,6 +118,16 @@ only at the tree spread the core registers by 1.1 ns once routed.
 
 ## Repair and routing
 
+The tree, global routing and the ECO read the top's own wire capacitance
+(`wire_rc.tcl`), a least-squares fit of each net's extracted capacitance to
+its routed length by layer, over the nets longer than 50 um of one routed
+top. The platform's values give Metal5 0.086 fF/um, and the top's long runs
+over the SRAM rows see 0.21 fF/um at the slow corner. With the platform's
+values the repair at global routing took nets across an SRAM row for half
+their load and left them on a `sg13g2_buf_1`, and the routed layout missed
+setup by 1.2 ns (record "Release 1.0.1: the set sent again after a core
+reset"). Placement keeps the platform's values.
+
 At global routing the flow's own repair is off (`SKIP_INCREMENTAL_REPAIR`).
 `route_repair.tcl` balances the clocks first and then repairs design rules and
 timing, after the flow's antenna diodes are in, since diodes that came after
@@ -159,6 +169,13 @@ before repair, and hold repair then pads the loads that need it.
 `remove_buffers` stops on GRT-0703 inside the incremental global route, so the
 cells are swapped rather than removed.
 
+A net that the ECO routes again can come back from the router round a far
+channel across an SRAM row, over the limit that repair met on its estimate.
+`eco_size.tcl` runs last, in a session of its own on the ECO's extraction:
+it gives the driver of each signal net still over its slew or capacitance
+limit the next size of the same cell and routes only that driver's nets
+again. A second full round of the ECO had moved other nets the same way.
+
 The ECO's layout is the top's final one: `make signoff` runs the stage, and
 sign-off and the own checks judge its database. `make cadc_top-eco-run` runs
 the ECO alone on whatever routed layout the variant holds.
@@ -197,11 +214,10 @@ These figures come from the first run of the top on the two-lane tile, which
 was placed, given a clock tree over all sinks at once and taken to global
 routing (record "Top at two lanes: clock tree and global route"). They show why
 the tree is now built and balanced by strip, and none of them holds for the
-final layout. The final layout is the fifth, and the run table (document
-"Runs") gives its figures. In the closing run (`make signoff` on a clean clone
-of `c4b5130`) it has a setup slack of +0.076 ns and a hold slack of +0.067 ns,
-and the top clock check finds the core registers of both levels within
-0.595 ns.
+final layout. The run table (document "Runs") gives the final layout's figures. In the
+closing run of release 1.0.1 (`make signoff` on a clean clone of `359441a`)
+it has a setup slack of +0.086 ns and a hold slack of +0.048 ns, and the top
+clock check finds the core registers of both levels within 0.643 ns.
 
 Setup at slow and hold at fast, against the functional constraints, with
 placement parasitics.

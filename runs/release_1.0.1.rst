@@ -207,7 +207,7 @@ layout had that buffer beside the mux, and insertion rose from 4.17 to
 register pin passes (117.8 ps at typical, at most 150 ps).
 
 Second attempt at the SRAM clock pins: a group for each SRAM (not kept)
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 ``3d309e3`` gave each SRAM clock pin a clock group of its own, rooted in
 the west strip with its own delay cells, so that the tree, global routing

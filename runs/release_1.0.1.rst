@@ -229,8 +229,18 @@ and the buffer that the tree's long-wire repair put on that net drives
 17 of them, where Liberty allows 8. The ECO routed 122 nets again and read
 -0.506 ns, and its sizing pass took three buffers over their capacitance
 limit up one size, which left the one path at -0.108 ns. The change was
-reverted (``b987f8b``), so the flow is again that of ``359441a``. Its own
-checks and DRC had not ended when this record was written.
+reverted (``b987f8b``), so the flow is again that of ``359441a``. Of its
+own checks, flat timing read -0.105 ns setup, the model check passed within
+0.088 ns, and the clock check found the SRAM pins closer together but all
+early::
+
+   spread -0.378 to -0.199 ns after the tile pin
+   FAIL clock-check-top: insertion 4.477 ns, skew 0.694 ns over 9698 core registers, ...
+
+On the global routes each pin had read within 0.05 ns of its target, so the
+estimate of those long single-sink nets was about 0.3 ns off the
+extraction, and the ECO's trims did not take it out. Its DRC had not ended
+when this record was written.
 
 Not tried yet: the same groups with their roots behind a buffer of their
 own on the mux's net, which keeps that net's fanout within the limit.

@@ -88,7 +88,8 @@ Open:
   0.15 ns. Each SRAM row hangs on one clock group, whose tree spreads its
   pins over 0.25 ns (listed in `signoff/pending`). A group for each SRAM
   (`3d309e3`) missed sign-off setup by 0.108 ns and the fanout limit at the
-  clock mux's load buffer, and was reverted;
+  clock mux's load buffer, brought the pins to -0.378 to -0.199 ns, and was
+  reverted;
 - the kit's density rules (below, "Release 1.0.1").
 
 ### Four-lane form

@@ -137,7 +137,9 @@ proc clock_balance::remove { cell } {
 # Brings every group to one arrival: the latest group's, each less its offset,
 # counted without the chains, so that a chain that has grown too long after
 # routing is cut back. REFRESH brings the parasitics up to date after a change.
-proc clock_balance::run { groups refresh } {
+# With RESERVE the arrival is that much later, so that every chain, the latest
+# group's too, keeps about that much delay below its top cell.
+proc clock_balance::run { groups refresh { reserve 0.0 } } {
   variable ladder
   variable tolerance
   variable passes
@@ -158,6 +160,7 @@ proc clock_balance::run { groups refresh } {
       set bare [expr { $arrival([dict get $group name]) - [clock_balance::chain_delay [dict get $group root]] }]
       set target [expr { max($target, $bare + [dict get $group offset]) }]
     }
+    set target [expr { $target + $reserve }]
     set changed 0
     foreach group $groups {
       set name [dict get $group name]

@@ -120,11 +120,13 @@ proc clock_groups::is_buffer { inst } {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
-# Clock sinks in the fanout of NET, through buffers and delay cells
+# Clock sinks in the fanout of NET, through buffers and delay cells. Antenna
+# diodes are left out: one in the tiles' group read 0.7 ns ahead of the four
+# tile pins and pulled the group's mean 0.15 ns early.
 proc clock_groups::sinks_below { net } {
   set found {}
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
+    if { ![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]] } {
       continue
     }
     set inst [$iterm getInst]

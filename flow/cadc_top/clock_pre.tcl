@@ -14,11 +14,27 @@ set mux [$block findInst u_clock_mux.u_mux]
 set core_net [[$mux findITerm X] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 
+# Clock mux output
+# The mux (a sg13g2_mux2_2) drove the net to the group roots and its first
+# wire buffer 980 um away, 386 fF at 1.23 ns of slew, and the mux and that
+# buffer took 1.57 ns of the insertion. A buf_16 beside the mux takes the net.
+set mux_driver [odb::dbInst_create $block $root_master clock_mux_driver]
+set mux_output [odb::dbNet_create $block clock_mux_output]
+$mux_output setSigType CLOCK
+set mux_pin [$mux findITerm X]
+$mux_pin disconnect
+$mux_pin connect $mux_output
+[$mux_driver findITerm A] connect $mux_output
+[$mux_driver findITerm X] connect $core_net
+lassign [$mux getLocation] mux_x mux_y
+$mux_driver setLocation [expr { $mux_x + [[$mux getMaster] getWidth] }] $mux_y
+$mux_driver setPlacementStatus PLACED
+
 set ::cadc_clock_roots {}
 foreach {domain net prefix} [list core $core_net clock ring $ring_net ring_clock] {
   set members {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] || [$iterm getInst] eq $mux } {
+    if { [$iterm isOutputSignal] || [$iterm getInst] eq $mux || [$iterm getInst] eq $mux_driver } {
       continue
     }
     dict lappend members [clock_groups::of_inst [$iterm getInst] $domain $plan] $iterm

@@ -1,5 +1,5 @@
-# After the tree, four-lane top: SRAM clock pins behind buffers of their own and
-# level with each other, then the release's steps
+# After the tree: SRAM clock pins behind buffers of their own and level with
+# each other, then the tile pins and the groups
 
 source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
@@ -10,7 +10,7 @@ sram_clock::drive
 source $::env(CADC_HOME)/flow/common/supplies.tcl
 detailed_placement
 estimate_parasitics -placement
-clock_balance::run [sram_clock::groups] { estimate_parasitics -placement }
+sram_clock::level { estimate_parasitics -placement }
 source $::env(CADC_HOME)/flow/common/supplies.tcl
 detailed_placement
 

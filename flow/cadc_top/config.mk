@@ -86,10 +86,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -distance_between_buffers 200
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
-ifeq ($(TOP_FORM),l4)
 export POST_CTS_TCL = $(TOP_FLOW)/clock_srams.tcl
-endif
 export CADC_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.03
 # Detailed routing and its antenna diodes left 101 pins over the slew limit and 14
@@ -102,8 +99,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 # The clock groups are balanced again on the global routes, so repair follows
 # that and the antenna diodes, in the hook after global routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
-ifeq ($(TOP_FORM),l4)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_srams.tcl
-endif
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -38,12 +38,9 @@ foreach pin {clk ring_clk} {
 }
 clock_balance::trim [clock_groups::find]
 
-# SRAM clock pins against their tiles' pins, in the four-lane top
-set sram_clock [expr { [info exists ::env(CADC_SRAM_CLOCK)] && $::env(CADC_SRAM_CLOCK) }]
-if { $sram_clock } {
-  source $::env(CADC_HOME)/flow/cadc_top/sram_clock.tcl
-  sram_clock::trim
-}
+# SRAM clock pins against their tiles' pins
+source $::env(CADC_HOME)/flow/cadc_top/sram_clock.tcl
+sram_clock::trim
 
 # Clock pins at the far end of a tree wire
 # The sign-off limit is 150 ps at typical, and the slow edge is the slower.
@@ -56,7 +53,10 @@ clock_sinks::buffer [clock_sinks::slow_pins 0.15]
 # hold repair below puts back what the routed clocks need, at the loads that
 # need it. remove_buffers would be the cleaner edit, but in an incremental global
 # route it stops on GRT-0703.
-set setup_margin [expr { [info exists ::env(CADC_ECO_MARGIN)] ? $::env(CADC_ECO_MARGIN) : 0.03 }]
+# The SRAMs are clocked level with their tiles, and with a margin of 0.03 ns
+# the four-lane top's third layout missed hold at three SRAM data pins by
+# 0.008 ns at sign-off, so the ECO repairs to 0.05 ns.
+set setup_margin 0.05
 set hold_cells 0
 foreach inst [$block getInsts] {
   if { [string match hold* [$inst getName]] } {
@@ -76,8 +76,7 @@ utl::info FLW 990 "ECO: $hold_cells hold cells on paths that miss setup made pla
 # the slew and capacitance limits. The parasitics are extracted here, so
 # repair_design takes no margin: with the flow's, it touched 193 nets, and
 # several of those that cross the SRAM rows came back from the router three
-# to four times as long, round through a far channel. The timing margins are
-# those of the flow's own repair, unless CADC_ECO_MARGIN sets both.
+# to four times as long, round through a far channel.
 #
 # Setup repair swaps no pins. On the fourth layout a swap was taken for at
 # least 0.221 ns on its estimate and gave 0.113 ns once its nets were routed
@@ -116,7 +115,5 @@ route_again $touched 5_eco
 write_and_extract
 report_state "After the ECO"
 report_clocks
-if { $sram_clock } {
-  sram_clock::report
-}
+sram_clock::report
 utl::info FLW 993 "ECO finished."

@@ -1,5 +1,5 @@
-# After global routing, four-lane top: SRAM clock pins level with each other on
-# the global routes, then the release's steps
+# After global routing: SRAM clock pins level with each other on the global
+# routes, then the tile pins, the groups and repair
 
 source $::env(CADC_HOME)/flow/cadc_top/clock_groups.tcl
 source $::env(CADC_HOME)/flow/cadc_top/clock_balance.tcl
@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
-clock_balance::run [sram_clock::groups] {
+sram_clock::level {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -placement

@@ -6,13 +6,13 @@ $(eval $(call level,cadc_top))
 cadc_top_synth_FILES = constraints/cadc_top.func.sdc
 cadc_top_floorplan_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/cadc_top/geometry.tcl
 cadc_top_gp_FILES = constraints/cadc_top.func.sdc flow/common/scan.tcl flow/common/supplies.tcl flow/cadc_top/scan_report.tcl flow/cadc_top/geometry.tcl
-# At four lanes the place, tree and routing hooks source further scripts.
+# At four lanes the placement hook sources a further script.
 cadc_top_place_FILES = $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/tile_inputs.tcl)
 cadc_top_cts_FILES = constraints/cadc_top.func.sdc flow/cadc_top/wire_rc.tcl flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/common/supplies.tcl \
-  $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/clock.tcl flow/cadc_top/sram_clock.tcl)
+  flow/cadc_top/clock.tcl flow/cadc_top/sram_clock.tcl
 cadc_top_grt_FILES = flow/cadc_top/wire_rc.tcl flow/common/route_layers.tcl flow/common/antenna_guard.tcl flow/common/supplies.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl \
-  $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/route_repair.tcl flow/cadc_top/sram_clock.tcl)
+  flow/cadc_top/route_repair.tcl flow/cadc_top/sram_clock.tcl
 
 cadc_top_ASSIGN = CADC_TILE_VIEWS=synth,floorplan CADC_SDC=cts
 
@@ -128,15 +128,11 @@ cadc_top_ECO_LOGS = $(cadc_top_WORK)/logs/$(PLATFORM)/cadc_top/$(cadc_top_ECO_VA
 cadc_top_ECO_STAMP = $(cadc_top_WORK)/stamps/$(cadc_top_ECO_VARIANT)/eco.sha256
 cadc_top_eco_FILES = flow/cadc_top/eco.tcl flow/cadc_top/eco_steps.tcl flow/cadc_top/eco_size.tcl flow/cadc_top/wire_rc.tcl flow/cadc_top/eco_extract.tcl flow/cadc_top/clock_sinks.tcl flow/cadc_top/clock_groups.tcl flow/cadc_top/clock_balance.tcl flow/cadc_top/scan_mode.tcl flow/cadc_top/route_layers.tcl \
   flow/cadc_top/geometry.tcl flow/common/supplies.tcl flow/common/route_layers.tcl constraints/cadc_top.flow.sdc constraints/cadc_top.func.sdc \
-  $(if $(filter l4,$(cadc_top_VARIANT)),flow/cadc_top/sram_clock.tcl)
-# The four-lane top's SRAMs are clocked later than the release's, level with
-# their tiles, and with the ECO's 0.03 ns its third layout missed hold at
-# three SRAM data pins by 0.008 ns at sign-off, so its ECO repairs to 0.05 ns.
-cadc_top_ECO_MARGIN = $(if $(filter l4,$(cadc_top_VARIANT)),CADC_ECO_MARGIN=0.05)
+  flow/cadc_top/sram_clock.tcl
 eco_stamp = $(STAMP) $(1) $(cadc_top_ECO_STAMP) --stage finish --vars $(cadc_top_STAMPS)/vars.txt \
 	--previous $(cadc_top_STAMPS)/finish.sha256 --files $(cadc_top_eco_FILES) \
 	--outputs $(addprefix $(cadc_top_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.gds)
-orfs_eco = CADC_SRAM_CLOCK=$(if $(filter l4,$(cadc_top_VARIANT)),1,0) $(cadc_top_ECO_MARGIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CADC_HOME)/flow/cadc_top/config.mk WORK_HOME=$(cadc_top_WORK) \
 	FLOW_VARIANT=$(cadc_top_ECO_VARIANT) NUM_CORES=$(cadc_top_CORES) CADC_HOME=$(CADC_HOME)
 

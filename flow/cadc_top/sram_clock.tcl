@@ -1,4 +1,4 @@
-# SRAM clock pins of the four-lane top, each behind a buffer of its own
+# SRAM clock pins, each behind a buffer of its own
 #
 # The tree builder reached the SRAM pins of a row over three long leaf wires,
 # 1.2 mm each, so the banks at the near end of a wire came up to 0.24 ns
@@ -13,6 +13,11 @@ namespace eval sram_clock {
   variable master RM_IHPSG13_1P_256x32_c2_bm_bist
   variable driver_master sg13g2_buf_8
   variable tolerance 0.04
+  # Delay that every chain keeps below its top cell when the pins are levelled,
+  # so that the ECO can bring a late pin earlier without touching the leaf
+  # wire. On the four-lane top's third layout three pins whose chain held only
+  # the top cell stayed 0.17 to 0.22 ns late.
+  variable reserve 0.3
 }
 
 proc sram_clock::bank { inst } {
@@ -55,6 +60,7 @@ proc sram_clock::drive { } {
     set pin_box [$iterm getBBox]
     $driver setLocation [$pin_box xMin] [expr { [[$inst getBBox] yMin] - 2 * [$master getHeight] }]
     $driver setPlacementStatus PLACED
+
     utl::info FLW 994 "${name}_driver drives [$inst getName]/A_CLK."
   }
 }
@@ -80,6 +86,13 @@ proc sram_clock::driven_pin { driver } {
     }
   }
   utl::error FLW 978 "[$driver getName] drives no SRAM clock pin."
+}
+
+# The sixteen pins to one arrival, each chain with the reserve in hand.
+# REFRESH brings the parasitics up to date after a change.
+proc sram_clock::level { refresh } {
+  variable reserve
+  clock_balance::run [sram_clock::groups] $refresh $reserve
 }
 
 # Each driver as a clock group of one pin, for clock_balance::run

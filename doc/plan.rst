@@ -612,14 +612,9 @@ top die                    3,857.28 x 956.34    4,218.24 x 1,054.62
 aspect                     4.03 to 1            4.00 to 1
 =========================  ===================  ===================
 
-Over the wider die each row's SRAM pins hang on leaf wires of about
-1.2 mm, which spread them by 0.24 ns. So in this form each SRAM clock pin
-has a buffer of its own below it, with delay cells that bring it level with
-the ``clk`` pin of the tile whose lanes it serves, within the 0.15 ns that
-the top's clock check allows. The tile's ``pix_valid`` is the OR of four
-lanes' registers here, so the tile gets an early Liberty view of each
-corner for min analysis beside its views (integration notes, "Four-lane
-form").
+The tile's ``pix_valid`` is the OR of four lanes' registers here, so the
+tile gets an early Liberty view of each corner for min analysis beside its
+views (integration notes, "Four-lane form").
 
 The top's floorplan script reads the tile's size from its LEF, so the
 strips, the SRAM rows over each tile and the channels between tiles follow
@@ -677,7 +672,11 @@ registers, whose paths the top times flat.
 The top's tree brings the tiles' clock pins in earlier than its own
 registers by the tile's insertion (about 1.1 ns at the slow corner), so that
 top and tile registers line up. The SRAM clock pins are balanced with the
-tiles' clock pins, within 0.15 ns of their own tile's pin. Insertion is at most 1.6 ns from the tile's clock pin and
+tiles' clock pins, within 0.15 ns of their own tile's pin. Each row's
+SRAM pins hang on leaf wires of about 1.2 mm, which spread them by up to
+0.25 ns, so each SRAM clock pin has a buffer of its own below it, with delay
+cells ahead of it that set it against the ``clk`` pin of the tile whose
+lanes it serves. Insertion is at most 1.6 ns from the tile's clock pin and
 5.1 ns from the block's clock port, and skew is at most 0.5 ns in a tile and
 0.7 ns over all core registers. The ``ring_clk`` tree, in the tile and in the
 top, is built to the same mean arrival as the core registers, within

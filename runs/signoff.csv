@@ -34,20 +34,20 @@ cadc_tile_l4,wire_length_um,703575
 cadc_top,bench_lanes,2
 cadc_top,bench_latency_cycles,10
 cadc_top,bench_row_cycles,1040
-cadc_top,cell_area_um2,426272
+cadc_top,cell_area_um2,426077
 cadc_top,core_area_um2,3.51044e+06
 cadc_top,die_area_um2,3.68887e+06
-cadc_top,excepted_endpoints,3998
+cadc_top,excepted_endpoints,4034
 cadc_top,exceptions,22
-cadc_top,hold_slack_ns,0.047344
+cadc_top,hold_slack_ns,0.063467
 cadc_top,max_delays_ns,57.142
 cadc_top,period_ns,7.142
-cadc_top,power_mw,174.381
+cadc_top,power_mw,174.687
 cadc_top,row_cycles_over_specification,0
-cadc_top,setup_slack_ns,0.052317
+cadc_top,setup_slack_ns,0.139886
 cadc_top,synth_cells,13451
 cadc_top,timed_endpoints,20204
-cadc_top,wire_length_um,2.22853e+06
+cadc_top,wire_length_um,2.2218e+06
 cadc_top_l4,bench_lanes,4
 cadc_top_l4,bench_latency_cycles,9
 cadc_top_l4,bench_row_cycles,528

@@ -87,7 +87,27 @@ buffer of its own, and the tree builder works below the roots only. Buffers
 stand 200 um apart, and the tree must see the macros: built across them, its
 branches over the SRAMs took detours of millimetres in global routing.
 
-After the tree (`clock.tcl`) each tile's `clk` and `ring_clk` pin gets a buffer
+The clock mux (`sg13g2_mux2_2`) gets a `sg13g2_buf_16` beside it
+(`clock_mux_driver`), which drives the net to the group roots. Without it
+the mux drove that net as far as the first wire buffer 980 um away, 386 fF
+at 1.23 ns of slew, and the mux and that buffer took 1.57 ns of every core
+clock path at slow.
+
+Each SRAM clock pin has a `sg13g2_buf_8` of its own below it
+(`g_bankN_clock_driver`), between the row's leaf wire and the pin. The tree
+builder reaches the eight SRAMs of a row over three leaf wires of about
+1.2 mm, and with the pins on those wires the banks near the middle of the
+die came up to 0.217 ns ahead of their tile's `clk` pin. After the tree,
+`clock_srams.tcl` puts the buffers in and levels the sixteen pins with delay
+cells ahead of each buffer, and then runs `clock.tcl`. After global routing
+`route_srams.tcl` levels them again on the global routes before
+`route_repair.tcl`. Both times every chain keeps 0.3 ns of delay below its
+top cell, the latest pin's too, so that the ECO can move a pin either way
+by resizing, adding or taking out the cells below the top cell
+(`sram_clock.tcl`), and no leaf wire is routed again. The ECO sets each
+pin against the `clk` pin of its own tile (bank b, tile b div 4).
+
+Then (`clock.tcl`) each tile's `clk` and `ring_clk` pin gets a buffer
 of its own just west of the pin (`u_tileN_clk_driver`, `sg13g2_buf_16`, and
 `u_tileN_ring_clk_driver`, `sg13g2_buf_8`), so the edge at the pin is the one
 the tile's views are characterized with. Before, a leaf of the tree drove the
@@ -151,7 +171,12 @@ its tree 2.8 ns and repair went after a static pin.
 (`eco` for `base`, `VARIANT_eco` otherwise) and runs `eco.tcl`. It reads the
 flow's constraints afresh and extracts parasitics at both corners as sign-off
 scales them. It levels the tile pins, trims the clock groups by resizing their
-delay cells and puts the `scan_mode` drivers in where they are missing.
+delay cells, sets each SRAM clock pin against its tile's and puts the
+`scan_mode` drivers in where they are missing. It repairs setup and hold to
+0.05 ns. With the SRAMs level with their tiles, the hold time of the SRAM
+inputs leaves less room than when they were clocked ahead, and at 0.03 ns
+the four-lane top's third layout missed hold at three SRAM data pins by
+0.008 ns at sign-off.
 
 The router stops with DRT-1010 on a routed database once `extract_parasitics`
 has run in the same session, because extraction rewrites each net's wire as one
@@ -183,30 +208,19 @@ the ECO alone on whatever routed layout the variant holds.
 ## Four-lane form
 
 `make FORM=l4` runs the same flow in variants `l4` and `l4_eco` on the
-four-lane tile's views, with three more scripts.
+four-lane tile's views, with one more script.
 
 Before placement repair `port_drivers.tcl` makes the buffer at the `row_sync`
 pin a `sg13g2_buf_8` and then runs `tile_inputs.tcl`. On the first layout
 the pin's 1.1 mm net to the take logic mid-die had a `sg13g2_buf_2` and
 0.79 ns of slew, and four take registers missed setup by 0.091 ns.
 
-The SRAM groups reach their pins over long leaf wires. On the second layout
-the tree builder drove each row's eight SRAMs from three leaf buffers, each
-wire about 1.2 mm long, so the pins spread by 0.24 ns and the four middle
-banks came up to 0.41 ns ahead of their tile's `clk` pin. After the tree,
-`clock_srams.tcl` puts a `sg13g2_buf_8` below each SRAM's pin
-(`g_bankN_clock_driver`) and levels the sixteen with delay cells ahead of
-them, and then runs `clock.tcl`. After global routing `route_srams.tcl`
-levels them again on the global routes before `route_repair.tcl`. The ECO
-then sets each SRAM pin against the `clk` pin of its own tile
-(`sram_clock.tcl`), by resizing, adding or taking out delay cells below the
-top cell of its chain, so that no leaf wire is routed again. A first try put
-the buffers in during the ECO alone. Their leaf wires were then routed
+The SRAM clock pins are set against their tiles' pins as in the release
+(above, "Clock tree"). The scheme was first built for this form. A first try
+put the buffers in during the ECO alone. Their leaf wires were then routed
 again, one came back at 0.34 pF instead of 0.15 pF, and the pins ended
 0.04 to 0.54 ns late (record "Four-lane top: SRAM clock pins and the early
-tile views"). With the SRAMs now level with their tiles rather than ahead of
-them, the hold time of the SRAM inputs leaves less room, and the form's ECO
-repairs hold to 0.05 ns instead of 0.03 ns (`cadc_top_ECO_MARGIN`).
+tile views").
 
 ## Results of the first placement on the two-lane tile
 

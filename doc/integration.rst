@@ -17,7 +17,7 @@ checkout, marked when it had uncommitted changes. Figures and the commit of
 a set of views are those in the ``MANIFEST.txt`` of the run that built it,
 and this page quotes none. A sign-off result holds for a view only when that
 run's report lists the same sha256 among its inputs. The closing run is
-``make signoff`` on a clean clone of the release commit ``359441a``
+``make signoff`` on a clean clone of the release commit ``b192e50``
 (README, "Release 1.0.1").
 
 The target first brings the tile's abstract and the top's ECO stage up to
@@ -253,8 +253,8 @@ compared 1,877 pins in 14,984 checks and failed, with 16 checks over the
 limit, all of them the reset pins in setup in shift at slow and typical.
 With those pins set aside in shift, the same sessions give a pass: 1,877
 pins compared in 14,968 checks, worst +0.088 ns, and 48 checks not
-compared. The closing run of release 1.0.1 (``359441a``) gave the same
-counts, worst +0.088 ns at ``u_tile1/col_data[30]``. The tables below are
+compared. The closing run of release 1.0.1 (``b192e50``) gave the same
+counts, worst +0.088 ns at ``u_tile2/col_data[30]``. The tables below are
 those of release 1.0.
 
 .. list-table:: Model check on the final layout (``build/flat_modelports``)

@@ -415,7 +415,7 @@ The record beside a row gives the cause and the fix.
      -
      - not run
      - 1 net at 380 fF
-   * - Release 1.0.1, closing run (clean clone of ``359441a``)
+   * - Release 1.0.1, closing run of the earlier layout (clean clone of ``359441a``)
      - top
      - ``make signoff``, SIGNOFF PASS, clock check missed
      - +0.086
@@ -433,6 +433,24 @@ The record beside a row gives the cause and the fix.
      - 0
      - not finished at landing
      - fanout 17 at the clock mux's load buffer
+   * - Release 1.0.1, a buffer at each SRAM pin with delay in hand (``a3``, built at ``379ced7`` from the tree on the placement of ``359441a``)
+     - top
+     - sign-off, partial
+     - +0.140
+     - 0
+     - +0.063
+     - 0
+     - not run
+     - 426,077 um2 of cells; SRAM clock pins -0.068 to +0.048 ns
+   * - Release 1.0.1, closing run (clean clone of ``b192e50``)
+     - top
+     - ``make signoff``, SIGNOFF PASS, every own check passing
+     - +0.140
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 426,077 um2 of cells; SRAM clock pins -0.068 to +0.048 ns
    * - Four-lane top, fourth layout, fitted wire capacitance (``top_l4_s5``, built at ``b643bb9``)
      - top
      - sign-off, partial
@@ -474,7 +492,7 @@ its configuration. It passed 24 checks where run 1 passed 20.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by ``signoff run ... --record``. The tile's come from
 ``tile_s8_record`` on the third-pass layout, which is the signed-off one,
-and the top's from ``top_rec`` on the second layout of release 1.0.1 (built
-at ``b643bb9``). The four-lane levels' come from ``tile_l4_rec`` and
+and the top's from ``top_rec3`` on the layout of release 1.0.1 (built
+at ``379ced7``, the same database as the closing run's). The four-lane levels' come from ``tile_l4_rec`` and
 ``top_l4_rec``.
 

@@ -242,5 +242,139 @@ estimate of those long single-sink nets was about 0.3 ns off the
 extraction, and the ECO's trims did not take it out. Its DRC had not ended
 when this record was written.
 
-Not tried yet: the same groups with their roots behind a buffer of their
-own on the mux's net, which keeps that net's fanout within the limit.
+Third attempt: a buffer at each SRAM pin, with delay in hand
+-------------------------------------------------------------
+
+The four-lane top had already put a ``sg13g2_buf_8`` below each SRAM clock
+pin, levelled the sixteen at the tree and on the global routes, and let
+the ECO set each pin against its own tile's ``clk`` pin on short nets
+(record "Four-lane top: SRAM clock pins and the early tile views"). Its
+third layout left three pins 0.17 to 0.22 ns late, because their chains held
+only the top cell, which the ECO leaves on the leaf wire. ``379ced7`` takes
+that scheme into the release and changes three things:
+
+* The levelling now aims 0.3 ns past the latest pin, so that every chain,
+  the latest pin's too, keeps about that much delay below its top cell, and
+  the ECO can move a pin earlier as well as later.
+* A ``sg13g2_buf_16`` stands beside the clock mux (``clock_mux_driver``).
+  The mux had driven the net to the group roots, whose first wire buffer
+  stands 980 um east, and in the closing run of ``359441a`` the mux and that
+  buffer took 1.57 ns of every core clock path. The reserve would otherwise
+  have pushed the insertion towards its 5.1 ns limit.
+* ``clock_groups::sinks_below`` leaves antenna diodes out. A diode in the
+  tiles' group had pulled that group's mean 0.15 ns early.
+
+Its ECO repairs to 0.05 ns, as the four-lane top's does, because SRAMs
+level with their tiles leave the SRAM inputs' hold less room.
+
+We built it from the tree on the placement of the closing run of
+``359441a`` (``make cadc_top-eco``). At slow, in the first path of the
+sign-off report, the clock now reaches the second wire buffer after
+0.992 ns::
+
+   0.0107  ^ clk (in)
+   0.2151  ^ u_clock_mux.u_mux/X (sg13g2_mux2_2)       19.0 fF, slew 0.091
+   0.3864  ^ clock_mux_driver/X (sg13g2_buf_16)       281.8 fF, slew 0.104
+   0.7251  ^ wire9165/X (sg13g2_buf_16)
+   0.9924  ^ wire9164/X (sg13g2_buf_16)
+
+where the same point was reached after 1.859 ns before (mux output 386 fF
+at 1.226 ns of slew). Global routing ended at -0.394 ns setup and +0.032 ns
+hold on its own estimate, and the routed layout read -0.415 and -0.555 ns
+before the ECO. The ECO moved each SRAM pin to within 0.077 ns of its tile's
+pin on its own extraction, routed 107 nets again and ended at +0.140 ns
+setup and +0.060 ns hold::
+
+   [INFO FLW-0998] g_bank[1].u_bank.u_macro/A_CLK: 16 changes, 3.021 ns, then 3.206 ns, against u_tile0/clk 3.159 ns.
+   [INFO FLW-0998] g_bank[8].u_bank.u_macro/A_CLK: 16 changes, 2.949 ns, then 3.036 ns, against u_tile2/clk 3.076 ns.
+
+Sign-off of timing, clocks, electrical limits, placement, routing and
+antennas passed on it (``a3``: setup +0.140 ns, hold +0.063 ns), and so did
+the bench on its netlist, the grid, power and static drop (``a3b``). The
+record check failed on the excepted endpoints (4,034 against 3,998 recorded),
+so the top's figures in ``runs/signoff.csv`` were recorded again on this
+layout (``top_rec3``). The top clock check passed::
+
+   SRAM clock pins against their tile's    0.068 ns, limit 0.150 ns, pass
+   PASS clock-check-top: insertion 4.522 ns, skew 0.596 ns over 9698 core registers, ring -0.111 ns from the core mean in shift
+
+.. list-table:: Top clock check at slow, closing run of ``359441a`` against the third attempt
+   :header-rows: 1
+
+   * - Item
+     - ``359441a``
+     - Third attempt
+   * - SRAM pins against their tile's pin
+     - -0.217 to +0.038 ns
+     - -0.068 to +0.048 ns
+   * - clk insertion
+     - 4.834 ns
+     - 4.522 ns
+   * - core skew
+     - 0.643 ns
+     - 0.596 ns
+   * - tile clk pins, spread
+     - 0.084 ns
+     - 0.064 ns
+   * - ring mean against core mean in shift
+     - 0.099 ns
+     - 0.111 ns
+
+Closing run of ``b192e50``
+--------------------------
+
+``b192e50`` is ``379ced7`` with the figures recorded again. ``make signoff``
+on a clean clone of it rebuilt both levels from synthesis. The top's flow
+took 2,491 s from synthesis to the ECO's end, and its final database is
+byte for byte the one built from the tree above. The whole run took
+7,974 s, the top's DRC deck 4,692 s of it, with a CI trial and the tile's
+release run beside it for part of the time::
+
+   SIGNOFF PASS cadc_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS cadc_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS flat-timing: worst setup +0.148 ns (func slow), worst hold +0.067 ns (func fast), 4 scenes
+   PASS model-check: 1877 pins compared in 14968 checks, worst difference +0.088 ns at u_tile2/col_data[30] (setup shift slow), ...
+   PASS clock-check-top: insertion 4.522 ns, skew 0.596 ns over 9698 core registers, ring -0.111 ns from the core mean in shift
+
+Every other own check passed too (the reset check, the scan flush of both
+levels, both floorplan checks, channels, hold buffers, TopMetal2, the SPEF
+comparison at every corner), and every bad case failed as it must. The
+lock and the record check passed at both levels. The tile's figures are
+release 1.0's.
+
+.. list-table:: The top in the two closing runs of release 1.0.1
+   :header-rows: 1
+
+   * - Figure
+     - ``359441a``
+     - ``b192e50``
+   * - setup, slow
+     - +0.086 ns
+     - +0.140 ns
+   * - hold
+     - +0.048 ns
+     - +0.063 ns
+   * - port skew, ``clk`` at slow
+     - 0.167 ns
+     - 0.195 ns
+   * - flat timing, setup and hold
+     - +0.067, +0.045 ns
+     - +0.148, +0.067 ns
+   * - SRAM pins against their tile's pin
+     - -0.217 to +0.038 ns
+     - -0.068 to +0.048 ns
+   * - clk insertion, core skew
+     - 4.834, 0.643 ns
+     - 4.522, 0.596 ns
+   * - cell area
+     - 426,270 um2
+     - 426,077 um2
+   * - wire length
+     - 2,228,530 um
+     - 2,221,801 um
+   * - power, workload (typical)
+     - 174.4 mW
+     - 174.7 mW
+   * - static drop, worst rail
+     - 0.103%
+     - 0.102%

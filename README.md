@@ -23,31 +23,37 @@ sends the core the set last transferred when the core asks for one after a
 core reset, and never values written without a `COMMIT` (run record
 "Release 1.0.1: the set sent again after a core reset"). The tile is
 release 1.0's, and its synthesized netlist is byte for byte the same. The
-top was laid out again from synthesis. Release 1.0.1 is not signed off:
-sign-off gives SIGNOFF PASS at both levels, and every own check passes but
-the top's clock check, where three SRAM clock pins come up to 0.217 ns
-before their tile's clock pin, against the plan's 0.15 ns. The four-lane
-form is not signed off either (below, "Four-lane form").
+top was laid out again from synthesis, and its clock tree now gives every
+SRAM clock pin a buffer of its own. Release 1.0.1 is signed off: one
+`make signoff` on a clean clone gave SIGNOFF PASS at both levels, and every
+own check passed. The four-lane form is not signed off (below, "Four-lane
+form").
 
 ### Release 1.0.1
 
-One `make signoff` on a clean clone of `359441a`, the closing run, gave
+One `make signoff` on a clean clone of `b192e50`, the closing run, gave
 SIGNOFF PASS at `cadc_tile` and `cadc_top` with the lock passing, built the
-hand-off views and passed every own check but the top's clock check, in
-5,948 s (the top's DRC deck took 3,386 s of it; record "Release 1.0.1: the
-set sent again after a core reset"). Both levels also give SIGNOFF PASS
-under `signoff run --release` on the same databases (`tile_rel101_rel`,
-`top_rel101_rel`). `signoff/pending` lists the clock check's miss with the
-four-lane form's open items.
+hand-off views and passed every own check, in 7,974 s (the top's DRC deck
+took 4,692 s of it; record "Release 1.0.1: the set sent again after a core
+reset"). Both levels also give SIGNOFF PASS under `signoff run --release`
+on the same databases (`tile_rel101c_rel`, `top_rel101c_rel`).
+`signoff/pending` lists the four-lane form's open items.
 
-The top's layout was built by `make cadc_top-eco` at `359441a`. Its flow
-is release 1.0's with two changes that the new layout needed: the tree,
-global routing and the ECO estimate wire capacitance from values fitted
-to the top's own extraction (`flow/cadc_top/wire_rc.tcl`; the platform's
-Metal5 value is less than half of what the top's long runs over the SRAMs
-see), and the ECO ends with a sizing pass for drivers that its own routes
-leave over a limit (`flow/cadc_top/eco_size.tcl`). The RTL is frozen at
-`14e8427` (plan, "RTL freeze").
+The top's layout was built by `make cadc_top-eco` in the closing run. Its
+flow is release 1.0's with these changes, which the new layout needed:
+
+- the tree, global routing and the ECO estimate wire capacitance from
+  values fitted to the top's own extraction (`flow/cadc_top/wire_rc.tcl`;
+  the platform's Metal5 value is less than half of what the top's long
+  runs over the SRAMs see);
+- the ECO ends with a sizing pass for drivers that its own routes leave
+  over a limit (`flow/cadc_top/eco_size.tcl`);
+- every SRAM clock pin has a buffer of its own, levelled with delay in hand
+  and set against its own tile's clock pin by the ECO, and a buffer beside
+  the clock mux drives the net to the group roots (`flow/cadc_top/README.md`,
+  "Clock tree"). The ECO repairs to 0.05 ns.
+
+The RTL is frozen at `14e8427` (plan, "RTL freeze").
 
 Closed:
 
@@ -71,25 +77,19 @@ Closed:
   at slow, typical and fast written one corner a session with the tile's
   derates in their setup and hold values;
 - on the top's layout: timing in both modes at every corner (setup
-  +0.086 ns, hold +0.048 ns), the electrical limits, placement, routing,
+  +0.140 ns, hold +0.063 ns), the electrical limits, placement, routing,
   antennas, DRC with the kit's extra rules, LVS, power and static drop, the
   clock trees and port skew, the bench on its netlist; and the own checks:
-  the floorplan, flat timing (+0.067 and +0.045 ns), the tile model against
+  the floorplan, flat timing (+0.148 and +0.067 ns), the tile model against
   flat timing (1,877 pins in 14,968 checks within 0.088 ns), the scan flush
   through every chain, the reset check, channels, hold buffers and
-  TopMetal2 spacing, and of the clock check insertion (4.834 ns), skew
-  (0.643 ns) and the tile pins;
+  TopMetal2 spacing, and the clock check: insertion 4.522 ns, skew
+  0.596 ns, the tile pins, and the SRAM clock pins within 0.068 ns of
+  their tile's pin;
 - the hand-off views from one target, `make views`, with a manifest.
 
 Open:
 
-- the top's clock check: the SRAM clock pins arrive -0.217 to +0.038 ns
-  from their tile's clock pin, and banks 6, 7 and 8 are over the plan's
-  0.15 ns. Each SRAM row hangs on one clock group, whose tree spreads its
-  pins over 0.25 ns (listed in `signoff/pending`). A group for each SRAM
-  (`3d309e3`) missed sign-off setup by 0.108 ns and the fanout limit at the
-  clock mux's load buffer, brought the pins to -0.378 to -0.199 ns, and was
-  reverted;
 - the kit's density rules (below, "Release 1.0.1").
 
 ### Four-lane form
@@ -102,7 +102,9 @@ release's synthesized netlists are held to the digests of release 1.0.1
 (`make release-netlist-check`, in the landing check). Both forms share the
 top's flow. The tile and the top's first three layouts below were built
 from the RTL before the ring controller's fix, which changes the top alone;
-the top's fourth layout has it.
+the top's fourth layout has it. The top's flow changed after the fourth
+layout (the SRAM clock chains' delay in hand and the clock mux's buffer),
+and no four-lane layout has been built with it yet.
 
 Closed:
 
@@ -170,29 +172,29 @@ Open:
 ### Release 1.0.1
 
 Every figure below comes from the closing run (`make signoff` on a clean
-clone of `359441a`): the sign-off runs of both levels, and the own checks
+clone of `b192e50`): the sign-off runs of both levels, and the own checks
 of `checks/` on the same layouts.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.086 ns | sign-off `slack` |
-| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.048 ns | sign-off `slack` |
+| Core clock, setup at slow with 5% OCV | 7.142 ns, slack at least 0 | tile +0.142 ns; top +0.140 ns | sign-off `slack` |
+| Hold, slow and fast, both modes | at least 0 | tile +0.081 ns; top +0.063 ns | sign-off `slack` |
 | Row time | 2,048/L + 16 cycles: 1,040 at the built two lanes (528 at four) | 1,040 | bench workload |
 | Latency, signal sample to pixel | at most 13 cycles | 10, on the RTL and the final netlists | bench and gate-level runs |
 | Tile outline | at most 370,000 um2 | 360,804 um2 | sign-off `goals` |
 | Top outline | at most 3,745,000 um2 | 3,688,871 um2 (3,857.28 x 956.34 um) | sign-off `goals` |
 | Clock insertion in the tile | at most 1.6 ns | 1.263 ns | `make clock-check-tile` |
-| Clock insertion from the clock port | at most 5.1 ns | 4.834 ns | `make clock-check-top` |
+| Clock insertion from the clock port | at most 5.1 ns | 4.522 ns | `make clock-check-top` |
 | Skew in the tile | at most 0.5 ns | 0.208 ns | `make clock-check-tile` |
-| Skew over all core registers | at most 0.7 ns | 0.643 ns | `make clock-check-top` |
-| SRAM clock pins against their tile's pin | within 0.15 ns (plan) | -0.217 to +0.038 ns, **missed** on banks 6, 7, 8 | `make clock-check-top` |
-| Port skew at port registers | 0.5 ns | 0.167 ns | sign-off `clocks` |
-| Flat timing across the hierarchy | slack at least 0 | setup +0.067 ns, hold +0.045 ns | `make flat-timing` |
+| Skew over all core registers | at most 0.7 ns | 0.596 ns | `make clock-check-top` |
+| SRAM clock pins against their tile's pin | within 0.15 ns (plan) | -0.068 to +0.048 ns | `make clock-check-top` |
+| Port skew at port registers | 0.5 ns | 0.195 ns | sign-off `clocks` |
+| Flat timing across the hierarchy | slack at least 0 | setup +0.148 ns, hold +0.067 ns | `make flat-timing` |
 | Tile model against flat timing | 100 ps at each boundary path | worst 0.088 ns of 14,968 checks over 1,877 pins, with the port paths and the typical view | `make model-check` |
 | Hold buffers | under 8% of tile cell area | 19 buffers, 0.12% | `make hold-buffer-check` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside a line over 5 um wide | no line over 4.5 um | `make tm2-check` |
-| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.103% | sign-off `ir` |
-| Power, workload at 140 MHz | none | tile 27.3 mW; top 174.4 mW with its tiles (typical) | sign-off `power` |
+| Static drop, worst rail | 1% tile, 2% top | tile 0.125%; top 0.102% | sign-off `ir` |
+| Power, workload at 140 MHz | none | tile 27.3 mW; top 174.7 mW with its tiles (typical) | sign-off `power` |
 | Channels between tiles | at most 30 um | 29.76 um | `make channel-check` |
 | Scan | every chain flushes | 5 chains in the tile, 8 in the top | `make scan-check-tile`, `scan-check-top` |
 | DRC and LVS | clean | clean at both levels, the kit's extra rules included | sign-off `drc`, `lvs` |
@@ -239,21 +241,24 @@ other checks were not run. There has been no clean-clone run of
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit `359441a`: the RTL frozen at `14e8427`, the tile of
-release 1.0 and the top laid out again with the flow of `359441a`. The
-commits after it change documents, `signoff/pending` and runs/, and one
-tried other SRAM clock groups, which its revert (`b987f8b`) took out again,
-so the flow at this README's commit is that of `359441a`.
+Release 1.0.1 is commit `b192e50`: the RTL frozen at `14e8427`, the tile of
+release 1.0 and the top laid out again with the flow of `379ced7`, with
+the top's figures recorded in `runs/signoff.csv`. The commits after it
+change documents, `signoff/pending` and runs/ only. An earlier layout of
+the same RTL (flow of `359441a`) passed sign-off but missed the top's
+clock check on three SRAM clock pins, and is not the release (record
+"Release 1.0.1: the set sent again after a core reset").
 
-- Closing run: `make signoff` on a clean clone of `359441a`, beside the
-  project's folder, SIGNOFF PASS at both levels, every own check passing
-  but the top's clock check, 5,948 s on this machine.
+- Closing run: `make signoff` on a clean clone of `b192e50`, beside the
+  project's folder, SIGNOFF PASS at both levels, every own check passing,
+  7,974 s on this machine, with a CI trial and the tile's release run
+  beside it for part of the time.
 - Release runs: `signoff run --release` gives SIGNOFF PASS at both levels
-  on the closing run's databases (`tile_rel101_rel`, `top_rel101_rel`).
+  on the closing run's databases (`tile_rel101c_rel`, `top_rel101c_rel`).
 - Views: `make views` in the closing run wrote the tile's GDS, LEF,
   Liberty at slow, typical and fast and SDC for `func` and `shift`, and the
   top's GDS, netlist, SPEF at slow, typical and fast and SDC for `func` and
-  `shift`, with `MANIFEST.txt` (commit `359441a`). `make spef-compare`
+  `shift`, with `MANIFEST.txt` (commit `b192e50`). `make spef-compare`
   found the top's SPEF views within 0.0001 of its sign-off's parasitics at
   every corner. The integration notes say what was checked on each view
   and what was not.
@@ -266,7 +271,6 @@ values into use after a core reset. Its closing runs stay in runs/ (record
 
 Open items:
 
-- The top's clock check on the SRAM clock pins (above).
 - The release DRC of both levels leaves out the kit's extra rules, as
   `signoff` does for every release of over 10,000 cells. The closing run
   ran them at both levels and found nothing.
@@ -295,7 +299,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 | Command | What it does |
 |---|---|
 | `make check` | the landing check above, 9.3 minutes on a clean clone of `359441a` here, with a top layout and a DRC deck running beside it |
-| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (1 h 39 min on a clean clone of `359441a`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (2 h 13 min on a clean clone of `b192e50`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 42 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |
 | `make cadc_tile-abstract` | the tile's LEF and Liberty views for the top, one corner a session |

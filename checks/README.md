@@ -172,7 +172,7 @@ share a path, so it is never below the figure of `report_clock_skew`.
 The ring item asks for the ring tree to be built to the core tree's
 arrival, as the port budgets count from the mean arrival at the registers.
 The tile meets it with delay cells at its `ring_clk` pin, and the item
-passes. In the closing run of release 1.0.1 (`make signoff` on a clean clone of `359441a`)
+passes. In the closing run of release 1.0.1 (`make signoff` on a clean clone of `b192e50`)
 the four `ring_clk` registers arrive at 1.292 ns, 0.082 ns after the mean of
 the `clk` registers:
 
@@ -434,16 +434,17 @@ has no timing node, and its arrival is taken as the earliest at the leaf
 pins behind it. The log names the latest and the earliest core register with
 the buffer that drives its clock.
 
-In the closing run every item passes:
+In the closing run of release 1.0.1 (`make signoff` on a clean clone of
+`b192e50`) every item passes:
 
 | Item | Closing run |
 |---|---|
-| clk insertion | 4.474 ns |
-| core skew | 0.595 ns over 9,698 core registers (3.880 to 4.474 ns) |
-| ring tree | 0.080 ns |
-| tile `clk` pins | 0.050 ns |
-| tile `ring_clk` pins | 0.070 ns |
-| SRAM clock pins | 0.083 ns, from -0.028 to +0.083 ns after the tile's pin |
+| clk insertion | 4.522 ns |
+| core skew | 0.596 ns over 9,698 core registers (3.926 to 4.522 ns) |
+| ring tree | 0.111 ns |
+| tile `clk` pins | 0.064 ns |
+| tile `ring_clk` pins | 0.098 ns |
+| SRAM clock pins | 0.068 ns, from -0.068 to +0.048 ns after the tile's pin |
 
 On the globally routed top the first three items failed. The latest core
 register (`pix_relay_data[91]`) saw `clk` at 9.17 ns and the earliest at

@@ -21,7 +21,7 @@ core, since `initialize_floorplan` snaps the rows to whole row heights from
 the die origin.
 
 For example, in the closing runs of releases 1.0 and 1.0.1 (`make
-signoff` on clean clones of `c4b5130` and `359441a`) the floorplan reads 14,095 cells and 217,240 um2 with scan. That
+signoff` on clean clones of `c4b5130` and `b192e50`) the floorplan reads 14,095 cells and 217,240 um2 with scan. That
 is 217,240 / 0.62 / 898.56 = 389.9 um, or 104 rows (393.12 um). The die is
 then 900.48 by 400.68 um and placement starts at 61.5%. Note that the
 plan's 490 um assumed 17,000 cells in four lanes, so the top reads the

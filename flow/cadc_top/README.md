@@ -97,7 +97,7 @@ Each SRAM clock pin has a `sg13g2_buf_8` of its own below it
 (`g_bankN_clock_driver`), between the row's leaf wire and the pin. The tree
 builder reaches the eight SRAMs of a row over three leaf wires of about
 1.2 mm, and with the pins on those wires the banks near the middle of the
-die came up to 0.217 ns ahead of their tile's `clk` pin. After the tree,
+die came up to 0.217 ns ahead of their tile's `clk` pin (closing run of `359441a`). After the tree,
 `clock_srams.tcl` puts the buffers in and levels the sixteen pins with delay
 cells ahead of each buffer, and then runs `clock.tcl`. After global routing
 `route_srams.tcl` levels them again on the global routes before
@@ -229,9 +229,9 @@ was placed, given a clock tree over all sinks at once and taken to global
 routing (record "Top at two lanes: clock tree and global route"). They show why
 the tree is now built and balanced by strip, and none of them holds for the
 final layout. The run table (document "Runs") gives the final layout's figures. In the
-closing run of release 1.0.1 (`make signoff` on a clean clone of `359441a`)
-it has a setup slack of +0.086 ns and a hold slack of +0.048 ns, and the top
-clock check finds the core registers of both levels within 0.643 ns.
+closing run of release 1.0.1 (`make signoff` on a clean clone of `b192e50`)
+it has a setup slack of +0.140 ns and a hold slack of +0.063 ns, and the top
+clock check finds the core registers of both levels within 0.596 ns.
 
 Setup at slow and hold at fast, against the functional constraints, with
 placement parasitics.

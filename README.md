@@ -298,7 +298,7 @@ netlist. The four-lane form adds the slot-phase check of its bench runs.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing check above, 9.3 minutes on a clean clone of `359441a` here, with a top layout and a DRC deck running beside it |
+| `make check` | the landing check above, 9.2 minutes on a clean clone of `a8d586a` here |
 | `make signoff` | both levels rebuilt to GDS with the top's ECO stage, sign-off of the tile and the top, every own check, the hand-off views and their SPEF against sign-off's (2 h 13 min on a clean clone of `b192e50`); `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make cadc_top-eco` | the top to GDS and its ECO stage on the routed layout, 42 minutes from synthesis on 8 threads in the closing run, beside the tile's sign-off |
 | `make cadc_tile-finish`, `make cadc_top-finish` | a level to GDS (stages: synth, floorplan, gp, place, cts, grt, route, finish) |

@@ -279,7 +279,12 @@ sign-off report, the clock now reaches the second wire buffer after
    0.9924  ^ wire9164/X (sg13g2_buf_16)
 
 where the same point was reached after 1.859 ns before (mux output 386 fF
-at 1.226 ns of slew). Global routing ended at -0.394 ns setup and +0.032 ns
+at 1.226 ns of slew). The mux's net is that long because the roots of the
+groups of strips A and B, of the north strip, of the tiles and of both SRAM
+rows, which ``clock_pre.tcl`` places in the west strip, stand near the
+middle of the die once the tree is built (``clock_root_a`` at x =
+1,964 um, in this layout and in that of ``359441a``). Which step moves them
+was not traced. Global routing ended at -0.394 ns setup and +0.032 ns
 hold on its own estimate, and the routed layout read -0.415 and -0.555 ns
 before the ECO. The ECO moved each SRAM pin to within 0.077 ns of its tile's
 pin on its own extraction, routed 107 nets again and ended at +0.140 ns

@@ -395,8 +395,9 @@ After ``rst_n`` rises, the core is initialized at the 514th ``clk`` edge,
 or the 515th when the release resolves one edge late (plan, "Bank
 initialization"). ``core_ready`` follows one edge later when a
 set has reached the core during initialization, and up to 4 ``ring_clk``
-cycles later when the core has to ask for it. Until then no row is
-accepted, its samples raise ``early_sample``, and every bank command is
+cycles later when the core has to ask for it. Until the edge before
+``core_ready`` rises, no row is accepted and its samples raise
+``early_sample``. Until ``core_ready`` rises, every bank command is
 refused. This includes a ``row_sync`` in the first ``clk`` cycle after
 ``rst_n`` rises. A ``row_sync`` or a sample taken at the first two ``clk``
 edges after ``rst_n`` rises (three when the release resolves late) is

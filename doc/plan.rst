@@ -538,9 +538,9 @@ of the tile's own run.
      - 0.102% (1.23 mV)
      - 1%
    * - ``cadc_top``, tiles included
-     - 174.4 mW
+     - 174.7 mW
      - 0.097% (1.16 mV)
-     - 0.103% (1.24 mV)
+     - 0.102% (1.22 mV)
      - 2%
 
 The four-lane form draws more, with the same grid on larger levels, and
